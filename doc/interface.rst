@@ -1,0 +1,393 @@
+=====================================
+Alnwick-DEMOD interface specification
+=====================================
+
+.. sectnum::
+
+Pins
+====
+
+The chip has 32 signal pads. Every input is sampled on the rising edge of its
+clock unless the table says otherwise.
+
+.. table:: Signal pins
+
+   ==============  ======  =========  ========  ==================================================
+   Pin             Edge    Direction  Clock     Function
+   ==============  ======  =========  ========  ==================================================
+   clk             north   in         (clock)   core clock, 115 MHz
+   pps             north   in         async     GPS pulse per second, rising edge counts
+   irq             north   out        clk       interrupt, active high, level
+   smp_clk         west    in         (clock)   sample-link clock, 50 MHz
+   smp_frame       west    in         smp_clk   frame strobe
+   smp_data[7:0]   west    in         smp_clk   frame bytes; scan-in of chains 0 to 7 in test mode
+   host_clk        east    out        (clock)   forwarded host clock, core clock divided by 4
+   host_valid      east    out        host_clk  record byte valid
+   host_ready      east    in         host_clk  host accepts a byte
+   host_data[7:0]  east    out        host_clk  record byte; scan-out of chains 0 to 7 in test mode
+   tck             south   in         (clock)   test clock, 20 MHz
+   tms             south   in         tck       test mode select
+   tdi             south   in         tck       test data in
+   tdo             south   out (tri)  tck       test data out, changes on the falling edge
+   trst_n          south   in         async     test reset, active low
+   rst_n           south   in         async     chip reset, active low
+   test_mode       south   in         static    1 selects scan test
+   scan_en         south   in         static    1 selects scan shift
+   ==============  ======  =========  ========  ==================================================
+
+The pad timing budgets are those of the specification. The sample link has 0
+to 9 ns of input delay against smp_clk. The host outputs have 0 to 15 ns of
+output delay and host_ready 0 to 16 ns of input delay against host_clk. tdi and
+tms have 0 to 20 ns against the rising edge of tck, and tdo 0 to 22 ns against
+the falling edge that follows its launch, where the tester strobes it.
+
+Sample link
+===========
+
+Framing
+-------
+
+A frame is a run of bytes on consecutive rising edges of smp_clk while
+smp_frame is high. Frames are separated by at least one cycle with smp_frame
+low. The first byte is the frame header.
+
+.. table:: Frame header byte
+
+   ======  ===========  =====================================================
+   Bits    Field        Meaning
+   ======  ===========  =====================================================
+   [7:5]   type         0 samples, 1 register write, 2 register read, 3 to 7 reserved
+   [4:3]   reserved     must be 0
+   [2:0]   channel      channel of a sample frame, 0 for other types
+   ======  ===========  =====================================================
+
+Each type has a fixed length, given in the next table. Multi-byte values are
+sent most significant byte first, and samples are two's complement.
+
+.. table:: Frame formats
+
+   =============  ======  ======================================================
+   Type           Bytes   Content after the header
+   =============  ======  ======================================================
+   samples        9       I0, Q0, I1, Q1, I2, Q2, I3, Q3
+   register write 6       address, data[31:24], data[23:16], data[15:8], data[7:0]
+   register read  2       address
+   =============  ======  ======================================================
+
+Framing errors
+--------------
+
+A frame is discarded whole and LINK_ERRORS is incremented when its type is
+reserved, its reserved header bits are not 0, it ends before its length, or it
+runs past its length. A sample frame for a channel at or above the number of
+channels is a framing error too.
+
+Ordering and loss
+-----------------
+
+The link has no flow control. Frames enter one first-in first-out queue into
+the core clock domain in link order, so a register write is applied before a
+register read that follows it on the link, and the read returns the new value.
+The queue holds eight frames. A frame that completes while the queue is full is
+dropped: a sample frame adds 4 to LOST_SAMPLES, and any other frame adds 1 to
+LINK_ERRORS.
+
+Each channel's four samples of a frame are written as one word of its sample
+buffer. A window read and a sample write on the same buffer do not conflict:
+window reads use at most two of every four cycles, and a pending write takes
+the next free cycle. Samples are never held back by reads.
+
+A sample is lost, and LOST_SAMPLES counts it, when its frame is dropped or when
+it is overwritten before a window that needs it is read (section on
+detection, stale windows).
+
+Host link
+=========
+
+Transfer
+--------
+
+host_data and host_valid change only after a rising edge of host_clk. A byte
+is transferred at a rising edge of host_clk on which host_valid and host_ready
+are both high. host_valid stays high and host_data stays unchanged until the
+byte is transferred. host_ready may change at any edge. Records are sent back
+to back, and a record's length follows from its first byte.
+
+Records
+-------
+
+The three record formats are given below. The context byte is
+{3'b000, channel[2:0], sf_index[1:0]}, where sf_index is the spreading factor
+minus 7. Multi-byte fields are sent most significant byte first.
+
+.. table:: Block record (4 + ceil(count / 2) bytes)
+
+   ======  ==========  =====================================================
+   Byte    Field       Meaning
+   ======  ==========  =====================================================
+   0       type        0x01
+   1       context     channel and spreading factor
+   2       sequence    the context's running record number
+   3       count       number of data nibbles that follow, 1 to SF
+   4 on    nibbles     nibble 2k in bits [3:0] of byte 4+k, nibble 2k+1 in bits [7:4]; an odd last nibble has 0 above it
+   ======  ==========  =====================================================
+
+.. table:: Status record (9 bytes)
+
+   ======  ==========  =====================================================
+   Byte    Field       Meaning
+   ======  ==========  =====================================================
+   0       type        0x02
+   1       context     channel and spreading factor
+   2       sequence    the context's running record number
+   3       flags       [0] header good, [1] CRC present, [2] CRC good, [3] aborted, [6:4] coding rate 1 to 4, [7] 0
+   4       length      payload length in bytes from the header
+   5 to 8  timestamp   TIMESTAMP when the second sync symbol was found
+   ======  ==========  =====================================================
+
+.. table:: Readback record (6 bytes)
+
+   ======  ==========  =====================================================
+   Byte    Field       Meaning
+   ======  ==========  =====================================================
+   0       type        0x03
+   1       address     register address
+   2 to 5  data        register value
+   ======  ==========  =====================================================
+
+Sequence numbers
+----------------
+
+Each of the 32 contexts has an 8-bit running record number, cleared by the
+core reset and never restarted by a packet. It advances by one for every block
+or status record that the context produces, whether or not the record FIFO
+accepts it, and wraps from 255 to 0. A host that sees a gap in a context's
+numbers discards the packet that contains the gap.
+
+Record FIFO
+-----------
+
+Records enter a 64-byte FIFO in the core clock domain and leave on the host
+link. The decoder and the register block never wait on it. A record is
+accepted whole only if the free space covers its length at the moment it is
+offered, and otherwise it is dropped whole and RECORDS_DROPPED is incremented.
+The decoder and the register block each offer at most one record at a time;
+when both offer in the same cycle, the decoder's record is written first and
+the readback record follows it. Block records of one packet are written in
+block order, and its status record follows the last block record.
+
+Packet format on air
+====================
+
+The sample stream of a channel carries packets at a spreading factor SF of 7
+to 10, with N = 2^SF samples a symbol. A symbol of value k is the cyclic shift
+of the base up-chirp by k samples (plan, signal processing). A packet is sent
+as follows.
+
+1. Preamble: eight symbols of value 0.
+2. Sync: two symbols of values SYNC_WORD[7:4] × 2^(SF−4) and
+   SYNC_WORD[3:0] × 2^(SF−4). Both nibbles of SYNC_WORD must be non-zero.
+3. Header block: eight symbols, coding rate 4 (eight-bit codewords).
+4. Payload blocks: 4 + CR symbols each, with the packet's coding rate CR.
+
+A block carries SF codewords, one nibble each. The header block's nibbles 0 to
+4 hold the header and the rest are 0. The header nibbles are length[3:0],
+length[7:4], {crc_on, cr[2:0]}, chk[3:0] and chk[7:4]. chk is the CRC-8 with
+polynomial 0x07, initial value 0x00, most significant bit first and no final
+inversion, over the two bytes length and {4'b0000, crc_on, cr[2:0]}. A header
+whose chk does not match or whose cr is not 1 to 4 is a header error.
+
+The payload nibble stream holds the payload bytes, then, if crc_on is 1, the
+CRC-16 high byte and low byte. Byte k is carried as nibble 2k (bits [3:0]) and
+nibble 2k+1 (bits [7:4]). The stream of D = 2 × (length + 2 × crc_on) nibbles is
+padded with 0 to fill ceil(D / SF) blocks. The CRC-16 has polynomial 0x1021,
+initial value 0x0000, most significant bit first and no final inversion, over
+the payload bytes.
+
+Registers
+=========
+
+Access
+------
+
+Registers are 32 bits wide at 8-bit addresses and are reached only through the
+sample link. Unused bits read 0 and ignore writes. A read of an unused address
+returns 0, and a write to it or to a read-only register has no effect. A write
+to a counter clears it whatever the data. Counters saturate at their maximum.
+A register write takes effect in the core clock cycle after its frame leaves
+the queue. A window already granted keeps the configuration that it started
+with.
+
+Register map
+------------
+
+The register map follows. Reset values apply after the core reset and after
+every memory BIST run, so the configuration must be written again after BIST.
+
+.. table:: Register map
+
+   =======  ===============  ======  ============  ==========================================================
+   Address  Name             Access  Reset         Fields
+   =======  ===============  ======  ============  ==========================================================
+   0x00     ID               RO      0x414C4E01    identification
+   0x01     CONTROL          RW      0x00000000    [0] run: windows are scheduled only while 1
+   0x02     CHANNEL_ENABLE   RW      0x000000FF    [7:0] one bit per channel
+   0x03     SF_ENABLE        RW      0x0000000F    [3:0] SF7 to SF10
+   0x04     DETECT           RW      0x00000440    [7:0] threshold, [11:8] preamble_min (1 to 8)
+   0x05     SYNC_WORD        RW      0x00000034    [7:0] sync word
+   0x06     IRQ_ENABLE       RW      0x00000000    [5:0] one bit per IRQ_STATUS bit
+   0x07     IRQ_STATUS       RW1C    0x00000000    [0] status record, [1] record dropped, [2] sample lost, [3] link error, [4] packet refused, [5] header error
+   0x08+c   FREQ_CORR c      RW      0x00000000    [19:0] frequency correction of channel c, signed, 2^-20 turns a sample
+   0x10     LOST_SAMPLES     RO/WC   0x00000000    [15:0] samples lost
+   0x11     LINK_ERRORS      RO/WC   0x00000000    [15:0] frames discarded
+   0x12     RECORDS_DROPPED  RO/WC   0x00000000    [15:0] records dropped at the record FIFO
+   0x13     PACKETS_REFUSED  RO/WC   0x00000000    [15:0] packets refused for want of a soft-value slot
+   0x14     PACKETS_DONE     RO/WC   0x00000000    [15:0] status records produced
+   0x15     CRC_ERRORS       RO/WC   0x00000000    [15:0] packets with a CRC mismatch
+   0x16     WINDOW_MAX       RO/WC   0x00000000    [15:0] longest SF10 window in core clock cycles, grant to result
+   0x17     ENGINE_BUSY      RO/WC   0x00000000    [31:0] core clock cycles in which the transform engine held a window
+   0x18     TIMESTAMP        RO      0x00000000    [31:27] PPS count, [26:0] core clock cycles since the last PPS
+   0x19     ACTIVE           RO      0x00000000    [31:0] contexts that hold a packet
+   0x1A     SLOTS_BUSY       RO      0x00000000    [15:0] soft-value slots in use
+   =======  ===============  ======  ============  ==========================================================
+
+irq is high while any bit of IRQ_STATUS & IRQ_ENABLE is 1. An IRQ_STATUS bit
+is set by its event and cleared by writing 1 to it; an event in the same cycle
+as the clearing write leaves the bit set.
+
+TIMESTAMP counts core clock cycles from the last rising edge of pps and
+saturates at 2^27 − 1. Each rising edge of pps clears the cycle count and adds
+one to the 5-bit PPS count, which wraps. pps is synchronized with two flops, so
+the count restarts three core clock cycles after the pad's edge.
+
+Detection and packets
+=====================
+
+Contexts
+--------
+
+A context is one channel at one spreading factor, numbered channel × 4 +
+(SF − 7). A context is scheduled when CONTROL.run is 1 and its channel and
+spreading factor are enabled. It takes windows of N samples from its channel's
+stream and holds at most one window in flight: its next window is granted only
+after the previous window's results, and any block decode or header feedback
+that they started, have been written back into the context. Among contexts
+whose next window has arrived, the scheduler grants in round-robin order after
+the context it granted last.
+
+Search and sync
+---------------
+
+A window is detected when its peak magnitude is at least 16 and
+peak × 2^(SF+4) ≥ threshold × (sum of all N magnitudes). In search, a detected
+window whose peak bin is within one bin (modulo N) of the previous detected
+window's adds one to the preamble count, any other detected window sets it to
+1, and an undetected window sets it to 0. When the count reaches preamble_min,
+the context moves its next window start forward by (N − peak) mod N samples so
+that the preamble peaks at bin 0, and waits for sync.
+
+While waiting for sync, a window with its peak within one bin of 0 is
+preamble, and after ten such windows the context returns to search. A peak
+within one bin of the first sync value moves it to the second sync symbol; any
+other result returns it to search. At the second sync symbol, a peak within
+one bin of the second sync value starts a packet, and any other result returns
+it to search.
+
+Soft-value slots
+----------------
+
+A packet needs one of the 16 slots of the soft-value memory. The slot is
+allocated when the second sync symbol is found. When none is free, the packet
+is refused: PACKETS_REFUSED and IRQ_STATUS[4] count it, no record is produced,
+and the context returns to search. The slot is freed when the packet's status
+record has been offered to the record FIFO.
+
+Packet end
+----------
+
+After the header block the decoder returns the header to the context. A header
+error ends the packet with a status record whose header-good flag is 0 and sets
+IRQ_STATUS[5]. Otherwise the context takes ceil(D / SF) × (4 + CR) payload
+symbols. Each complete block produces one block record with the data nibbles
+that it holds (padding is not sent), and the last block is followed by the
+status record. A packet with no payload nibbles produces only the status
+record.
+
+Stale windows
+-------------
+
+The sample buffer holds the last 2,048 samples of each channel. When a context
+is granted a window whose first sample is more than 1,984 samples behind the
+channel's newest sample, the window is not run. LOST_SAMPLES is increased by
+the number of samples skipped, the context's next window starts at the newest
+sample, and a context in a packet ends it with a status record whose aborted
+flag is 1.
+
+Test access port
+================
+
+The TAP follows IEEE 1149.1 for its state machine, BYPASS and IDCODE. It has no
+boundary-scan register. The instruction register is 4 bits wide, captures
+0b0001, and is IDCODE after a TAP reset. trst_n resets the TAP alone, and the
+TAP also resets after five tck cycles with tms high. tdo is enabled only in
+Shift-IR and Shift-DR and changes on the falling edge of tck.
+
+.. table:: Instructions
+
+   ======  =============  ===========  =================================================
+   Code    Name           DR length    Function
+   ======  =============  ===========  =================================================
+   0001    IDCODE         32           captures 0x0A1D0001
+   1000    MBIST_CTRL     1            Update-DR with 1 starts a BIST run; captures running
+   1001    MBIST_STATUS   16           captures the BIST status below; updates nothing
+   1111    BYPASS         1            captures 0
+   other   BYPASS         1            as BYPASS
+   ======  =============  ===========  =================================================
+
+.. table:: MBIST_STATUS
+
+   ========  ============================================================
+   Bits      Meaning
+   ========  ============================================================
+   [7:0]     fail of sample buffers 0 to 7 (0 for channels not built)
+   [8]       fail of transform buffer ping
+   [9]       fail of transform buffer pong
+   [10]      fail of the context memory
+   [11]      fail of the soft-value memory
+   [12]      done: the last run has ended; the fail bits belong to it
+   [13]      running
+   [15:14]   0
+   ========  ============================================================
+
+A BIST run takes at most 50,000 core clock cycles. It holds every functional
+unit of the core clock, sample-link and host-link domains in reset from start
+to end, so link frames are ignored, host_valid is low, and registers return to
+their reset values. The context memory is cleared again after the run. The
+fail bits are 0 and done is 0 from the start of a run until its end. Every
+instruction keeps working while a run is in progress, and an MBIST_CTRL start
+during a run is ignored. A TAP reset does not stop a run.
+
+Resets
+======
+
+The table gives what each reset does alone. No port accepts a transfer while
+the logic behind it is in reset.
+
+.. table:: Reset behaviour
+
+   ===========================  ================================================================================
+   Event                        Outcome
+   ===========================  ================================================================================
+   rst_n low                    core clock, sample-link and host-link domains reset at once; the TAP does not
+   rst_n high, clk running      the core clock domain leaves reset on the second rising clk edge
+   clk stopped                  the core clock domain stays in reset until clk runs, and holds the sample-link
+                                domain in reset with it
+   sample-link domain release   on the second rising smp_clk edge after the core clock domain has left reset
+   host-link domain release     on the second rising edge of the divided clock after the core clock domain has left reset
+   first frame after release    a frame whose smp_frame rises after the sample-link domain left reset is
+                                accepted; a frame already in progress at release is ignored whole and not counted
+   first register access        a register frame is applied as soon as it leaves the queue; the context memory
+                                clear (64 cycles) delays only window scheduling
+   trst_n low                   TAP in Test-Logic-Reset, IR = IDCODE; BIST and functional logic unaffected
+   BIST run                     as rst_n for every functional unit, from start to end
+   ===========================  ================================================================================

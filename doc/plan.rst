@@ -1,0 +1,342 @@
+=====================================
+Alnwick-DEMOD design specification
+=====================================
+
+.. sectnum::
+
+Design
+======
+
+Alnwick-DEMOD is an eight-channel chirp spread-spectrum gateway demodulator in
+IHP SG13G2. It receives channelized complex baseband from a down-converter on
+an 8-bit source-synchronous link, searches every channel at spreading factors
+7 to 10 at once, decodes the packets that it finds, and sends their data to a
+host as records on an 8-bit valid/ready link. The chip is one flat level,
+``alnwick_demod``: a 52-pad ring around the core module ``demod_core``.
+
+The ports, the link formats, the records and the registers are specified in
+the interface specification. This document specifies the signal processing,
+the units and their timing, and derives the main sizes and margins.
+
+The sizing parameter is ``CHANNELS`` in ``demod_pkg`` (6 to 8). Each channel
+brings its own sample buffer, so the chip holds ``CHANNELS + 4`` SRAM macros.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+The design has five clocks, listed in the next table.
+
+.. table:: Clocks
+
+   ==========  ===========================================  =========  =============================================
+   Clock       Source                                       Period     Notes
+   ==========  ===========================================  =========  =============================================
+   clk         pad clk, north edge by the northeast corner  8.695 ns   core clock; 40 ns in scan shift
+   smp_clk     pad smp_clk, west edge                       20 ns      asynchronous to clk
+   hclk        clk divided by 4, on u_hclk_buf              34.78 ns   clocks the host link registers
+   host_clk    hclk forwarded to the host_clk pad           34.78 ns   generated clock on the output port
+   tck         pad tck, south edge                          50 ns      asynchronous to all others
+   ==========  ===========================================  =========  =============================================
+
+Paths between clk and hclk are timed as synchronous, because hclk comes from a
+divider register clocked by clk. Sample-link frames cross into clk through an
+asynchronous FIFO with Gray-coded pointers. The TAP and the memory BIST
+sequencer exchange a request and an acknowledge through two-flop synchronizers,
+and the data behind them is held stable while the request is up.
+
+Resets
+------
+
+rst_n is asserted asynchronously and released through one reset synchronizer
+per domain. The core clock domain's functional reset is the synchronized rst_n,
+also asserted while a memory BIST run is in progress. The sample-link and
+host-link domains take their resets from that functional reset through their
+own synchronizers, so they are held in reset whenever the core clock domain
+is, including while clk is stopped. The memory BIST sequencer and its
+synchronizers take only the synchronized rst_n. trst_n resets the TAP alone.
+The interface specification gives the outcome of each reset alone.
+
+In test mode every asynchronous reset is taken straight from the rst_n pad, so
+that scan controls it.
+
+Modes
+-----
+
+The design has four modes, each with its own constraint file.
+
+.. table:: Modes
+
+   =========  =========  =======  ========  ============================================
+   Mode       test_mode  scan_en  BIST      Clocks timed
+   =========  =========  =======  ========  ============================================
+   func       0          0        off       clk, smp_clk, hclk, host_clk, tck
+   shift      1          1        off       clk at 40 ns, tck
+   capture    1          0        off       clk, tck
+   bist       0          0        on        as func, with the macros' BIST ports selected
+   =========  =========  =======  ========  ============================================
+
+In test mode, clock multiplexers in front of the sample-link domain and behind
+the hclk divider select clk, so every scanned flop is clocked from the clk pad.
+The multiplexers are resolved by case analysis. In capture mode the
+sample-link and host-link units run at 8.695 ns, so they are synthesized for
+that period.
+
+Signal processing
+=================
+
+This section defines the arithmetic exactly. The reference model follows it
+bit for bit.
+
+Symbols
+-------
+
+A symbol at spreading factor SF has N = 2^SF samples. The base up-chirp is
+C[n] = exp(j2π·φ(n)) with φ(n) = n²/(2N) − n/2, which is periodic in n with
+period N. A symbol of value k is x[n] = C[(n + k) mod N]. Multiplying it by
+conj(C[n]) leaves a tone at bin k. When a symbol starts d samples after the
+window start, the tone lies at bin (N − d) mod N.
+
+Dechirp
+-------
+
+For window sample n = 0 … N−1 the dechirp phase in units of 2^-20 turns is
+
+  θ[n] = (n² · 2^(19−SF) − n · 2^19 + F · n) mod 2^20,
+
+where F is the channel's FREQ_CORR (signed). The generator steps θ by
+recursion; the value is exact.
+
+A CORDIC turns θ into a cosine and sine. Its input is a = θ >> 6 (14 bits).
+The quadrant is q = a[13:12], and z₀ = a[11:0] << 2 in units of 2^-16 turns.
+Starting from x₀ = 1244, y₀ = 0, twelve iterations i = 0 … 11 compute, with
+d = +1 when zᵢ ≥ 0 and −1 otherwise,
+
+  x(i+1) = x(i) − d · (y(i) >>> i),
+  y(i+1) = y(i) + d · (x(i) >>> i),
+  z(i+1) = z(i) − d · ATAN[i],
+
+with ATAN = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5 and
+arithmetic shifts. The result (x₁₂, y₁₂) is then rotated by q quarter turns:
+q = 1 gives (c, s) = (−y, x), q = 2 gives (−x, −y), q = 3 gives (y, −x), and
+q = 0 gives (x, y). c and s are 13-bit signed.
+
+The complex multiplier forms the transform input from the sample (I, Q):
+
+  re = (I·c + Q·s + 16) >>> 5,
+  im = (Q·c − I·s + 16) >>> 5.
+
+Both are within ±2^14, so the transform cannot overflow.
+
+Transform
+---------
+
+The transform is a constant-geometry radix-2 decimation-in-frequency FFT.
+Memory word i (0 … N/2−1) holds points i and i + N/2: bits [15:0] and [31:16]
+are the real and imaginary parts of point i, bits [47:32] and [63:48] those of
+point i + N/2. Pass s (0 … SF−1) computes, for each butterfly i,
+
+  a = x[i], b = x[i + N/2], u = a + b, v = a − b,
+  y[2i] = (u + 1) >>> 1,
+  y[2i+1] = (v · W + 2^14) >>> 15,
+
+per real and imaginary part, with W = wr + j·wi for k = (i >> s) << s. The
+twiddles come from a quarter-wave table COS[m] = round(16384 · cos(2πm/1024)),
+m = 0 … 256. With m = k · 1024 / N, wr is COS[m] for m ≤ 256 and −COS[512 − m]
+otherwise, and wi is −COS[256 − m] for m ≤ 256 and −COS[m − 256] otherwise.
+After SF passes, position p holds bin bitrev_SF(p), scaled by 1/N.
+
+Butterflies i and i + N/4 are computed one after the other, so that their four
+outputs fill words 2i and 2i + 1. Each pass reads one buffer and writes the
+other, and the last pass writes nothing.
+
+Magnitudes and maxima
+---------------------
+
+The last pass computes, for each bin, mag = max(|re|, |im|) + (min(|re|, |im|)
+>> 1), 17 bits unsigned. The window's results are the peak (the largest
+magnitude, the lowest bin among equals), the sum of all N magnitudes, and for
+each bit b < SF the largest magnitude among bins whose demapped value has bit b
+at 0 (max0[b]) and at 1 (max1[b]). The demapped value of bin k is the Gray
+inverse w = ginv(k), where bit b of w is the exclusive OR of bits b to SF−1 of
+k.
+
+Soft values
+-----------
+
+The demapper scales by the peak. With s = max(0, msb(peak) − 4), where msb(x)
+is the index of the highest set bit of x (0 for x = 0), each soft value is
+
+  llr[b] = clamp((max0[b] − max1[b]) >>> s, −31, 31),
+
+6-bit signed, positive when the bit is more likely 0. A symbol's soft values go
+into two words of the soft-value memory at address slot × 16 + j × 2 + h, for
+symbol j of the block and half h: bits [6k+5:6k] of half h hold llr[5h + k],
+and unused fields are 0.
+
+Deinterleaving and decoding
+---------------------------
+
+A block has n = 4 + CR symbols and SF codewords of n bits. Bit j of codeword c
+is bit (c − j) mod SF of the demapped value of symbol j. The codeword bits 0 to
+3 are the data nibble d0 to d3, and the parity bits are the following.
+
+.. table:: Parity bits
+
+   ===  =========================  ===========================================
+   CR   n   Parity bits 4 to n−1
+   ===  =========================  ===========================================
+   1    5   d0^d1^d2^d3
+   2    6   d0^d1^d2, d1^d2^d3
+   3    7   d0^d1^d2, d1^d2^d3, d0^d1^d3
+   4    8   d0^d1^d2, d1^d2^d3, d0^d1^d3, d0^d2^d3
+   ===  =========================  ===========================================
+
+The decoder picks the nibble whose codeword maximizes the sum over j of +llr
+for a 0 bit and −llr for a 1 bit, the lowest nibble among equals. The header
+block always uses CR 4.
+
+Codeword c of a block is nibble c of that block. The packet format, the header
+check and the CRC are given in the interface specification.
+
+Detection, sync and tracking
+----------------------------
+
+Each of the 32 contexts keeps its next window start (a 16-bit running sample
+index) in flops, and the rest of its state in two words of the context memory.
+The search, sync, slot and packet rules are given in the interface
+specification. Timing correction moves the window start when the preamble is
+found, and frequency correction is the channel's FREQ_CORR, applied by the
+dechirp to every window.
+
+Units
+=====
+
+Data flows from west to east through the units in the next table. Each unit is
+RTL of its own, one module per file. SRAMs, clock gates, clock multiplexers and
+synchronizers sit behind wrappers.
+
+.. table:: Units
+
+   ================  ========  ====================================================================
+   Unit              Clock     Function
+   ================  ========  ====================================================================
+   smp_rx            smp_clk   frame capture and parsing, frame FIFO into clk
+   smp_buffer        clk       one per channel: write register, 512x64 buffer, window reads
+   dechirp           clk       two lanes of chirp generator, CORDIC and complex multiplier
+   fft_engine        clk       radix-2 engine, ping-pong 512x64 pair, twiddles, magnitudes, maxima
+   det_track         clk       32 contexts, window start flops, search and sync, slots, 64x64 memory
+   demapper          clk       soft values into the 256x32
+   decoder           clk       deinterleaving, soft decoding, CRC, records, header feedback
+   host_tx           clk/hclk  64-byte record FIFO and the host link
+   ctrl              clk       registers, scheduler, timestamp, interrupt
+   tap               tck       IEEE 1149.1 TAP
+   mbist             clk       March C- sequencer, three groups; one collar per macro
+   ================  ========  ====================================================================
+
+Window flow
+-----------
+
+The scheduler in ctrl grants one ready context when the transform engine can
+take a load, and at most one grant every two cycles. det_track then starts the
+window in dechirp and the engine with the context's start sample, spreading
+factor and frequency correction. The dechirp reads the samples in two streams,
+i and i + N/2, one sample a stream a cycle, and writes one memory word a cycle
+into the engine's free buffer. The engine runs the passes and posts the
+results, which it holds until its next result. det_track updates the context,
+asks the demapper for the soft values of a packet symbol, and asks the decoder
+for a block once its last symbol is in. The context becomes ready again only
+after all of this has been written back.
+
+Sample buffer reads
+-------------------
+
+Each sample buffer word holds four samples, sample 4w + k in bits [16k+15:16k]
+with I in the low byte. The dechirp reads a word for each stream every four
+cycles at most, so reads use at most two of every four cycles, and a pending
+link write takes the next free cycle. Read data is registered at the macro
+pins, and the selection among channels follows that register.
+
+Transform engine timing
+-----------------------
+
+The engine holds two windows at most: one in its passes and one loading into
+the free buffer while the other's last pass runs. SRAM read to write-back,
+registered read data included, takes at most eight cycles, and a pass starts
+only when the previous pass has written its last word.
+
+Memories and timing budgets
+===========================
+
+Memories
+--------
+
+The memories are the kit's single-port macros with a BIST port.
+
+.. table:: Memories
+
+   ===============================  ================================  ==========  ==================
+   Memory                           Macro                             Count       Size (um)
+   ===============================  ================================  ==========  ==================
+   sample buffer                    RM_IHPSG13_1P_512x64_c2_bm_bist   CHANNELS    784.48 x 191.34
+   transform ping and pong          RM_IHPSG13_1P_512x64_c2_bm_bist   2           784.48 x 191.34
+   context state                    RM_IHPSG13_1P_64x64_c2_bm_bist    1           784.48 x 64.36
+   soft values                      RM_IHPSG13_1P_256x32_c2_bm_bist   1           416.64 x 118.78
+   ===============================  ================================  ==========  ==================
+
+Writes are whole words, so A_BM and A_BIST_BM are tied high, and A_DLY is tied
+to 1. A_BIST_CLK is on the A_CLK net. In test mode A_BIST_EN is held low, and
+while scan_en is high both MEN pins are held low, so that shift never writes a
+macro between a capture write and its read-back.
+
+Window cycle budget
+-------------------
+
+A 1,024-point window uses the engine as follows.
+
+.. table:: Window cycles at SF10
+
+   ===============================================  ==========
+   Step                                             Cycles
+   ===============================================  ==========
+   load, 1,024 points at two a cycle                512
+   load pipeline fill                               32 at most
+   ten passes of 512 butterflies                    5,120
+   ten pass turnarounds                             80 at most
+   context read and write, scheduling               16 at most
+   total, against 5,800                             5,760 at most
+   ===============================================  ==========
+
+Because the next window loads during the last pass, a window costs the engine
+its passes, turnarounds and scheduling alone once the engine is busy:
+SF × N/2 + 8 × SF + 16 cycles at most, that is 520, 1,104, 2,392 and 5,216
+cycles at SF7 to SF10. Over one SF10 symbol time a channel brings eight SF7,
+four SF8, two SF9 and one SF10 window, 18,576 cycles, or 18.1 cycles a sample
+against the 19 allowed. Eight channels at 500 ksps give each channel a sample
+every 230 core clock cycles, so the engine is at most 63% busy.
+
+Test
+====
+
+Scan
+----
+
+Scan uses the kit's scan flop (sg13g2_sdfrbpq_1), swapped in after the
+floorplan and stitched by location after the first global placement. There are
+eight chains within one flop of each other in length, from smp_data[i] to
+host_data[i]. A lockup latch (sg13g2_dllrq_1) stands wherever a chain changes
+clock tree. The TAP is not scanned, and no chain ends on a synchronizer's first
+stage.
+
+Memory BIST
+-----------
+
+The BIST runs March C- (⇕w0, ⇑r0w1, ⇑r1w0, ⇓r0w1, ⇓r1w0, ⇕r0) with two data
+backgrounds, solid and alternating columns, so a 512-word macro takes
+20 × 512 = 10,240 cycles. Three groups run one after the other: sample buffers
+0 to 3, sample buffers 4 to 7, and the transform pair with the two small
+macros. Each group's sequencer runs to 512 words, and a smaller macro sits out
+the addresses above its own depth. Each group's write data and expected data
+come from two shared register bits, which each collar expands into its word.
