@@ -66,13 +66,13 @@ sent most significant byte first, and samples are two's complement.
 
 .. table:: Frame formats
 
-   =============  ======  ======================================================
-   Type           Bytes   Content after the header
-   =============  ======  ======================================================
-   samples        9       I0, Q0, I1, Q1, I2, Q2, I3, Q3
-   register write 6       address, data[31:24], data[23:16], data[15:8], data[7:0]
-   register read  2       address
-   =============  ======  ======================================================
+   ==============  ======  ======================================================
+   Type            Bytes   Content after the header
+   ==============  ======  ======================================================
+   samples         9       I0, Q0, I1, Q1, I2, Q2, I3, Q3
+   register write  6       address, data[31:24], data[23:16], data[15:8], data[7:0]
+   register read   2       address
+   ==============  ======  ======================================================
 
 Framing errors
 --------------

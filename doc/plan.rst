@@ -155,8 +155,8 @@ other, and the last pass writes nothing.
 Magnitudes and maxima
 ---------------------
 
-The last pass computes, for each bin, mag = max(|re|, |im|) + (min(|re|, |im|)
->> 1), 17 bits unsigned. The window's results are the peak (the largest
+The last pass computes, for each bin, mag = ``max(|re|, |im|) + (min(|re|, |im|) >> 1)``,
+17 bits unsigned. The window's results are the peak (the largest
 magnitude, the lowest bin among equals), the sum of all N magnitudes, and for
 each bit b < SF the largest magnitude among bins whose demapped value has bit b
 at 0 (max0[b]) and at 1 (max1[b]). The demapped value of bin k is the Gray
@@ -185,14 +185,14 @@ is bit (c − j) mod SF of the demapped value of symbol j. The codeword bits 0 t
 
 .. table:: Parity bits
 
-   ===  =========================  ===========================================
-   CR   n   Parity bits 4 to n−1
-   ===  =========================  ===========================================
-   1    5   d0^d1^d2^d3
-   2    6   d0^d1^d2, d1^d2^d3
-   3    7   d0^d1^d2, d1^d2^d3, d0^d1^d3
-   4    8   d0^d1^d2, d1^d2^d3, d0^d1^d3, d0^d2^d3
-   ===  =========================  ===========================================
+   ===  ===  ===========================================
+   CR   n    Parity bits 4 to n−1
+   ===  ===  ===========================================
+   1    5    d0^d1^d2^d3
+   2    6    d0^d1^d2, d1^d2^d3
+   3    7    d0^d1^d2, d1^d2^d3, d0^d1^d3
+   4    8    d0^d1^d2, d1^d2^d3, d0^d1^d3, d0^d2^d3
+   ===  ===  ===========================================
 
 The decoder picks the nibble whose codeword maximizes the sum over j of +llr
 for a 0 bit and −llr for a 1 bit, the lowest nibble among equals. The header
@@ -317,6 +317,114 @@ four SF8, two SF9 and one SF10 window, 18,576 cycles, or 18.1 cycles a sample
 against the 19 allowed. Eight channels at 500 ksps give each channel a sample
 every 230 core clock cycles, so the engine is at most 63% busy.
 
+SRAM read and hold budgets
+--------------------------
+
+The slow-corner read access of a 512x64 is 6.42 ns from A_CLK, 74% of the
+8.695 ns period, and 5.13 ns for the two small macros. After 0.3 ns of setup
+uncertainty, 5% late derate on the access (0.32 ns) and the register's setup,
+about 1.5 ns remain for the wire to the read register, so every macro's read
+data is registered at its pins with no logic in front of the register and a
+wire under 150 um.
+
+The macros' input hold is 1.05 ns on A_DIN and 0.85 ns on A_ADDR at the slow
+corner, and 0.41 ns on A_DIN at the fast corner. Each macro's clock pin is
+therefore placed 0.3 to 0.5 ns ahead of its input registers on the tree,
+within the 0.6 ns skew limit, which also adds to the read path's slack. Delay
+cells mend the rest, counted against the 8% hold-buffer limit. A BIST group's
+write and expected data come from two shared register bits, so the delay cells
+for them stand before the fan-out.
+
+Port budgets
+------------
+
+The port budgets of the specification are held at the pins. The next table
+gives what remains inside the chip, from the clock pin to the data pin, before
+uncertainty and derates.
+
+.. table:: Port budgets
+
+   ==================  ============  ==========  ==============  =====================================
+   Port                Clock         Period      Outside delay   Inside the chip
+   ==================  ============  ==========  ==============  =====================================
+   smp_data, frame     smp_clk       20 ns       0 to 9 ns       11 ns to the input register
+   host_data, valid    host_clk      34.78 ns    0 to 15 ns      19.78 ns from host_clk to the pin
+   host_ready          host_clk      34.78 ns    0 to 16 ns      18.78 ns to the register
+   tdi, tms            tck           50 ns       0 to 20 ns      30 ns to the register
+   tdo                 tck (fall)    50 ns       0 to 22 ns      28 ns from the falling edge to the pin
+   ==================  ============  ==========  ==============  =====================================
+
+tdo is launched on the falling edge of tck, as IEEE 1149.1 requires, and its
+22 ns are taken against the next falling edge, where the tester strobes it.
+Against the rising edge half a period would leave 3 ns, while the tck input
+pad, the TDO flop and the tri-state pad take about 3.7 ns at the slow corner.
+The run records also give the tdo figure against the rising edge.
+
+Floorplan
+=========
+
+Columns
+-------
+
+The core is square. Across it lie a west strip of 40 um, a 20 um halo, a
+784.48 um macro column, a 20 um halo, the centre column, a 20 um halo, the
+second macro column, a 20 um halo and an east strip of 40 um. The fixed parts
+add to 1,728.96 um, so the centre column is W − 1,728.96 um for a core width
+W, about 360 um at 2,090 um.
+
+- West column: the eight sample buffers stand as four facing pairs. The lower
+  macro of a pair is mirrored (MX), so both face a shared channel of about 60
+  um with their pins. The channel holds the pair's write registers and read
+  registers and opens eastward into the centre column. The strip along the
+  west edge holds smp_rx next to its pads.
+- Centre column: dechirp next to the channel mouths, ctrl, det_track,
+  demapper and decoder.
+- East column: the two transform buffers face each other around a band of
+  about 420 um that holds fft_engine at about 65% density. Above the upper
+  transform buffer, back to back with it, the 256x32 (MX) and the 64x64 (R0)
+  face one shared channel that holds their registers. host_tx sits in the
+  strip along the east edge.
+
+Macros keep R0 or MX. No macro pin edge faces a core edge or another macro's
+back. The channels are kept for the logic that the pins serve by soft
+blockages, and the halos are at least 20 um on the non-pin sides. Only Metal5
+crosses a macro, so the buses that cross one are counted against the Metal5
+tracks left between the power straps there.
+
+Outline
+-------
+
+The macros cover 1,601,000 um²: ten 512x64 at 150,102 um², the 64x64 at
+50,489 um² and the 256x32 at 49,489 um². At 52% utilization the core area is
+(1,601,000 + A) / 0.52 for a standard-cell area A, so a 2,090 um core holds
+A = 670,000 um². The outline is set from the measured cell area at RTL freeze.
+The die adds the pad ring, a TopMetal core ring and the seal ring, about 2,600
+um on a side.
+
+Clock tree
+----------
+
+The core clock enters by the northeast corner. A placed trunk of strong
+buffers runs to a tap point at the centre of the core, from which the tree
+reaches the west and east columns. The insertion delay must stay under 3.5 ns
+and the skew under 0.6 ns at the slow corner. The lockup latches are placed
+after the tree, where the chains change trees.
+
+Power
+=====
+
+The grid is Metal1 rails under TopMetal1 vertical straps and TopMetal2
+horizontal straps, with a TopMetal1 and TopMetal2 core ring joined to the six
+VDD and six VSS core pads. Over each SRAM, Metal5 straps cross its Metal4
+supply pins (VDD!, VDDARRAY!, VSS!) and join the TopMetal grid above.
+
+Static IR drop must be under 2% per rail at 1.25 times the heavier of
+full-load functional power and BIST power, at the slow corner. Sign-off
+measures the drop at the functional workload's power, so its limit is
+2% / 1.25 = 1.6%. The project's own script measures BIST power and its drop at
+the same factor. The memory BIST runs the macros in three groups of four to
+keep its power near the functional one.
+
 Test
 ====
 
@@ -340,3 +448,30 @@ backgrounds, solid and alternating columns, so a 512-word macro takes
 macros. Each group's sequencer runs to 512 words, and a smaller macro sits out
 the addresses above its own depth. Each group's write data and expected data
 come from two shared register bits, which each collar expands into its word.
+
+A run takes 3 × 20 × 512 = 30,720 cycles of March elements, plus a few cycles
+at each group change for A_BIST_EN, about 31,000 cycles in all against the
+50,000 allowed.
+
+TAP
+---
+
+The TAP starts the BIST and reads one fail bit for each macro and a done bit.
+It has BYPASS, IDCODE and the two BIST instructions, and no boundary-scan
+register. The register map is in the interface specification.
+
+Flow and sign-off
+=================
+
+Synthesis is followed by the project's own layout stages, which pass DEF
+between stages: floorplan and pads, macro placement, power grid, scan swap,
+global placement, scan stitch, placement repair, clock tree, post-tree repair,
+global route, detailed route, ECO, fill, seal ring and GDS. Every stage saves
+its database, and a rebuild restarts at the stage whose inputs' content
+changed. The tools that run each step are listed in the tools folder's README.
+
+The level's sign-off configuration includes the locked limits. The project's
+own scripts measure what the sign-off command does not: utilization, skew and
+insertion delay, chain lengths and scan wirelength, hold-buffer area, BIST
+cycles and BIST IR drop, the scan shift simulation and the four-state reset
+simulation.
