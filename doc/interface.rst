@@ -140,7 +140,7 @@ minus 7. Multi-byte fields are sent most significant byte first.
    0       type        0x02
    1       context     channel and spreading factor
    2       sequence    the context's running record number
-   3       flags       [0] header good, [1] CRC present, [2] CRC good, [3] aborted, [6:4] coding rate 1 to 4, [7] 0
+   3       flags       [0] header good, [1] CRC present, [2] CRC good (0 without a CRC), [3] aborted, [6:4] coding rate 1 to 4, [7] 0
    4       length      payload length in bytes from the header
    5 to 8  timestamp   TIMESTAMP when the second sync symbol was found
    ======  ==========  =====================================================
@@ -286,8 +286,9 @@ window's adds one to the preamble count, any other detected window sets it to
 the context moves its next window start forward by (N − peak) mod N samples so
 that the preamble peaks at bin 0, and waits for sync.
 
-While waiting for sync, a window with its peak within one bin of 0 is
-preamble, and after ten such windows the context returns to search. A peak
+While waiting for sync, the detection test is not applied and only the peak
+bin counts. A window with its peak within one bin of 0 is preamble, and the
+tenth such window after the alignment returns the context to search. A peak
 within one bin of the first sync value moves it to the second sync symbol; any
 other result returns it to search. At the second sync symbol, a peak within
 one bin of the second sync value starts a packet, and any other result returns
@@ -306,10 +307,11 @@ Packet end
 ----------
 
 After the header block the decoder returns the header to the context. A header
-error ends the packet with a status record whose header-good flag is 0 and sets
-IRQ_STATUS[5]. Otherwise the context takes ceil(D / SF) × (4 + CR) payload
-symbols. Each complete block produces one block record with the data nibbles
-that it holds (padding is not sent), and the last block is followed by the
+error ends the packet with a status record whose flags and length are 0, and
+sets IRQ_STATUS[5]. Otherwise the context takes ceil(D / SF) × (4 + CR) payload
+symbols. Each complete block produces one block record with the payload and CRC
+nibbles that it holds, min(SF, nibbles remaining) of them (padding is not
+sent), and the last block is followed by the
 status record. A packet with no payload nibbles produces only the status
 record.
 

@@ -1,0 +1,10 @@
+# =============================================================================
+# conftest.py  Import path for the model checks
+# =============================================================================
+import os
+import sys
+
+os.environ.setdefault("OMP_NUM_THREADS", "1")
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
