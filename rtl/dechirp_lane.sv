@@ -1,0 +1,98 @@
+// ============================================================================
+// dechirp_lane.sv
+// One stream: realignment, chirp phase, CORDIC and mixer
+// ============================================================================
+
+module dechirp_lane
+  import demod_pkg::*;
+#(
+  parameter bit EARLY_PICK = 1'b0
+) (
+  input  logic        clk,
+
+  input  logic        capture,
+  input  logic [63:0] word,
+  input  logic [1:0]  pick_position,
+
+  input  logic        phase_load,
+  input  logic        phase_step,
+  input  logic [19:0] theta_init,
+  input  logic [19:0] delta_init,
+  input  logic [19:0] delta_increment,
+
+  output logic [15:0] re,
+  output logic [15:0] im
+);
+
+  logic [63:0]        held_word;
+  logic [15:0]        picked;
+  logic [15:0]        sample;
+
+  logic [19:0]        theta;
+  logic [19:0]        delta;
+  logic signed [12:0] cosine;
+  logic signed [12:0] sine;
+
+  // ---------------------------------------------------------------------------
+  // Word register and sample pick
+  // ---------------------------------------------------------------------------
+  // A word is taken in the cycle before its first sample is picked and held
+  // for exactly four picks, so the reads are timed to the window's offset.
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      held_word <= word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    picked <= held_word[16 * pick_position +: 16];
+  end
+
+  // Lane A picks one cycle ahead of lane B, because its word arrives first.
+  if (EARLY_PICK) begin : g_align
+    always_ff @(posedge clk) begin
+      sample <= picked;
+    end
+  end else begin : g_direct
+    assign sample = picked;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Chirp phase
+  // ---------------------------------------------------------------------------
+  // The second difference of the phase is constant, so two adders step it
+  // exactly, modulo 2^20.
+  always_ff @(posedge clk) begin
+    if (phase_load) begin
+      theta <= theta_init;
+      delta <= delta_init;
+    end else if (phase_step) begin
+      theta <= theta + delta;
+      delta <= delta + delta_increment;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Cosine and sine
+  // ---------------------------------------------------------------------------
+  cordic u_cordic (
+    .clk    (clk),
+    .angle  (theta[19:6]),
+    .cosine (cosine),
+    .sine   (sine)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Complex multiply
+  // ---------------------------------------------------------------------------
+  dechirp_mixer u_mixer (
+    .clk      (clk),
+    .sample_i (sample[7:0]),
+    .sample_q (sample[15:8]),
+    .cosine   (cosine),
+    .sine     (sine),
+    .re       (re),
+    .im       (im)
+  );
+
+endmodule
