@@ -240,7 +240,8 @@ Window flow
 -----------
 
 The scheduler in ctrl grants one ready context when the transform engine can
-take a load, and at most one grant every two cycles. det_track then starts the
+take a load, and at most one grant every three cycles, because the engine
+sees the window start two cycles after the grant decision. det_track then starts the
 window in dechirp and the engine with the context's start sample, spreading
 factor and frequency correction. The dechirp reads the samples in two streams,
 i and i + N/2, one sample a stream a cycle, and writes one memory word a cycle

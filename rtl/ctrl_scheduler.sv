@@ -20,6 +20,7 @@ module ctrl_scheduler
   logic [4:0]  first_any;
   logic [4:0]  choice;
   logic        grant;
+  logic        grant_held;
 
   function automatic logic [4:0] lowest_set(input logic [31:0] request);
     logic [4:0] index;
@@ -51,16 +52,19 @@ module ctrl_scheduler
   // ---------------------------------------------------------------------------
   // Grant
   // ---------------------------------------------------------------------------
-  // No grant follows a grant directly, because ctx_ready drops for the
-  // granted context only in the cycle after grant_valid.
-  assign grant = load_ready && !grant_valid && (ctx_ready != 32'd0);
+  // Two cycles pass between grants, because the window starts a cycle after
+  // grant_valid and load_ready falls a cycle after that. An earlier grant
+  // would reach an engine that no longer takes a load.
+  assign grant = load_ready && !grant_valid && !grant_held && (ctx_ready != 32'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grant_valid   <= 1'b0;
+      grant_held    <= 1'b0;
       grant_context <= 5'd31;
     end else begin
       grant_valid <= grant;
+      grant_held  <= grant_valid;
       if (grant) begin
         grant_context <= choice;
       end

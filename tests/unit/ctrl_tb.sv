@@ -174,6 +174,7 @@ module ctrl_tb;
   // ctx_ready behaves as det_track's does: a granted context drops from the
   // cycle after its grant and returns some cycles later.
   bit       scheduler_test = 1'b0;
+  bit       grant_before   = 1'b0;
   int       grants = 0;
   int       last_grant = 31;
   int       release_wait [32];
@@ -193,9 +194,11 @@ module ctrl_tb;
       automatic logic [31:0] ready_now = ctx_ready;
       automatic bit          load_now  = load_ready;
       automatic bit          grant_now = grant_valid;
+      automatic bit          held_now  = grant_before;
       automatic int          expected  = next_in_turn(ready_now, last_grant);
+      grant_before = grant_now;
       @(negedge clk);
-      if (load_now && !grant_now && (ready_now != 32'd0)) begin
+      if (load_now && !grant_now && !held_now && (ready_now != 32'd0)) begin
         check(grant_valid && (int'(grant_context) == expected), "round-robin grant");
         last_grant = expected;
         grants++;
@@ -453,7 +456,7 @@ module ctrl_tb;
     check(timestamp == 32'd6, "PPS held high through reset");
     expect_read(8'h02, 32'h0000_00FF, "CHANNEL_ENABLE after reset");
 
-    // Round robin, one grant in two cycles
+    // Round robin, one grant in three cycles
     @(negedge clk);
     check(grant_valid == 1'b0, "no grant while idle");
     ctx_ready  = 32'hFFFF_FFFF;
