@@ -1,0 +1,54 @@
+// ============================================================================
+// reset_ctrl.sv
+// Domain resets of the core
+// ============================================================================
+
+module reset_ctrl (
+  input  logic clk,
+  input  logic smp_clk,
+  input  logic hclk,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic bist_active,
+  output logic chip_rst_n,
+  output logic func_rst_n,
+  output logic smp_rst_n,
+  output logic hclk_rst_n
+);
+
+  logic func_hold_n;
+
+  // Core clock domain
+  reset_sync u_chip_sync (
+    .clk        (clk),
+    .arst_n     (rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_n      (chip_rst_n)
+  );
+
+  // A BIST run holds every functional unit in reset, and the sample-link and
+  // host-link domains follow through their own synchronizers. In test mode
+  // the pad drives the reset so that scan shift cannot disturb it.
+  assign func_hold_n = chip_rst_n & ~bist_active;
+  assign func_rst_n  = test_mode ? rst_n : func_hold_n;
+
+  // Sample-link domain
+  reset_sync u_smp_sync (
+    .clk        (smp_clk),
+    .arst_n     (func_rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_n      (smp_rst_n)
+  );
+
+  // Host-link domain
+  reset_sync u_hclk_sync (
+    .clk        (hclk),
+    .arst_n     (func_rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_n      (hclk_rst_n)
+  );
+
+endmodule
