@@ -33,7 +33,8 @@ module dec_record_writer
   // on rec_wr_en in this cycle, because rec_free only shows a write in the
   // cycle after it.
   logic        decoder_pending;
-  logic        readback_pending;
+  logic [1:0]  readback_count;
+  logic        readback_room;
   logic [6:0]  outstanding;
   logic [7:0]  room;
   logic        decoder_fits;
@@ -42,6 +43,14 @@ module dec_record_writer
   logic        decoder_accept;
   logic        readback_accept;
   logic [1:0]  drops;
+  logic        output_free;
+  logic        load_decoder;
+  logic        load_readback;
+
+  // Register frames can arrive every seven core cycles, faster than one
+  // record leaves while a decoder record is being written, so two readbacks
+  // are queued.
+  assign readback_room   = (readback_count != 2'd2) || load_readback;
 
   // The three fits are formed side by side to keep the admission short
   assign room            = {1'b0, rec_free} - {1'b0, outstanding};
@@ -49,7 +58,7 @@ module dec_record_writer
   assign readback_fits   = !room[7] && (room >= {1'b0, READBACK_LENGTH});
   assign both_fit        = !room[7] && (room >= {4'd0, record_length} + {1'b0, READBACK_LENGTH});
   assign decoder_accept  = record_offer && !decoder_pending && decoder_fits;
-  assign readback_accept = rb_valid && !readback_pending && (decoder_accept ? both_fit : readback_fits);
+  assign readback_accept = rb_valid && readback_room && (decoder_accept ? both_fit : readback_fits);
   assign drops           = {1'b0, record_offer && !decoder_accept} + {1'b0, rb_valid && !readback_accept};
   assign record_idle     = !decoder_pending;
 
@@ -58,80 +67,78 @@ module dec_record_writer
   // ---------------------------------------------------------------------------
   logic [71:0] decoder_record;
   logic [3:0]  decoder_length;
-  logic [47:0] readback_record;
+  logic [47:0] readback_queue [2];
+  logic        readback_slot;
 
-  // A free slot loads every offer, and only an accepted one marks it
+  assign readback_slot = (readback_count == 2'd2) || ((readback_count == 2'd1) && !load_readback);
+
+  // A free decoder slot loads every offer, and only an accepted one marks it
   // pending. This keeps the wide load enable off the admission path.
   always_ff @(posedge clk) begin
     if (record_offer && !decoder_pending) begin
       decoder_record <= record_bytes;
       decoder_length <= record_length;
     end
-    if (rb_valid && !readback_pending) begin
-      readback_record <= {RECORD_READBACK, rb_addr, rb_data};
+    if (load_readback) begin
+      readback_queue[0] <= readback_queue[1];
+    end
+    if (readback_accept) begin
+      readback_queue[readback_slot] <= {RECORD_READBACK, rb_addr, rb_data};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decoder_pending <= 1'b0;
+      readback_count  <= 2'd0;
+    end else begin
+      if (decoder_accept) begin
+        decoder_pending <= 1'b1;
+      end else if (load_decoder) begin
+        decoder_pending <= 1'b0;
+      end
+
+      if (readback_accept && !load_readback) begin
+        readback_count <= readback_count + 2'd1;
+      end else if (load_readback && !readback_accept) begin
+        readback_count <= readback_count - 2'd1;
+      end
     end
   end
 
   // ---------------------------------------------------------------------------
   // Byte output, decoder record first
   // ---------------------------------------------------------------------------
-  logic       writing;
-  logic       writing_decoder;
-  logic [3:0] byte_index;
-  logic [3:0] last_index;
-  logic [7:0] next_byte;
-  logic       finish;
+  // The next record is loaded while the last byte of the current one leaves,
+  // so records follow each other without an idle cycle.
+  logic [71:0] output_bytes;
+  logic [3:0]  output_left;
 
-  assign last_index = writing_decoder ? (decoder_length - 4'd1) : 4'd5;
-  assign finish     = writing && (byte_index == last_index);
-
-  always_comb begin
-    next_byte = 8'd0;
-    for (int k = 0; k < 9; k++) begin
-      if (byte_index == 4'(k)) begin
-        if (writing_decoder) begin
-          next_byte = decoder_record[71 - 8*k -: 8];
-        end else if (k < 6) begin
-          next_byte = readback_record[47 - 8*k -: 8];
-        end
-      end
-    end
-  end
+  assign output_free   = (output_left == 4'd0) || (output_left == 4'd1);
+  assign load_decoder  = output_free && decoder_pending;
+  assign load_readback = output_free && !decoder_pending && (readback_count != 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      decoder_pending  <= 1'b0;
-      readback_pending <= 1'b0;
-      writing          <= 1'b0;
-      writing_decoder  <= 1'b0;
-      byte_index       <= 4'd0;
-      rec_wr_en        <= 1'b0;
-      rec_wr_data      <= 8'd0;
+      output_bytes <= 72'd0;
+      output_left  <= 4'd0;
+      rec_wr_en    <= 1'b0;
+      rec_wr_data  <= 8'd0;
     end else begin
-      rec_wr_en <= writing;
-      if (writing) begin
-        rec_wr_data <= next_byte;
-        byte_index  <= byte_index + 4'd1;
+      rec_wr_en <= (output_left != 4'd0);
+      if (output_left != 4'd0) begin
+        rec_wr_data <= output_bytes[71:64];
       end
 
-      if (finish) begin
-        writing <= 1'b0;
-      end else if (!writing && (decoder_pending || readback_pending)) begin
-        writing         <= 1'b1;
-        writing_decoder <= decoder_pending;
-        byte_index      <= 4'd0;
-      end
-
-      if (decoder_accept) begin
-        decoder_pending <= 1'b1;
-      end else if (finish && writing_decoder) begin
-        decoder_pending <= 1'b0;
-      end
-
-      if (readback_accept) begin
-        readback_pending <= 1'b1;
-      end else if (finish && !writing_decoder) begin
-        readback_pending <= 1'b0;
+      if (load_decoder) begin
+        output_bytes <= decoder_record;
+        output_left  <= decoder_length;
+      end else if (load_readback) begin
+        output_bytes <= {readback_queue[0], 24'd0};
+        output_left  <= 4'(READBACK_LENGTH);
+      end else if (output_left != 4'd0) begin
+        output_bytes <= {output_bytes[63:0], 8'd0};
+        output_left  <= output_left - 4'd1;
       end
     end
   end

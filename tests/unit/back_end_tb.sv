@@ -868,6 +868,8 @@ module back_end_tb;
     // Readback records
     readback(8'h12, 32'hCAFE_0012);
     wait_cycles(20);
+    // Four readbacks in consecutive cycles: one is written at once, two are
+    // queued behind it, and the fourth finds the queue full
     @(posedge clk);
     manual_valid <= 1'b1;
     manual_addr  <= 8'h01;
@@ -876,13 +878,21 @@ module back_end_tb;
     manual_addr  <= 8'h02;
     manual_data  <= 32'h3333_4444;
     @(posedge clk);
+    manual_addr  <= 8'h03;
+    manual_data  <= 32'h5555_6666;
+    @(posedge clk);
+    manual_addr  <= 8'h04;
+    manual_data  <= 32'h7777_8888;
+    @(posedge clk);
     manual_valid <= 1'b0;
-    wait_cycles(20);
-    if (readbacks.size() != 2 || readbacks[0] != {RECORD_READBACK, 8'h12, 32'hCAFE_0012}
-        || readbacks[1] != {RECORD_READBACK, 8'h01, 32'h1111_2222}) begin
+    wait_cycles(40);
+    if (readbacks.size() != 4 || readbacks[0] != {RECORD_READBACK, 8'h12, 32'hCAFE_0012}
+        || readbacks[1] != {RECORD_READBACK, 8'h01, 32'h1111_2222}
+        || readbacks[2] != {RECORD_READBACK, 8'h02, 32'h3333_4444}
+        || readbacks[3] != {RECORD_READBACK, 8'h03, 32'h5555_6666}) begin
       fail("readback records");
     end
-    if (count_dropped != 1) fail("readback offered while one is pending is not dropped");
+    if (count_dropped != 1) fail("readback offered to a full queue is not dropped");
     readbacks.delete();
 
     // SF7, every coding rate, one context
