@@ -233,7 +233,7 @@ every memory BIST run, so the configuration must be written again after BIST.
    0x01     CONTROL          RW      0x00000000    [0] run: windows are scheduled only while 1
    0x02     CHANNEL_ENABLE   RW      0x000000FF    [7:0] one bit per channel
    0x03     SF_ENABLE        RW      0x0000000F    [3:0] SF7 to SF10
-   0x04     DETECT           RW      0x00000440    [7:0] threshold, [11:8] preamble_min (1 to 8)
+   0x04     DETECT           RW      0x00000440    [7:0] threshold, [11:8] preamble_min, 1 to 8 (0 is stored as 1, above 8 as 8)
    0x05     SYNC_WORD        RW      0x00000034    [7:0] sync word
    0x06     IRQ_ENABLE       RW      0x00000000    [5:0] one bit per IRQ_STATUS bit
    0x07     IRQ_STATUS       RW1C    0x00000000    [0] status record, [1] record dropped, [2] sample lost, [3] link error, [4] packet refused, [5] header error

@@ -121,8 +121,14 @@ module ctrl
           cfg_sf_enable <= reg_wdata[3:0];
         end
         ADDR_DETECT: begin
-          cfg_threshold    <= reg_wdata[7:0];
-          cfg_preamble_min <= reg_wdata[11:8];
+          cfg_threshold <= reg_wdata[7:0];
+          if (reg_wdata[11:8] == 4'd0) begin
+            cfg_preamble_min <= 4'd1;
+          end else if (reg_wdata[11:8] > 4'd8) begin
+            cfg_preamble_min <= 4'd8;
+          end else begin
+            cfg_preamble_min <= reg_wdata[11:8];
+          end
         end
         ADDR_SYNC_WORD: begin
           cfg_sync_word <= reg_wdata[7:0];
