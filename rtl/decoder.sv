@@ -11,7 +11,6 @@ module decoder
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
   /* verilator lint_on SYNCASYNCNET */
-  input  logic        test_mode,
 
   input  logic [31:0] rb_data,
   input  logic [7:0]  rb_addr,
@@ -69,20 +68,6 @@ module decoder
   } state_t;
 
   state_t state;
-
-  // ---------------------------------------------------------------------------
-  // Datapath clock
-  // ---------------------------------------------------------------------------
-  // The datapath registers only load during a request, so their clock is
-  // stopped in the long idle stretches between blocks.
-  logic datapath_clk;
-
-  clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (dec_req || (state != IDLE)),
-    .test_enable (test_mode),
-    .gated_clk   (datapath_clk)
-  );
 
   // ---------------------------------------------------------------------------
   // Job
@@ -314,7 +299,7 @@ module decoder
     end
   end
 
-  always_ff @(posedge datapath_clk) begin
+  always_ff @(posedge clk) begin
     if (return_valid[1]) begin
       llr[6*return_symbol[1] +: 6] <= returned_llr;
     end
@@ -324,7 +309,7 @@ module decoder
   end
 
   dec_hamming u_hamming (
-    .clk       (datapath_clk),
+    .clk       (clk),
     .rst_n     (rst_n),
     .start     ((state == GATHER_WAIT) && !returns_pending),
     .code_rate (code_rate),
@@ -414,7 +399,7 @@ module decoder
   // ---------------------------------------------------------------------------
   // Job fields, updated in place and returned
   // ---------------------------------------------------------------------------
-  always_ff @(posedge datapath_clk) begin
+  always_ff @(posedge clk) begin
     if (state == IDLE) begin
       if (dec_req) begin
         job_header      <= dec_header;

@@ -381,7 +381,6 @@ module demod_core
   decoder u_decoder (
     .clk                   (clk),
     .rst_n                 (func_rst_n),
-    .test_mode             (test_mode),
     .rb_data               (rb_data),
     .rb_addr               (rb_addr),
     .rb_valid              (rb_valid),
