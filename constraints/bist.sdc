@@ -1,0 +1,32 @@
+# ============================================================================
+# bist.sdc
+# Memory BIST mode
+# ============================================================================
+
+set core_period 8.695
+
+# ----------------------------------------------------------------------------
+# Clocks and interfaces
+# ----------------------------------------------------------------------------
+source constraints/core_clock.sdc
+source constraints/sample_link.sdc
+source constraints/host_link.sdc
+source constraints/tap.sdc
+source constraints/interrupt.sdc
+source constraints/margins.sdc
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Functional clocks through both test multiplexers. The BIST select has no
+# timing arc in the macro views, so both macro ports are timed as in func.
+set_case_analysis 0 [get_ports test_mode]
+# Scan flops take their functional data
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Board and asynchronous inputs
+# ----------------------------------------------------------------------------
+source constraints/board.sdc
+source constraints/async_inputs.sdc
+source constraints/scan_data.sdc
