@@ -1,0 +1,156 @@
+# ============================================================================
+# Makefile
+# Synthesis, layout stages and checks of alnwick_demod
+# ============================================================================
+
+include tools/tools.mk
+
+TOP       := alnwick_demod
+FLOW      := build/flow
+SIGNOFF   := signoff/$(TOP).toml
+RTL       := rtl/demod_pkg.sv $(filter-out rtl/demod_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC       := $(sort $(wildcard constraints/*.sdc))
+MODES     := func shift capture bist
+LIBRARIES := flow/settings.tcl flow/libraries.tcl
+
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: all synth floorplan place ci-flow ci-flow-case eqcheck early check-floorplan \
+        check-floorplan-case cell-counts power-sources picture ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage reruns when the content of its inputs changes, not their dates. Its
+# stamp holds their hashes and is rewritten only when one of them differs.
+$(FLOW)/%/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth: $(FLOW)/synth/$(TOP).v
+
+$(FLOW)/synth/inputs.sha: $(RTL) $(SDC) tools/synth.tcl
+
+$(FLOW)/synth/$(TOP).v: $(FLOW)/synth/inputs.sha
+	rm -rf $(FLOW)/synth/stages
+	$(SYNTH_RUN) $(FLOW)/synth constraints/func.sdc $(RTL) > $(FLOW)/synth/log.txt 2>&1
+
+# Cells by unit, from a second run that groups the cells into their modules
+cell-counts: $(FLOW)/counts/units.txt
+
+$(FLOW)/counts/inputs.sha: $(RTL) $(SDC) tools/synth.tcl
+
+$(FLOW)/counts/units.txt: $(FLOW)/counts/inputs.sha scripts/unit_counts.py
+	SYNTH_GROUPED=1 $(SYNTH_RUN) $(FLOW)/counts constraints/func.sdc $(RTL) > $(FLOW)/counts/log.txt 2>&1
+	python3 scripts/unit_counts.py $(FLOW)/counts/grouped.v > $@
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+# Each stage reads the database of the one before and writes its own DEF and
+# database under $(FLOW)/STAGE.
+define stage
+$(FLOW)/$(1)/inputs.sha: flow/$(1).tcl $(LIBRARIES) $(2) $(3)
+
+$(FLOW)/$(1)/$(TOP).def: $(FLOW)/$(1)/inputs.sha
+	NETLIST=$(FLOW)/synth/$(TOP).v $(PNR_RUN) -log $(FLOW)/$(1)/log.txt flow/$(1).tcl > /dev/null
+endef
+
+$(eval $(call stage,floorplan,$(FLOW)/synth/$(TOP).v))
+$(eval $(call stage,macros,$(FLOW)/floorplan/$(TOP).def))
+$(eval $(call stage,scan_swap,$(FLOW)/macros/$(TOP).def,flow/scan_clocks.tcl))
+$(eval $(call stage,grid,$(FLOW)/scan_swap/$(TOP).def))
+$(eval $(call stage,place,$(FLOW)/grid/$(TOP).def,flow/timing.tcl $(SDC)))
+$(eval $(call stage,stitch,$(FLOW)/place/$(TOP).def,flow/scan_clocks.tcl))
+$(eval $(call stage,repair,$(FLOW)/stitch/$(TOP).def,flow/timing.tcl flow/report.tcl $(SDC)))
+
+floorplan: $(FLOW)/grid/$(TOP).def
+place: $(FLOW)/repair/$(TOP).def
+
+# ----------------------------------------------------------------------------
+# CI flow
+# ----------------------------------------------------------------------------
+# Through global placement and the scan stitch. Every mode's constraints must
+# match the design and leave no endpoint unconstrained, the macros must be
+# legal and every supply pin on a connected grid.
+ci-flow: $(FLOW)/stitch/$(TOP).def $(FLOW)/stitch/$(TOP).v
+	for mode in $(MODES); do \
+	    log=$(FLOW)/stitch/check_$$mode.txt; \
+	    MODE=$$mode $(PNR_RUN) -log $$log flow/check.tcl > /dev/null || { grep FAULT $$log; exit 1; }; \
+	    if grep "WARNING STA-" $$log; then echo "$$mode: constraints name objects that match nothing"; exit 1; fi; \
+	done
+
+$(FLOW)/stitch/$(TOP).v: $(FLOW)/stitch/$(TOP).def
+
+# The flow checks must fail on the broken case kept under tests/cases.
+ci-flow-case: $(FLOW)/stitch/$(TOP).def
+	log=$(FLOW)/stitch/check_case.txt; \
+	if MODE=func CHECK_CASE=tests/cases/flow_broken.tcl $(PNR_RUN) -log $$log flow/check.tcl > /dev/null \
+	    && ! grep -q "WARNING STA-" $$log; then \
+	    echo "the flow checks passed a broken design"; exit 1; \
+	else \
+	    grep "FAULT\|WARNING STA-" $$log; echo "the flow checks failed the broken design, as they must"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Equivalence of the stitched netlist with the RTL
+# ----------------------------------------------------------------------------
+eqcheck: $(FLOW)/stitch/$(TOP).v
+	$(EQUIV_RUN) $(FLOW)/equiv $(FLOW)/stitch/$(TOP).v $(FLOW)/synth/stages $(RTL)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+early: $(FLOW)/stitch/$(TOP).def
+	signoff run $(SIGNOFF) --early $(FLOW)/stitch/$(TOP).def
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+check-floorplan: $(FLOW)/stitch/$(TOP).def
+	CHECK_DEF=$(FLOW)/stitch/$(TOP).def openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# The check must fail on the bad case kept under tests/cases.
+check-floorplan-case: $(FLOW)/stitch/$(TOP).def
+	if CHECK_DEF=$(FLOW)/stitch/$(TOP).def CHECK_CASE=tests/cases/floorplan_broken.tcl \
+	    openroad -exit -no_splash scripts/check_floorplan.tcl; then \
+	    echo "check_floorplan passed a broken floorplan"; exit 1; \
+	else \
+	    echo "check_floorplan failed the broken floorplan, as it must"; \
+	fi
+
+# Feed points of the core ring at the supply pads, for power.sources
+power-sources: $(FLOW)/grid/$(TOP).def
+	SOURCES_DEF=$< openroad -exit -no_splash scripts/power_sources.tcl | grep '^sources'
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+picture: doc/layout.png
+
+doc/layout.png: $(FLOW)/repair/$(TOP).def scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$(abspath $@) \
+	    openroad -exit -no_splash scripts/layout_image.tcl > $(FLOW)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+ci:
+	signoff run $(SIGNOFF) --only lock,design,bench
+	$(MAKE) ci-flow
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-case
+	$(MAKE) ci-flow-case
+
+clean:
+	rm -rf $(FLOW)

@@ -1,0 +1,100 @@
+# ============================================================================
+# settings.tcl
+# Layout settings by stage
+# ============================================================================
+
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set top      alnwick_demod
+set flow_dir build/flow
+
+# ----------------------------------------------------------------------------
+# Floorplan and pads
+# ----------------------------------------------------------------------------
+set target_utilization 0.52
+set core_grid          30.24  ;# common multiple of the 0.48 um site and 3.78 um row
+set core_ring_space    35.0   ;# core edge to pad ring, holds the core ring
+set seal_margin        40.0   ;# die edge to pad ring
+set pad_depth          180.0
+set pad_width          80.0
+set clock_pad_gap      10.0   ;# filler between the clk pad and the corner
+
+# Pads by edge, in rising coordinate (west and east edges south to north,
+# south and north edges west to east).
+set pads(west) {
+    u_pad_iovdd_west_0 u_pad_smp_data_0 u_pad_smp_data_1 u_pad_smp_data_2
+    u_pad_smp_data_3 u_pad_vdd_west_0 u_pad_smp_clk u_pad_smp_frame
+    u_pad_vss_west_0 u_pad_smp_data_4 u_pad_smp_data_5 u_pad_smp_data_6
+    u_pad_smp_data_7 u_pad_iovss_west_0
+}
+set pads(east) {
+    u_pad_iovdd_east_0 u_pad_host_data_0 u_pad_host_data_1 u_pad_host_data_2
+    u_pad_host_data_3 u_pad_vdd_east_0 u_pad_host_clk u_pad_host_valid
+    u_pad_host_ready u_pad_vss_east_0 u_pad_host_data_4 u_pad_host_data_5
+    u_pad_host_data_6 u_pad_host_data_7 u_pad_iovss_east_0
+}
+set pads(south) {
+    u_pad_iovdd_south_0 u_pad_vdd_south_0 u_pad_tck u_pad_tms u_pad_tdi
+    u_pad_tdo u_pad_vss_south_0 u_pad_trst_n u_pad_rst_n u_pad_vdd_south_1
+    u_pad_test_mode u_pad_scan_en u_pad_vss_south_1 u_pad_iovss_south_0
+}
+set pads(north) {
+    u_pad_iovdd_north_0 u_pad_vdd_north_0 u_pad_pps u_pad_vss_north_0
+    u_pad_irq u_pad_vdd_north_1 u_pad_vss_north_1 u_pad_iovss_north_0
+    u_pad_clk
+}
+set io_fillers {
+    sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+    sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+
+# ----------------------------------------------------------------------------
+# Macro placement
+# ----------------------------------------------------------------------------
+set edge_strip      40.0   ;# west and east strips for smp_rx and host_tx
+set macro_halo      20.0   ;# halo on the sides without pins
+set pin_channel     60.0   ;# channel between two macros facing each other
+set transform_band  420.0  ;# band between the two transform buffers
+set row_clearance   2.0    ;# rows cut above and below each macro
+set sample_macro    RM_IHPSG13_1P_512x64_c2_bm_bist
+set context_macro   RM_IHPSG13_1P_64x64_c2_bm_bist
+set soft_macro      RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set ring_width      10.0
+set ring_spacing    5.0
+set ring_offset     4.0
+set rail_width      0.44
+set top1_width      4.0
+set top1_pitch      60.48
+set top1_offset     15.0
+set top2_width      4.0
+set top2_pitch      60.48
+set top2_offset     15.0
+# Metal5 straps over the SRAMs are close enough that every macro's VDD!,
+# VDDARRAY! and VSS! pins are crossed in either orientation. They take about
+# 30% of the Metal5 tracks there, which leaves over 300 tracks on each
+# 512x64 for the buses that cross it.
+set macro_strap_width  2.0
+set macro_strap_pitch  15.0
+set macro_strap_offset 2.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set all_modes       {func capture shift bist}
+set place_density   0.60
+set place_seed      1
+set setup_margin    0.0
+set signal_layers   Metal1-Metal5
+set clock_layers    Metal3-Metal5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains     8
+set scan_flop       sg13g2_sdfrbpq_1
+set scan_flops      sg13g2_sdfrbpq_*  ;# any size that repair may give it
+set plain_flop      sg13g2_dfrbpq_1
+set lockup_latch    sg13g2_dllrq_1
