@@ -1,0 +1,173 @@
+# ============================================================================
+# alnwick_demod.toml
+# Sign-off configuration of the chip
+# ============================================================================
+
+include = "signoff/alnwick_demod.limits.toml"
+design  = "design.json"
+
+# The full run reads the platform's views of the kit by default and leaves
+# out the pads' LEF when it reads a DEF, so the list names it.
+[platform]
+lef = [
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+]
+
+[files]
+synth = "build/flow/synth/alnwick_demod.v"
+def   = "build/flow/final/alnwick_demod.def"
+gds   = "build/flow/final/alnwick_demod.gds"
+
+# ----------------------------------------------------------------------------
+# Corners: the pads' own Liberty beside the kit's cells
+# ----------------------------------------------------------------------------
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ----------------------------------------------------------------------------
+# Supply feed points
+# ----------------------------------------------------------------------------
+# Points on the core ring in front of the six VDD and six VSS core pads, and
+# on the rails of the I/O supply pads, for the 2,721.60 um die of R02 to R07.
+# `make power-sources` prints them anew for the floorplan in the build.
+[power]
+sources.VDD = [["TopMetal1", 2473.44, 1057.00], ["TopMetal2", 631.00, 2473.44], ["TopMetal2", 1727.00, 2473.44], ["TopMetal2", 464.00, 248.16], ["TopMetal2", 1768.00, 248.16], ["TopMetal1", 248.16, 1116.00]]
+sources.VSS = [["TopMetal1", 2458.44, 1665.00], ["TopMetal2", 1179.00, 2458.44], ["TopMetal2", 2001.00, 2458.44], ["TopMetal2", 1279.00, 263.16], ["TopMetal2", 2257.00, 263.16], ["TopMetal1", 263.16, 1605.00]]
+sources.IOVDD = [["TopMetal2", 2574.75, 296.00], ["TopMetal2", 357.00, 2574.75], ["TopMetal2", 301.00, 146.25], ["TopMetal2", 146.25, 301.00]]
+sources.IOVSS = [["TopMetal2", 2633.75, 2426.00], ["TopMetal2", 2275.00, 2633.75], ["TopMetal2", 2420.00, 87.25], ["TopMetal2", 87.25, 2420.00]]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Tester budgets on the link pins in test modes
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = ["smp_frame", "smp_data*", "host_ready"]
+modes     = ["shift", "capture"]
+input_pct = [10.0, 30.0]
+
+[[timing.port]]
+name       = ["host_clk", "host_valid", "host_data*", "irq"]
+modes      = ["shift", "capture"]
+output_pct = [0.0, 10.0]
+
+# ----------------------------------------------------------------------------
+# Board loads on the output pads
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name    = "*"
+load_ff = 5000.0
+
+[[timing.macro_pin]]
+name   = ["u_pad_host_clk/pad", "u_pad_host_valid/pad", "u_pad_host_data_*/pad", "u_pad_tdo/pad", "u_pad_irq/pad"]
+reason = "the board load of 5 pF lies beyond the pads' Liberty limit of about 2.6 pF, though within their timing tables"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = []
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock tree"
+
+# ----------------------------------------------------------------------------
+# Crossings and asynchronous inputs
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["pps"]
+reason = "GPS pulse per second from an outside pin"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_smp_rx.u_fifo.write_gray", "u_core.u_smp_rx.u_fifo.read_gray"]
+reason = "Gray pointers of the sample FIFO, one synchronizer a bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_smp_rx.u_error_event.toggle", "u_core.u_smp_rx.u_lost_event.toggle"]
+reason = "link error and lost-sample events, sent as toggles into the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_tap.bist_req", "u_core.u_mbist.bist_done", "u_core.u_mbist.running", "u_core.u_mbist.u_req_sync.q"]
+reason = "TAP request and BIST acknowledge between the test clock and the core clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_smp_rx.u_fifo.entries"]
+reason = "sample FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_mbist.bist_fail"]
+reason = "BIST fail bits, held while the TAP reads them behind the synchronized done flag"
+
+[[crossing]]
+scheme   = "reset"
+from     = ["rst_n"]
+modes    = ["func", "bist"]
+gated_by = ["u_core.u_mbist.running"]
+reason   = "chip reset, asserted at once and released through one synchronizer a domain, and held while the BIST runs"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core.u_reset_ctrl.u_chip_sync.stage2", "u_core.u_reset_ctrl.u_smp_sync.stage2", "u_core.u_mbist.running"]
+reason = "core reset and BIST hold, taken into the sample and host domains through their own synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift", "capture"]
+reason = "in test mode the reset pad drives every asynchronous reset straight, as scan needs"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "TAP reset, asynchronous to every clock as IEEE 1149.1 has it, and it resets the TAP alone"
