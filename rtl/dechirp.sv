@@ -165,7 +165,16 @@ module dechirp
     end
   end
 
-  assign fetched_word = buf_rd_data[64 * channel +: 64];
+  // Channel select with constant slices only, so that every tool reads the
+  // same multiplexer (a computed slice base is a signed shift to some).
+  always_comb begin
+    fetched_word = 64'd0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (channel == 3'(c)) begin
+        fetched_word = buf_rd_data[64*c +: 64];
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Point sequence

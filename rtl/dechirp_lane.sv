@@ -45,7 +45,11 @@ module dechirp_lane
   end
 
   always_ff @(posedge clk) begin
-    picked <= held_word[16 * pick_position +: 16];
+    for (int k = 0; k < 4; k++) begin
+      if (pick_position == 2'(k)) begin
+        picked <= held_word[16*k +: 16];
+      end
+    end
   end
 
   // Lane A picks one cycle ahead of lane B, because its word arrives first.

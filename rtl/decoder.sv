@@ -300,11 +300,15 @@ module decoder
   end
 
   always_ff @(posedge clk) begin
-    if (return_valid[1]) begin
-      llr[6*return_symbol[1] +: 6] <= returned_llr;
+    for (int j = 0; j < 8; j++) begin
+      if (return_valid[1] && (return_symbol[1] == 3'(j))) begin
+        llr[6*j +: 6] <= returned_llr;
+      end
     end
-    if ((state == SCORE) && hamming_done) begin
-      nibbles[4*codeword +: 4] <= decoded;
+    for (int c = 0; c < 10; c++) begin
+      if ((state == SCORE) && hamming_done && (codeword == 4'(c))) begin
+        nibbles[4*c +: 4] <= decoded;
+      end
     end
   end
 

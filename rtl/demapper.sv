@@ -139,8 +139,10 @@ module demapper
   end
 
   always_ff @(posedge clk) begin
-    if (diff_valid) begin
-      llr_word[6*diff_bit +: 6] <= llr;
+    for (int b = 0; b < BITS; b++) begin
+      if (diff_valid && (diff_bit == 4'(b))) begin
+        llr_word[6*b +: 6] <= llr;
+      end
     end
   end
 
