@@ -30,6 +30,7 @@
     "rtl/mbist.sv",
     "rtl/mbist_collar.sv",
     "rtl/reset_ctrl.sv",
+    "rtl/reset_mux.sv",
     "rtl/reset_sync.sv",
     "rtl/scan_tail.sv",
     "rtl/smp_buffer.sv",

@@ -31,7 +31,13 @@ module reset_ctrl (
   // host-link domains follow through their own synchronizers. In test mode
   // the pad drives the reset so that scan shift cannot disturb it.
   assign func_hold_n = chip_rst_n & ~bist_active;
-  assign func_rst_n  = test_mode ? rst_n : func_hold_n;
+
+  reset_mux u_func_mux (
+    .func_rst_n (func_hold_n),
+    .test_rst_n (rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (func_rst_n)
+  );
 
   // Sample-link domain
   reset_sync u_smp_sync (

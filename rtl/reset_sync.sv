@@ -25,6 +25,11 @@ module reset_sync (
   end
 
   // Scan controls every asynchronous reset straight from the pad
-  assign rst_n = test_mode ? test_rst_n : stage2;
+  reset_mux u_test_mux (
+    .func_rst_n (stage2),
+    .test_rst_n (test_rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (rst_n)
+  );
 
 endmodule
