@@ -18,6 +18,8 @@ from alnwick import chirp, dsp, receiver
 CASES_DIR = os.path.join(os.path.dirname(harness.MODEL), "tests", "cases")
 NAMES = ("decode_sf7_sf8", "decode_sf9_sf10", "back_to_back", "in_flight", "workload",
          "backpressure", "framing")
+EVERY_CHANNEL = ("in_flight", "workload", "backpressure")
+CHANNELS = gen_cases.built_channels()
 
 
 # -----------------------------------------------------------------------------
@@ -78,6 +80,9 @@ def check_format(root):
         assert all(re.fullmatch(r"[0-9A-F]{2} [0-9A-F]{8}", line) for line in writes)
         assert writes[-1] == "01 00000001", f"{name}: CONTROL is not the last write"
 
+        assert mask >> CHANNELS == 0, f"{name}: channels {mask:02X} beyond the {CHANNELS} built"
+        if name in EVERY_CHANNEL:
+            assert mask == (1 << CHANNELS) - 1, f"{name}: channels {mask:02X}, not every built one"
         for c in range(8):
             path = os.path.join(folder, f"stream_{c}.hex")
             assert os.path.exists(path) == bool((mask >> c) & 1), f"{name}: stream {c}"
@@ -101,7 +106,10 @@ def check_format(root):
 def test_format():
     """Case files follow the agreed layout (banner, CONTROL last, W hex words a stream, records).
 
-    Seen to fail with bad_format, which drops a digit from one sample word in a copy.
+    Streams lie on built channels only, and in_flight, workload and backpressure use them all.
+
+    Seen to fail with bad_format, which drops a digit from one sample word in a copy, and
+    with bad_format_channels, which leaves out the top channel of the workload.
     """
     check_format(CASES_DIR)
 
@@ -114,6 +122,21 @@ def bad_format():
         lines = open(path).read().splitlines()
         lines[3] = lines[3][1:]
         open(path, "w").write("\n".join(lines) + "\n")
+        check_format(copy)
+
+
+def bad_format_channels():
+    """The workload without its top channel, as if built for one channel fewer."""
+    with tempfile.TemporaryDirectory() as scratch:
+        copy = os.path.join(scratch, "cases")
+        shutil.copytree(CASES_DIR, copy)
+        folder = os.path.join(copy, "workload")
+        os.remove(os.path.join(folder, f"stream_{CHANNELS - 1}.hex"))
+        path = os.path.join(folder, "params.txt")
+        mask = (1 << (CHANNELS - 1)) - 1
+        text = re.sub(r"(?m)^(channels\s+)\S+$", lambda match: f"{match.group(1)}{mask:02X}",
+                      open(path).read())
+        open(path, "w").write(text)
         check_format(copy)
 
 
@@ -136,7 +159,7 @@ def check_float_datapath(process):
     try:
         receiver.process_window = process
         for make in gen_cases.CASES:
-            case = make()
+            case = make(CHANNELS)
             gen_cases.check_case(case, gen_cases.run_case(case)[2])
     except SystemExit as error:
         raise AssertionError(str(error)[:200]) from None
@@ -160,8 +183,8 @@ def bad_float_datapath():
 # -----------------------------------------------------------------------------
 # Refusal clear of other slot events
 # -----------------------------------------------------------------------------
-def check_refusal(start):
-    case = gen_cases.in_flight(start)
+def check_refusal(start=None):
+    case = gen_cases.in_flight(CHANNELS, start)
     model = gen_cases.run_case(case)[2]
     assert model.counters.packets_refused == 1, "no refusal"
     try:
@@ -173,13 +196,14 @@ def check_refusal(start):
 def test_refusal_margin():
     """The in_flight refusal lies at least 256 samples from every slot allocation and release.
 
-    Seen to fail with bad_refusal_margin, which starts the SF9 packet 400 samples later.
+    Seen to fail with bad_refusal_margin, which starts the refused SF9 packet 300 samples later.
     """
-    check_refusal(200)
+    check_refusal()
 
 
 def bad_refusal_margin():
-    check_refusal(600)
+    refused_start = gen_cases.in_flight(CHANNELS).refused[0][1]
+    check_refusal(refused_start + 300)
 
 
 if __name__ == "__main__":

@@ -514,6 +514,9 @@ module back_end_tb;
       if (grant_valid && (window_open[grant_context] || decode_open[grant_context])) begin
         fail($sformatf("grant for context %0d while busy", grant_context));
       end
+      if ((ctx_ready >> (4 * CHANNELS)) != 32'd0) begin
+        fail($sformatf("context ready on a channel not built: %h", ctx_ready));
+      end
       if (win_start) begin
         window_open[win_context] = 1'b1;
       end
@@ -839,6 +842,7 @@ module back_end_tb;
   // ---------------------------------------------------------------------------
   int drops;
   int now;
+  logic [31:0] in_flight;
 
   initial begin
     for (int c = 0; c < 32; c++) begin
@@ -1035,18 +1039,31 @@ module back_end_tb;
     check_events("coding rate", 2, 0, 2, 0, 0, 0);
 
     // Seventeen packets for sixteen slots
+    // Starts count in each channel's own samples, because the stale-window
+    // steps above moved channel 0 about 2,000 samples ahead of the others.
+    // Below eight channels some packets fall on SF9 contexts, and these start
+    // 1,500 samples early so that their second sync symbol still comes before
+    // the seventeenth packet's.
     mark_events();
     enable_contexts(8'hFF, 4'b0111, 240);
-    now = sample_total[0];
+    in_flight = 32'd0;
     for (int k = 0; k < 16; k++) begin
-      int context_id;
-      context_id = (k % 8) * 4 + (k / 8);
-      add_packet(context_id, now + 3000 + 97 * k, 1 + k % 4, k % 2 == 0, 20 + k % 5, 40 + k, 1'b0, 1'b0);
+      int channel;
+      int sf_index;
+      int lead;
+      channel  = k % CHANNELS;
+      sf_index = k / CHANNELS;
+      lead     = (sf_index == 2) ? 1500 : 0;
+      in_flight[channel * 4 + sf_index] = 1'b1;
+      add_packet(channel * 4 + sf_index, sample_total[channel] + 3000 + 97 * k - lead, 1 + k % 4, k % 2 == 0,
+                 20 + k % 5, 40 + k, 1'b0, 1'b0);
     end
-    add_packet(2, now + 3000 + 700, 2, 1'b1, 4, 60, 1'b0, 1'b0);
+    add_packet((16 % CHANNELS) * 4 + 16 / CHANNELS, sample_total[16 % CHANNELS] + 3000 + 700, 2, 1'b1, 4, 60,
+               1'b0, 1'b0);
     wait(ev_refused);
     #1;
     if (slots_busy != 16'hFFFF) fail("refusal while a slot is free");
+    if (active != in_flight) fail($sformatf("contexts %h active at the refusal, expected %h", active, in_flight));
     if (active[dec_context]) fail("refused context holds a packet");
     $display("context %0d refused at cycle %0d", dec_context, cycle);
     wait_quiet(3000000);

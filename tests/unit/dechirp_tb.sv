@@ -372,13 +372,13 @@ module dechirp_tb;
     run_window(5, 9, 2047 - 3, signed_freq(20'h80000), 0);
     run_window(5, 8, 4 * 511 + 2, 1, 7);
     run_window(0, 7, 65533, -1, 1);
-    run_window(7, 10, 4 * 300 + 1, signed_freq(20'h12345), 0);
+    run_window(CHANNELS - 1, 10, 4 * 300 + 1, signed_freq(20'h12345), 0);
 
     // Windows that follow load_last at once
     @(posedge clk);
     #1;
     start_window(1, 7, 4097, 90001);
-    chain_window(6, 10, 30001, -90001);
+    chain_window(CHANNELS - 2, 10, 30001, -90001);
     chain_window(4, 8, 511, signed_freq(20'hFFFFF));
     chain_window(1, 7, 2, 524287);
     wait_window_end(2000);

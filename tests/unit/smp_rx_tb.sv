@@ -150,7 +150,7 @@ module smp_rx_tb;
   task automatic send_random(input int count);
     for (int i = 0; i < count; i++) begin
       case ($urandom_range(2))
-        0:       send_samples(3'($urandom()));
+        0:       send_samples(3'($urandom_range(CHANNELS - 1)));
         1:       send_write(8'($urandom()), $urandom());
         default: send_read(8'($urandom()));
       endcase
@@ -272,6 +272,13 @@ module smp_rx_tb;
     send({8'h20, 8'h07, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05});
     send({8'h40, 8'h07, 8'h08});
     error_expected += 3;
+
+    // Sample frames on channels not built
+    for (int channel = CHANNELS; channel < 8; channel++) begin
+      send_samples(3'(channel), 1'b0);
+      error_expected++;
+      send_samples(3'(CHANNELS - 1));
+    end
     send_samples(3'd5);
     drain();
 
@@ -337,7 +344,7 @@ module smp_rx_tb;
     end
     expected.delete();
     fork
-      send_samples(3'd6, 1'b0);
+      send_samples(3'(CHANNELS - 2), 1'b0);
       begin
         repeat (4) @(posedge smp_clk);
         #3;
@@ -365,7 +372,7 @@ module smp_rx_tb;
     #0.1;
     smp_rst_n = 1'b1;
     send_write(8'h05, 32'h0000_00A7);
-    send_samples(3'd7);
+    send_samples(3'(CHANNELS - 1));
     drain();
 
     // Core and link reset together, then a frame at once
