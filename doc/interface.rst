@@ -210,7 +210,7 @@ Registers
 Access
 ------
 
-Registers are 32 bits wide at 8-bit addresses and are reached only through the
+This build has six channels (CHANNELS = 6). Registers are 32 bits wide at 8-bit addresses and are reached only through the
 sample link. Unused bits read 0 and ignore writes. A read of an unused address
 returns 0, and a write to it or to a read-only register has no effect. A write
 to a counter clears it whatever the data. Counters saturate at their maximum.
@@ -237,7 +237,7 @@ every memory BIST run, so the configuration must be written again after BIST.
    0x05     SYNC_WORD        RW      0x00000034    [7:0] sync word
    0x06     IRQ_ENABLE       RW      0x00000000    [5:0] one bit per IRQ_STATUS bit
    0x07     IRQ_STATUS       RW1C    0x00000000    [0] status record, [1] record dropped, [2] sample lost, [3] link error, [4] packet refused, [5] header error
-   0x08+c   FREQ_CORR c      RW      0x00000000    [19:0] frequency correction of channel c, signed, 2^-20 turns a sample
+   0x08+c   FREQ_CORR c      RW      0x00000000    [19:0] frequency correction of channel c below CHANNELS, signed, 2^-20 turns a sample; unused above
    0x10     LOST_SAMPLES     RO/WC   0x00000000    [15:0] samples lost
    0x11     LINK_ERRORS      RO/WC   0x00000000    [15:0] frames discarded
    0x12     RECORDS_DROPPED  RO/WC   0x00000000    [15:0] records dropped at the record FIFO

@@ -20,6 +20,53 @@ the units and their timing, and derives the main sizes and margins.
 
 The sizing parameter is ``CHANNELS`` in ``demod_pkg`` (6 to 8). Each channel
 brings its own sample buffer, so the chip holds ``CHANNELS + 4`` SRAM macros.
+Trial synthesis set it to 6, so this build has six channels and ten macros
+(section on size).
+
+Size
+----
+
+The first synthesis of the full RTL counted the cells by unit, as the next
+table gives, at eight channels. The count is that of synthesis with the
+registers kept by name, before scan, clock tree and repair.
+
+.. table:: Cells by unit at the first synthesis (eight channels)
+
+   ================  ========  ========  ==========
+   Unit              Cells     Planned   Registers
+   ================  ========  ========  ==========
+   fft_engine        13,563    10,500    1,956
+   dechirp           9,868     7,000     1,098
+   det_track         5,998     3,000     1,053
+   smp_buffer (x8)   3,599     3,200     1,192
+   decoder           2,537     2,500     414
+   host_tx           2,487     800       543
+   smp_rx            2,444     1,500     679
+   ctrl              2,358     1,500     433
+   demapper          1,130     1,000     183
+   tap and mbist     643       2,500     157
+   other             857       0         8
+   total             45,484    33,000    7,716
+   ================  ========  ========  ==========
+
+The whole design was then synthesized at each accepted channel count. Each
+channel costs about 650 cells, so the count moves little with it.
+
+.. table:: Cells against channel count
+
+   ==========  ========  ===========
+   CHANNELS    Cells     Registers
+   ==========  ========  ===========
+   8           45,656    7,835
+   7           44,948    7,661
+   6           44,364    7,487
+   ==========  ========  ===========
+
+Six channels come nearest to the planned 33,000 and are built. The overrun
+against the plan comes from the transform engine's four-product butterfly and
+maxima, the dechirp's two CORDIC lanes, the window-start flops of det_track
+(about 2,300 cells) and the flop storage of the two FIFOs, not from the
+channel count.
 
 Clocks, resets and modes
 ========================
@@ -373,7 +420,7 @@ second macro column, a 20 um halo and an east strip of 40 um. The fixed parts
 add to 1,728.96 um, so the centre column is W − 1,728.96 um for a core width
 W, about 360 um at 2,090 um.
 
-- West column: the eight sample buffers stand as four facing pairs. The lower
+- West column: the six sample buffers stand as three facing pairs. The lower
   macro of a pair is mirrored (MX), so both face a shared channel of about 60
   um with their pins. The channel holds the pair's write registers and read
   registers and opens eastward into the centre column. The strip along the
@@ -395,10 +442,10 @@ tracks left between the power straps there.
 Outline
 -------
 
-The macros cover 1,601,000 um²: ten 512x64 at 150,102 um², the 64x64 at
-50,489 um² and the 256x32 at 49,489 um². At 52% utilization the core area is
-(1,601,000 + A) / 0.52 for a standard-cell area A, so a 2,090 um core holds
-A = 670,000 um². The outline is set from the measured cell area at RTL freeze.
+With six channels the macros cover 1,300,800 um²: eight 512x64 at 150,102
+um², the 64x64 at 50,489 um² and the 256x32 at 49,489 um² (1,601,000 um² at
+eight channels). At 52% utilization the core area is
+(M + A) / 0.52 for a macro area M and a standard-cell area A. The outline is set from the measured cell area at RTL freeze.
 The die adds the pad ring, a TopMetal core ring and the seal ring, about 2,600
 um on a side.
 
@@ -445,7 +492,7 @@ Memory BIST
 The BIST runs March C- (⇕w0, ⇑r0w1, ⇑r1w0, ⇓r0w1, ⇓r1w0, ⇕r0) with two data
 backgrounds, solid and alternating columns, so a 512-word macro takes
 20 × 512 = 10,240 cycles. Three groups run one after the other: sample buffers
-0 to 3, sample buffers 4 to 7, and the transform pair with the two small
+0 to 3, sample buffers 4 and up, and the transform pair with the two small
 macros. Each group's sequencer runs to 512 words, and a smaller macro sits out
 the addresses above its own depth. Each group's write data and expected data
 come from two shared register bits, which each collar expands into its word.
