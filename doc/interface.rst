@@ -111,7 +111,7 @@ host_data and host_valid change only after a rising edge of host_clk. A byte
 is transferred at a rising edge of host_clk on which host_valid and host_ready
 are both high. host_valid stays high and host_data stays unchanged until the
 byte is transferred. host_ready may change at any edge. Records are sent back
-to back, and a record's length follows from its first byte.
+to back, and a record's length follows from its first four bytes.
 
 Records
 -------
@@ -120,7 +120,7 @@ The three record formats are given below. The context byte is
 {3'b000, channel[2:0], sf_index[1:0]}, where sf_index is the spreading factor
 minus 7. Multi-byte fields are sent most significant byte first.
 
-.. table:: Block record (4 + ceil(count / 2) bytes)
+.. table:: Block record (6 + ceil(count / 2) bytes)
 
    ======  ==========  =====================================================
    Byte    Field       Meaning
@@ -129,8 +129,15 @@ minus 7. Multi-byte fields are sent most significant byte first.
    1       context     channel and spreading factor
    2       sequence    the context's running record number
    3       count       number of data nibbles that follow, 1 to SF
-   4 on    nibbles     nibble 2k in bits [3:0] of byte 4+k, nibble 2k+1 in bits [7:4]; an odd last nibble has 0 above it
+   4, 5    quality     block quality, 16-bit two's complement
+   6 on    nibbles     nibble 2k in bits [3:0] of byte 6+k, nibble 2k+1 in bits [7:4]; an odd last nibble has 0 above it
    ======  ==========  =====================================================
+
+The block quality is the sum, over the block's SF codewords, of the decoder's
+winning metric: for the chosen nibble, the sum over the codeword's bits of
++llr for a 0 bit and −llr for a 1 bit (plan, deinterleaving and decoding). A
+host can use it to judge the block's margin; it follows the soft values bit
+for bit.
 
 .. table:: Status record (9 bytes)
 

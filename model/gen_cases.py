@@ -9,6 +9,13 @@ loadable by $readmemh. Sample k of a word sits in bits [16k+15:16k] with I in
 the low byte and Q in the high byte, both two's complement. Word w of channel
 c is sent at w * 4 * sample_period_ns + c * 200 ns after the first sample
 frame of the case.
+
+expected.txt holds one record a line, in hex unless noted:
+
+  B cc n qqqq hhhh...   block record: context cc, nibble count n (decimal),
+                        block quality qqqq (16-bit two's complement), then
+                        the n nibbles in the order they were sent
+  S cc ff l             status record: context cc, flags ff, length l (decimal)
 """
 import argparse
 import math
@@ -242,9 +249,10 @@ def transmitted_records(case):
 
 def check_case(case, receiver):
     """Every packet decodes as sent, except the refusals the case asks for."""
+    # The sent packet carries no block quality, so it is left out of this comparison.
     produced = {}
     for record in receiver.records:
-        produced.setdefault(record.context, []).append(record.line())
+        produced.setdefault(record.context, []).append(record.line(quality=False))
     expected = transmitted_records(case)
 
     errors = []

@@ -12,7 +12,8 @@ module dec_hamming
   input  logic [2:0]  code_rate,
   input  logic [47:0] llr,
   output logic        done,
-  output logic [3:0]  nibble
+  output logic [3:0]  nibble,
+  output logic signed [9:0] metric
 );
 
   // ---------------------------------------------------------------------------
@@ -79,6 +80,8 @@ module dec_hamming
   logic [3:0]        score_nibble;
   logic signed [9:0] score_value;
   logic signed [9:0] best;
+
+  assign metric = best;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -10,7 +10,7 @@ module dec_record_writer
   input  logic        rst_n,
 
   input  logic        record_offer,
-  input  logic [71:0] record_bytes,
+  input  logic [87:0] record_bytes,
   input  logic [3:0]  record_length,
   output logic        record_idle,
 
@@ -65,7 +65,7 @@ module dec_record_writer
   // ---------------------------------------------------------------------------
   // Held records
   // ---------------------------------------------------------------------------
-  logic [71:0] decoder_record;
+  logic [87:0] decoder_record;
   logic [3:0]  decoder_length;
   logic [47:0] readback_queue [2];
   logic        readback_slot;
@@ -111,7 +111,7 @@ module dec_record_writer
   // ---------------------------------------------------------------------------
   // The next record is loaded while the last byte of the current one leaves,
   // so records follow each other without an idle cycle.
-  logic [71:0] output_bytes;
+  logic [87:0] output_bytes;
   logic [3:0]  output_left;
 
   assign output_free   = (output_left == 4'd0) || (output_left == 4'd1);
@@ -120,24 +120,24 @@ module dec_record_writer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      output_bytes <= 72'd0;
+      output_bytes <= 88'd0;
       output_left  <= 4'd0;
       rec_wr_en    <= 1'b0;
       rec_wr_data  <= 8'd0;
     end else begin
       rec_wr_en <= (output_left != 4'd0);
       if (output_left != 4'd0) begin
-        rec_wr_data <= output_bytes[71:64];
+        rec_wr_data <= output_bytes[87:80];
       end
 
       if (load_decoder) begin
         output_bytes <= decoder_record;
         output_left  <= decoder_length;
       end else if (load_readback) begin
-        output_bytes <= {readback_queue[0], 24'd0};
+        output_bytes <= {readback_queue[0], 40'd0};
         output_left  <= 4'(READBACK_LENGTH);
       end else if (output_left != 4'd0) begin
-        output_bytes <= {output_bytes[63:0], 8'd0};
+        output_bytes <= {output_bytes[79:0], 8'd0};
         output_left  <= output_left - 4'd1;
       end
     end

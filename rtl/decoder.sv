@@ -288,6 +288,8 @@ module decoder
   // ---------------------------------------------------------------------------
   logic [47:0] llr;
   logic [3:0]  decoded;
+  logic signed [9:0]  decoded_metric;
+  logic signed [15:0] block_metric;
   logic [5:0]  returned_llr;
 
   always_comb begin
@@ -310,6 +312,11 @@ module decoder
         nibbles[4*c +: 4] <= decoded;
       end
     end
+    if ((state == IDLE) && dec_req) begin
+      block_metric <= 16'sd0;
+    end else if ((state == SCORE) && hamming_done) begin
+      block_metric <= block_metric + 16'(decoded_metric);
+    end
   end
 
   dec_hamming u_hamming (
@@ -319,7 +326,8 @@ module decoder
     .code_rate (code_rate),
     .llr       (llr),
     .done      (hamming_done),
-    .nibble    (decoded)
+    .nibble    (decoded),
+    .metric    (decoded_metric)
   );
 
   // ---------------------------------------------------------------------------
@@ -354,7 +362,7 @@ module decoder
   // Records
   // ---------------------------------------------------------------------------
   logic        record_offer;
-  logic [71:0] record_bytes;
+  logic [87:0] record_bytes;
   logic [3:0]  record_length;
   logic [39:0] block_nibbles;
   logic [7:0]  context_byte;
@@ -374,13 +382,13 @@ module decoder
   always_comb begin
     record_offer = record_idle && ((state == BLOCK_OFFER) || (state == STATUS_OFFER));
     if (state == STATUS_OFFER) begin
-      record_bytes  = {RECORD_STATUS, context_byte, job_sequence, status_flags, job_length, job_timestamp};
+      record_bytes  = {RECORD_STATUS, context_byte, job_sequence, status_flags, job_length, job_timestamp, 16'd0};
       record_length = 4'd9;
     end else begin
-      record_bytes  = {RECORD_BLOCK, context_byte, job_sequence, 4'd0, block_count,
+      record_bytes  = {RECORD_BLOCK, context_byte, job_sequence, 4'd0, block_count, block_metric,
                        block_nibbles[7:0], block_nibbles[15:8], block_nibbles[23:16],
                        block_nibbles[31:24], block_nibbles[39:32]};
-      record_length = 4'd4 + ((block_count + 4'd1) >> 1);
+      record_length = 4'd6 + ((block_count + 4'd1) >> 1);
     end
   end
 

@@ -79,11 +79,16 @@ def codebook(cr):
 CODEBOOKS = {cr: codebook(cr) for cr in range(1, 5)}
 
 
-def soft_decode(llrs, cr):
-    """Nibble whose codeword best fits llrs (positive favours 0), lowest on ties."""
+def soft_decode_metric(llrs, cr):
+    """Nibble whose codeword best fits llrs (positive favours 0), lowest on ties, and its metric."""
     signs = 1 - 2 * CODEBOOKS[cr]
     metrics = signs @ np.asarray(llrs, dtype=np.int64)
-    return int(np.argmax(metrics))
+    nibble = int(np.argmax(metrics))
+    return nibble, int(metrics[nibble])
+
+
+def soft_decode(llrs, cr):
+    return soft_decode_metric(llrs, cr)[0]
 
 
 # -----------------------------------------------------------------------------
@@ -108,7 +113,23 @@ def deinterleave_llrs(symbol_llrs, sf, cr):
 
 
 def decode_block(symbol_llrs, sf, cr):
-    return [soft_decode(llrs, cr) for llrs in deinterleave_llrs(symbol_llrs, sf, cr)]
+    return decode_block_quality(symbol_llrs, sf, cr)[0]
+
+
+def to_quality(total):
+    """Signed value of a sum held in the 16-bit quality field."""
+    return ((total + 0x8000) & 0xFFFF) - 0x8000
+
+
+def decode_block_quality(symbol_llrs, sf, cr):
+    """Nibbles of all SF codewords and the block quality, the sum of their winning metrics."""
+    nibbles = []
+    total = 0
+    for llrs in deinterleave_llrs(symbol_llrs, sf, cr):
+        nibble, metric = soft_decode_metric(llrs, cr)
+        nibbles.append(nibble)
+        total += metric
+    return nibbles, to_quality(total)
 
 
 # -----------------------------------------------------------------------------

@@ -4,8 +4,8 @@
 import heapq
 from dataclasses import dataclass, field
 
-from .coding import HEADER_CR, decode_block, parse_header, crc16, payload_block_count, \
-    payload_nibble_count
+from .coding import HEADER_CR, decode_block, decode_block_quality, parse_header, crc16, \
+    payload_block_count, payload_nibble_count
 from .dsp import process_window
 
 SEARCH = "search"
@@ -47,12 +47,16 @@ class Record:
     nibbles: list = None
     flags: int = 0
     length: int = 0
+    quality: int = 0
     sample: int = 0
 
-    def line(self):
+    def line(self, quality=True):
         if self.kind == "B":
-            digits = "".join(f"{n:x}" for n in self.nibbles)
-            return f"B {self.context:02x} {len(self.nibbles)} {digits}"
+            fields = [f"{self.context:02x}", str(len(self.nibbles))]
+            if quality:
+                fields.append(f"{self.quality & 0xFFFF:04x}")
+            fields.append("".join(f"{n:x}" for n in self.nibbles))
+            return "B " + " ".join(fields)
         return f"S {self.context:02x} {self.flags:02x} {self.length}"
 
 
@@ -181,13 +185,14 @@ class Context:
             cr = self.header[3]
             self.symbols.append(result.llrs)
             if len(self.symbols) == 4 + cr:
-                nibbles = decode_block(self.symbols, self.sf, cr)
+                nibbles, quality = decode_block_quality(self.symbols, self.sf, cr)
                 self.symbols = []
                 count = min(self.sf, self.nibbles_left)
                 nibbles = nibbles[:count]
                 self.nibbles_left -= count
                 self.payload += nibbles
-                receiver.emit(Record(self.number, "B", nibbles=nibbles, sample=start + n_points))
+                receiver.emit(Record(self.number, "B", nibbles=nibbles, quality=quality,
+                                     sample=start + n_points))
                 self.blocks_left -= 1
                 if self.blocks_left == 0:
                     self.finish_packet(receiver, start + n_points)

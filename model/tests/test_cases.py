@@ -59,7 +59,8 @@ def bad_regenerated():
 # -----------------------------------------------------------------------------
 # File format
 # -----------------------------------------------------------------------------
-RECORD = re.compile(r"^(B [0-9a-f]{2} (\d+) ([0-9a-f]+)|S [0-9a-f]{2} [0-9a-f]{2} \d+)$")
+RECORD = re.compile(r"^(B [0-9a-f]{2} (\d+) [0-9a-f]{4} ([0-9a-f]+)"
+                    r"|S [0-9a-f]{2} [0-9a-f]{2} \d+)$")
 
 
 def check_format(root):
@@ -105,6 +106,8 @@ def check_format(root):
 
 def test_format():
     """Case files follow the agreed layout (banner, CONTROL last, W hex words a stream, records).
+
+    A block record line carries four hex digits of quality between its count and its nibbles.
 
     Streams lie on built channels only, and in_flight, workload and backpressure use them all.
 
@@ -170,7 +173,9 @@ def check_float_datapath(process):
 def test_float_datapath():
     """Every case gives the same records with a floating-point dechirp, FFT and true magnitude.
 
-    The cases therefore do not depend on a rounding detail of the datapath.
+    The cases therefore do not depend on a rounding detail of the datapath. The block quality
+    is left out of this comparison, because it follows the soft values bit for bit and so
+    changes with any rounding.
     Seen to fail with bad_float_datapath, whose dechirp turns the wrong way.
     """
     check_float_datapath(float_window(False))

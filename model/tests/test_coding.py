@@ -7,7 +7,7 @@ import sys
 import harness  # noqa: F401
 import numpy as np
 
-from alnwick import coding
+from alnwick import coding, receiver
 
 CHECK_BYTES = b"123456789"
 
@@ -198,6 +198,65 @@ def check_symbol_count(wanted):
 
 def bad_symbol_count():
     check_symbol_count(43)
+
+
+# -----------------------------------------------------------------------------
+# Block quality
+# -----------------------------------------------------------------------------
+def brute_force_quality(rows, sf, cr):
+    total = 0
+    for c in range(sf):
+        llrs = [rows[j][(c - j) % sf] for j in range(4 + cr)]
+        scores = []
+        for nibble in range(16):
+            word = coding.encode_nibble(nibble, cr)
+            scores.append(sum(-llr if (word >> j) & 1 else llr for j, llr in enumerate(llrs)))
+        total += max(scores)
+    return total
+
+
+def check_block_quality(decode):
+    sf, cr = 7, 4
+    nibbles = [3, 14, 0, 9, 5, 7, 12]
+    values = coding.interleave(nibbles, sf, cr)
+    rows = [[20 if not (value >> b) & 1 else -20 for b in range(sf)] for value in values]
+    assert decode(rows, sf, cr) == (nibbles, 7 * 8 * 20), "clean block"
+
+    # bit 2 of codeword 3 turned weak and wrong, still outvoted
+    rows[2][1] = -rows[2][1] // 4
+    assert decode(rows, sf, cr) == (nibbles, 7 * 8 * 20 - 20 - 5), "one weak bit"
+
+    rng = np.random.default_rng(11)
+    for sf in range(7, 11):
+        for cr in range(1, 5):
+            rows = [[int(v) for v in rng.integers(-31, 32, sf)] for _ in range(4 + cr)]
+            quality = decode(rows, sf, cr)[1]
+            assert quality == brute_force_quality(rows, sf, cr), f"SF{sf} CR{cr}"
+
+    assert coding.to_quality(0x7FFF + 1) == -0x8000, "16-bit wrap"
+    line = receiver.Record(0x05, "B", nibbles=[1, 2], quality=-3).line()
+    assert line == "B 05 2 fffd 12", line
+
+
+def test_block_quality():
+    """Block quality is the sum of the winning metrics of all SF codewords, 16-bit two's complement.
+
+    Seen to fail with bad_block_quality, which scores the nibble read from the signs of the
+    data bits instead of the winning nibble.
+    """
+    check_block_quality(coding.decode_block_quality)
+
+
+def bad_block_quality():
+    def hard_nibbles(rows, sf, cr):
+        nibbles, total = [], 0
+        signs = 1 - 2 * coding.CODEBOOKS[cr]
+        for llrs in coding.deinterleave_llrs(rows, sf, cr):
+            nibble = sum(int(llrs[b] < 0) << b for b in range(4))
+            nibbles.append(coding.soft_decode(llrs, cr))
+            total += int(signs[nibble] @ np.asarray(llrs))
+        return nibbles, coding.to_quality(total)
+    check_block_quality(hard_nibbles)
 
 
 if __name__ == "__main__":

@@ -47,7 +47,7 @@ def check_loopback(rx_sync_word):
             burst = Burst(packet, start, 50.0, 0.7 * cr)
             receiver = receive([burst], burst.end() + 64, 1 << (sf - 7), freq_offset=310 - 90 * cr,
                                sync_word=rx_sync_word, seed=sf * 8 + cr)
-            lines = [record.line() for record in receiver.records]
+            lines = [record.line(quality=False) for record in receiver.records]
             assert lines == sent_lines(packet), f"SF{sf} CR{cr}: {lines}"
 
 
@@ -68,7 +68,7 @@ def check_back_to_back(gap):
     second = Burst(Packet(7, 3, b"", False), first.end() + gap, 50.0, 1.1)
     third = Burst(Packet(7, 1, b"\x99", True), second.end() + gap, 50.0, -0.4)
     receiver = receive([first, second, third], third.end() + 64, 0x1)
-    lines = [record.line() for record in receiver.records]
+    lines = [record.line(quality=False) for record in receiver.records]
     assert lines == sent_lines(first.packet) + sent_lines(second.packet) + \
         sent_lines(third.packet), lines
 
@@ -151,7 +151,7 @@ def check_long_preamble(preamble):
     config = rx.Config(channel_enable=1, sf_enable=1)
     receiver = rx.Receiver(config)
     receiver.run({0: quantize(signal)})
-    assert [record.line() for record in receiver.records] == sent_lines(packet), \
+    assert [record.line(quality=False) for record in receiver.records] == sent_lines(packet), \
         f"{preamble} preamble symbols"
 
 

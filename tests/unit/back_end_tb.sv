@@ -12,6 +12,9 @@ module back_end_tb;
   localparam int MAX_PACKETS    = 48;
   localparam int MAX_SYMBOLS    = 160;
   localparam int AMPLITUDE      = 2000;
+  localparam int RECORD_BYTES   = 11;
+
+  typedef logic [8*RECORD_BYTES-1:0] record_t;
 
   // ---------------------------------------------------------------------------
   // Clock and reset
@@ -599,11 +602,11 @@ module back_end_tb;
   int   fifo_level = 0;
   int   forced_free = -1;
   bit   host_reads = 1'b1;
-  logic [7:0] record_buffer [9];
+  logic [7:0] record_buffer [RECORD_BYTES];
   int   record_fill = 0;
   int   record_need = 1;
 
-  logic [71:0] received [32][$];
+  record_t     received [32][$];
   logic [47:0] readbacks [$];
 
   assign rec_free = (forced_free >= 0) ? 7'(forced_free) : 7'(64 - fifo_level);
@@ -622,23 +625,23 @@ module back_end_tb;
         case (rec_wr_data)
           RECORD_STATUS:   record_need = 9;
           RECORD_READBACK: record_need = 6;
-          RECORD_BLOCK:    record_need = 4;
+          RECORD_BLOCK:    record_need = 6;
           default: begin
             fail($sformatf("record type %h", rec_wr_data));
             record_fill = 0;
           end
         endcase
       end else if (record_fill == 4 && record_buffer[0] == RECORD_BLOCK) begin
-        record_need = 4 + (int'(rec_wr_data) + 1) / 2;
+        record_need = 6 + (int'(rec_wr_data) + 1) / 2;
       end
       if (record_fill > 0 && record_fill == record_need) begin
-        logic [71:0] packed_record;
+        record_t packed_record;
         packed_record = '0;
         for (int k = 0; k < record_fill; k++) begin
-          packed_record[71 - 8*k -: 8] = record_buffer[k];
+          packed_record[8*RECORD_BYTES - 1 - 8*k -: 8] = record_buffer[k];
         end
         if (record_buffer[0] == RECORD_READBACK) begin
-          readbacks.push_back(packed_record[71:24]);
+          readbacks.push_back(packed_record[8*RECORD_BYTES - 1 -: 48]);
         end else begin
           received[record_buffer[1][4:0]].push_back(packed_record);
         end
@@ -655,7 +658,7 @@ module back_end_tb;
   // ---------------------------------------------------------------------------
   // Expected records
   // ---------------------------------------------------------------------------
-  logic [71:0] expected [32][$];
+  record_t     expected [32][$];
   int          expected_length [32][$];
   int          record_number [32];
   logic [31:0] packet_stamp [32];
@@ -663,8 +666,33 @@ module back_end_tb;
   int          active_packet [32];
   bit          packet_aborted [32];
 
-  task automatic expect_record(input int context_id, input logic [71:0] bytes, input int length);
-    bytes[55:48] = 8'(record_number[context_id]);
+  // Soft values of each window of the current packet, header first
+  logic signed [5:0] window_llr [32][MAX_SYMBOLS][10];
+
+  // Sum of the winning metric over all SF codewords, padding included
+  function automatic logic [15:0] block_quality(input int context_id, input int block, input int sf, input int cr);
+    int n = 4 + cr;
+    int total = 0;
+    for (int c = 0; c < sf; c++) begin
+      int best = 0;
+      for (int nibble = 0; nibble < 16; nibble++) begin
+        logic [7:0] word = codeword(4'(nibble), cr);
+        int score = 0;
+        for (int j = 0; j < n; j++) begin
+          int llr = int'(window_llr[context_id][8 + block * n + j][(c - j + sf) % sf]);
+          score += word[j] ? -llr : llr;
+        end
+        if (nibble == 0 || score > best) begin
+          best = score;
+        end
+      end
+      total += best;
+    end
+    return 16'(total);
+  endfunction
+
+  task automatic expect_record(input int context_id, input record_t bytes, input int length);
+    bytes[71:64] = 8'(record_number[context_id]);
     record_number[context_id] = (record_number[context_id] + 1) % 256;
     expected[context_id].push_back(bytes);
     expected_length[context_id].push_back(length);
@@ -697,17 +725,18 @@ module back_end_tb;
 
     if (!packet_bad_header[p]) begin
       for (int b = 0; b < done_blocks; b++) begin
-        logic [71:0] bytes = '0;
+        record_t bytes = '0;
         int count = (packet_nibbles[p] - b * sf < sf) ? packet_nibbles[p] - b * sf : sf;
-        bytes[71:48] = {RECORD_BLOCK, context_byte, 8'd0};
-        bytes[47:40] = 8'(count);
+        bytes[87:64] = {RECORD_BLOCK, context_byte, 8'd0};
+        bytes[63:56] = 8'(count);
+        bytes[55:40] = block_quality(context_id, b, sf, packet_cr[p]);
         for (int k = 0; k < count; k++) begin
           bytes[39 - 8*(k/2) - 4*(1 - k%2) -: 4] = packet_stream[p][b * sf + k];
         end
-        expect_record(context_id, bytes, 4 + (count + 1) / 2);
+        expect_record(context_id, bytes, 6 + (count + 1) / 2);
       end
     end
-    expect_record(context_id, {RECORD_STATUS, context_byte, 8'd0, flags, length, packet_stamp[context_id]}, 9);
+    expect_record(context_id, {RECORD_STATUS, context_byte, 8'd0, flags, length, packet_stamp[context_id], 16'd0}, 9);
   endtask
 
   logic [31:0] active_before;
@@ -728,6 +757,12 @@ module back_end_tb;
       end
       if (res_valid && active[res_context]) begin
         packet_windows[res_context] <= packet_windows[res_context] + 1;
+        if (packet_windows[res_context] < MAX_SYMBOLS) begin
+          for (int b = 0; b < 10; b++) begin
+            window_llr[res_context][packet_windows[res_context]][b] =
+              expected_llr(int'(res_max0[17*b +: 17]), int'(res_max1[17*b +: 17]), int'(res_peak_mag));
+          end
+        end
       end
       if (ev_lost && active[win_context]) begin
         packet_aborted[win_context] <= 1'b1;
@@ -744,12 +779,12 @@ module back_end_tb;
     decoder_drops = 0;
     for (int c = 0; c < 32; c++) begin
       while (expected[c].size() > 0) begin
-        logic [71:0] want = expected[c].pop_front();
+        record_t want = expected[c].pop_front();
         int length = expected_length[c].pop_front();
         bit must_drop = (free_limit >= 0) && (length > free_limit);
-        if (received[c].size() > 0 && received[c][0][55:48] == want[55:48]) begin
-          logic [71:0] got = received[c].pop_front();
-          logic [71:0] mask = ~72'd0 << (8 * (9 - length));
+        if (received[c].size() > 0 && received[c][0][71:64] == want[71:64]) begin
+          record_t got = received[c].pop_front();
+          record_t mask = ~record_t'(0) << (8 * (RECORD_BYTES - length));
           records_compared++;
           if ((got & mask) != (want & mask)) begin
             fail($sformatf("%s: context %0d record %h, expected %h", phase, c, got, want));
@@ -928,12 +963,15 @@ module back_end_tb;
     check_records("sf10", -1, drops);
     check_events("sf10", 4, 0, 0, 0, 0, -1);
 
-    // Drop rule with little free space
+    // Drop rule with little free space. Of the 10-byte and 8-byte block
+    // records only the second fits, and the 9-byte status record is dropped.
+    // The status record is never given exactly enough room here, because the
+    // bytes of the block record before it may still be on their way in.
     mark_events();
     enable_contexts(8'h01, 4'b0001, 20);
     forced_free = 8;
     now = sample_total[0];
-    add_packet(0, now + 1000 + 5, 4, 1'b1, 8, 21, 1'b0, 1'b0);
+    add_packet(0, now + 1000 + 5, 4, 1'b1, 3, 21, 1'b0, 1'b0);
     wait_cycles(20 * (1000 + 128 * 40) / 4);
     wait_quiet(200000);
     readback(8'h05, 32'h0000_0034);
@@ -945,17 +983,19 @@ module back_end_tb;
     readback(8'h07, 32'h0000_0007);
     wait_cycles(20);
     check_records("drop", 8, drops);
-    if (drops != 1) fail($sformatf("drop: %0d decoder records dropped, expected 1", drops));
+    if (drops != 2) fail($sformatf("drop: %0d decoder records dropped, expected 2", drops));
     if (readbacks.size() != 2) fail("drop: readback acceptance");
     readbacks.delete();
-    check_events("drop", 1, 0, 0, 2, 0, -1);
-    forced_free = 5;
+    check_events("drop", 1, 0, 0, 3, 0, -1);
+
+    // A 7-byte block record fits exactly, and the status record is dropped
+    forced_free = 7;
     mark_events();
     now = sample_total[0];
     add_packet(0, now + 1000 + 5, 1, 1'b0, 1, 22, 1'b0, 1'b0);
     wait_cycles(20 * (1000 + 128 * 30) / 4);
     wait_quiet(200000);
-    check_records("drop small", 5, drops);
+    check_records("drop small", 7, drops);
     check_events("drop small", 1, 0, 0, 1, 0, -1);
     forced_free = -1;
 
