@@ -1,0 +1,1448 @@
+// ============================================================================
+// alnwick_demod_tb.sv   Self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module alnwick_demod_tb;
+
+  import bench_log_pkg::*;
+  import demod_case_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Register map
+  // --------------------------------------------------------------------------
+
+  localparam bit [7:0] ID              = 8'h00;
+  localparam bit [7:0] CONTROL         = 8'h01;
+  localparam bit [7:0] CHANNEL_ENABLE  = 8'h02;
+  localparam bit [7:0] SF_ENABLE       = 8'h03;
+  localparam bit [7:0] DETECT          = 8'h04;
+  localparam bit [7:0] SYNC_WORD       = 8'h05;
+  localparam bit [7:0] IRQ_ENABLE      = 8'h06;
+  localparam bit [7:0] IRQ_STATUS      = 8'h07;
+  localparam bit [7:0] FREQ_CORR       = 8'h08;
+  localparam bit [7:0] LOST_SAMPLES    = 8'h10;
+  localparam bit [7:0] LINK_ERRORS     = 8'h11;
+  localparam bit [7:0] RECORDS_DROPPED = 8'h12;
+  localparam bit [7:0] PACKETS_REFUSED = 8'h13;
+  localparam bit [7:0] PACKETS_DONE    = 8'h14;
+  localparam bit [7:0] CRC_ERRORS      = 8'h15;
+  localparam bit [7:0] WINDOW_MAX      = 8'h16;
+  localparam bit [7:0] ENGINE_BUSY     = 8'h17;
+  localparam bit [7:0] TIMESTAMP       = 8'h18;
+  localparam bit [7:0] ACTIVE          = 8'h19;
+  localparam bit [7:0] SLOTS_BUSY      = 8'h1A;
+  localparam bit [7:0] LAST_REGISTER   = 8'h1A;
+
+  localparam bit [31:0] ID_VALUE       = 32'h414C_4E01;
+  localparam bit [31:0] IDCODE_VALUE   = 32'h0A1D_0001;
+
+  localparam bit [3:0]  IR_IDCODE       = 4'b0001;
+  localparam bit [3:0]  IR_MBIST_CTRL   = 4'b1000;
+  localparam bit [3:0]  IR_MBIST_STATUS = 4'b1001;
+  localparam bit [3:0]  IR_BYPASS       = 4'b1111;
+
+  localparam int  WINDOW_LIMIT         = 5800;
+  localparam int  BIST_LIMIT           = 50000;
+  localparam real READ_TIMEOUT_NS      = 200_000.0;
+
+  function automatic bit [31:0] reset_value(bit [7:0] address);
+    case (address)
+      ID:             return ID_VALUE;
+      CHANNEL_ENABLE: return 32'h0000_00FF;
+      SF_ENABLE:      return 32'h0000_000F;
+      DETECT:         return 32'h0000_0440;
+      SYNC_WORD:      return 32'h0000_0034;
+      default:        return 32'h0000_0000;
+    endcase
+  endfunction
+
+  function automatic bit [31:0] writable_bits(bit [7:0] address);
+    if (address >= FREQ_CORR && address < FREQ_CORR + channels_built) return 32'h000F_FFFF;
+    case (address)
+      CONTROL:        return 32'h0000_0001;
+      CHANNEL_ENABLE: return 32'h0000_00FF;
+      SF_ENABLE:      return 32'h0000_000F;
+      DETECT:         return 32'h0000_0FFF;
+      SYNC_WORD:      return 32'h0000_00FF;
+      IRQ_ENABLE:     return 32'h0000_003F;
+      default:        return 32'h0000_0000;
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Clocks and pins
+  // --------------------------------------------------------------------------
+
+  real     period_ns = 8.695;
+  realtime clk_high_ns = 4.348;
+  realtime clk_low_ns = 4.347;
+  bit      clk_enable = 1;
+  bit      smp_clk_enable = 1;
+  event    clk_start;
+  event    smp_clk_start;
+  int      smp_clk_cycles = 0;
+
+  logic       clk = 0;
+  logic       rst_n = 1;
+  logic       test_mode = 0;
+  logic       scan_en = 0;
+  logic       smp_clk = 0;
+  logic       smp_frame;
+  logic [7:0] smp_data;
+  logic       host_clk;
+  logic       host_valid;
+  logic       host_ready;
+  logic [7:0] host_data;
+  logic       tck;
+  logic       tms;
+  logic       tdi;
+  logic       tdo;
+  logic       trst_n;
+  logic       pps = 0;
+  logic       irq;
+
+  initial begin : core_clock
+    forever begin
+      if (!clk_enable) @(clk_start);
+      #(clk_low_ns) clk = 1;
+      #(clk_high_ns) clk = 0;
+    end
+  end
+
+  // The link clock is 20 ns with 1 ps added every 16 cycles, so its phase
+  // against clk keeps drifting.
+  initial begin : link_clock
+    forever begin
+      if (!smp_clk_enable) @(smp_clk_start);
+      #10.0 smp_clk = 1;
+      smp_clk_cycles++;
+      if (smp_clk_cycles % 16 == 0) #10.001 smp_clk = 0;
+      else #10.0 smp_clk = 0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Device and bench units
+  // --------------------------------------------------------------------------
+
+  alnwick_demod dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .smp_clk    (smp_clk),
+    .smp_frame  (smp_frame),
+    .smp_data   (smp_data),
+    .host_clk   (host_clk),
+    .host_valid (host_valid),
+    .host_ready (host_ready),
+    .host_data  (host_data),
+    .tck        (tck),
+    .tms        (tms),
+    .tdi        (tdi),
+    .tdo        (tdo),
+    .trst_n     (trst_n),
+    .pps        (pps),
+    .irq        (irq)
+  );
+
+  link_driver u_link (
+    .smp_clk   (smp_clk),
+    .smp_frame (smp_frame),
+    .smp_data  (smp_data)
+  );
+
+  host_monitor u_host (
+    .host_clk   (host_clk),
+    .host_valid (host_valid),
+    .host_data  (host_data),
+    .host_ready (host_ready)
+  );
+
+  tap_driver u_tap (
+    .tck    (tck),
+    .tms    (tms),
+    .tdi    (tdi),
+    .tdo    (tdo),
+    .trst_n (trst_n)
+  );
+
+  // --------------------------------------------------------------------------
+  // Run state
+  // --------------------------------------------------------------------------
+
+  int      channels_built = 8;
+  string   test_name = "";
+  string   case_name = "";
+  realtime watchdog_ns = 5_000_000.0;
+  realtime core_release_time = 0;
+  realtime link_release_time = 0;
+  realtime link_count_origin = 0;
+  realtime last_pps_time = 0;
+  realtime bist_start = 0;
+  bit      pps_enable = 0;
+  int      expected_link_errors = 0;
+
+  // Used by forked pollers, which see task variables only as copies
+  bit        poll_enable = 0;
+  bit        poll_running = 0;
+  int        poll_count = 0;
+  int        max_active = 0;
+  int        max_slots = 0;
+  bit [31:0] packet_contexts = 0;
+  bit [31:0] poll_sync_value = 0;
+  bit [31:0] last_timestamp = 0;
+
+  function automatic int core_cycles(realtime from_time, realtime to_time);
+    return $rtoi((to_time - from_time) / period_ns);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // PPS
+  // --------------------------------------------------------------------------
+
+  task automatic pulse_pps();
+    #3.1 pps = 1;
+    last_pps_time = $realtime;
+    u_host.pps_sent++;
+    #1000 pps = 0;
+    #1000;
+  endtask
+
+  initial begin : pps_source
+    forever begin
+      #1_999_117;
+      if (pps_enable) pulse_pps();
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Register access through the sample link
+  // --------------------------------------------------------------------------
+
+  task automatic reg_write(bit [7:0] address, bit [31:0] data);
+    u_link.write_frame(address, data);
+  endtask
+
+  task automatic wait_ticket(int ticket);
+    realtime deadline;
+    deadline = $realtime + READ_TIMEOUT_NS;
+    while (u_host.reads_matched <= ticket && $realtime < deadline) #50;
+    if (u_host.reads_matched <= ticket)
+      error($sformatf("no readback for register %02h", u_host.read_address[ticket]));
+  endtask
+
+  task automatic reg_read(bit [7:0] address, output bit [31:0] data);
+    int ticket;
+    throttle_reads();
+    ticket = u_host.expect_read(address, 0, 0, 0);
+    u_link.read_frame(address);
+    wait_ticket(ticket);
+    data = u_host.read_data[ticket];
+  endtask
+
+  task automatic reg_read_timed(bit [7:0] address, output bit [31:0] data,
+                                output realtime frame_end, output realtime arrival);
+    int ticket;
+    throttle_reads();
+    ticket = u_host.expect_read(address, 0, 0, 0);
+    u_link.read_frame(address);
+    u_link.wait_sent();
+    frame_end = u_link.last_frame_end;
+    wait_ticket(ticket);
+    data = u_host.read_data[ticket];
+    arrival = u_host.read_time[ticket];
+  endtask
+
+  // Readbacks share the 64-byte record FIFO with the decoder and are dropped
+  // when it is full, so no more than four are left outstanding.
+  task automatic throttle_reads();
+    realtime deadline;
+    deadline = $realtime + READ_TIMEOUT_NS;
+    while (u_host.reads_issued - u_host.reads_matched >= 4 && $realtime < deadline) #100;
+  endtask
+
+  task automatic reg_expect(bit [7:0] address, bit [31:0] value, bit [31:0] mask = 32'hFFFF_FFFF);
+    throttle_reads();
+    void'(u_host.expect_read(address, 1, value, mask));
+    u_link.read_frame(address);
+  endtask
+
+  // The read frame follows the write frame with the one idle cycle between
+  task automatic write_then_read(bit [7:0] address, bit [31:0] data, bit [31:0] value);
+    throttle_reads();
+    reg_write(address, data);
+    void'(u_host.expect_read(address, 1, value, 32'hFFFF_FFFF));
+    u_link.read_frame(address);
+  endtask
+
+  task automatic reg_check(bit [7:0] address, bit [31:0] value, bit [31:0] mask = 32'hFFFF_FFFF);
+    int ticket;
+    throttle_reads();
+    ticket = u_host.expect_read(address, 1, value, mask);
+    u_link.read_frame(address);
+    wait_ticket(ticket);
+  endtask
+
+  task automatic wait_reads();
+    if (u_host.reads_issued > 0) wait_ticket(u_host.reads_issued - 1);
+  endtask
+
+  task automatic check_reset_values(bit [7:0] skip_address = 8'hFF);
+    for (int address = 0; address <= LAST_REGISTER; address++)
+      if (address != TIMESTAMP && address != skip_address)
+        reg_expect(8'(address), reset_value(8'(address)));
+    wait_reads();
+  endtask
+
+  // The chip is built with six to eight channels. FREQ_CORR of a channel
+  // that is not built is an unused address and reads 0, which gives the count.
+  task automatic probe_channels();
+    bit [31:0] value;
+    bit [7:0] present;
+    present = 0;
+    for (int channel = 0; channel < 8; channel++) begin
+      reg_write(8'(FREQ_CORR + channel), 32'h0000_0001);
+      reg_read(8'(FREQ_CORR + channel), value);
+      present[channel] = value == 32'h1;
+      reg_write(8'(FREQ_CORR + channel), 0);
+    end
+    case (present)
+      8'hFF:   channels_built = 8;
+      8'h7F:   channels_built = 7;
+      8'h3F:   channels_built = 6;
+      default: error($sformatf("FREQ_CORR registers present for channels %08b", present));
+    endcase
+    note($sformatf("%0d channels built", channels_built));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  // Bench state follows the design into reset
+  task automatic enter_reset();
+    u_host.valid_forbidden = 1;
+    u_link.flush();
+    u_host.flush();
+    u_host.forget_handshake();
+    u_host.restart();
+    u_host.pps_sent = 0;
+  endtask
+
+  // The releases of the interface specification, counted from rst_n high:
+  // core on the second clk edge, sample link on the second smp_clk edge
+  // after that, host link on the second host_clk edge after that. An
+  // smp_clk edge within 0.1 ns of the core release is not counted as after it.
+  task automatic count_host_release();
+    repeat (2) @(posedge host_clk);
+    #1 u_host.valid_forbidden = 0;
+  endtask
+
+  task automatic count_core_release();
+    repeat (2) @(posedge clk);
+    core_release_time = $realtime;
+    link_count_origin = core_release_time;
+    fork
+      count_host_release();
+    join_none
+  endtask
+
+  task automatic count_link_release();
+    int edges;
+    edges = 0;
+    while (edges < 2) begin
+      @(posedge smp_clk);
+      if ($realtime > link_count_origin + 0.1) edges++;
+    end
+    link_release_time = $realtime;
+  endtask
+
+  task automatic wait_releases();
+    count_core_release();
+    count_link_release();
+    while (u_host.valid_forbidden) #20;
+  endtask
+
+  task automatic check_host_clock();
+    realtime first_edge;
+    realtime second_edge;
+    @(posedge host_clk);
+    first_edge = $realtime;
+    @(posedge host_clk);
+    second_edge = $realtime;
+    if (second_edge - first_edge < 4.0 * period_ns - 0.01 || second_edge - first_edge > 4.0 * period_ns + 0.01)
+      error($sformatf("host_clk period %0.3f ns, expected four core clock periods", second_edge - first_edge));
+  endtask
+
+  task automatic chip_reset(int low_cycles = 20);
+    @(posedge clk);
+    #(clk_high_ns + 1.0) rst_n = 0;
+    enter_reset();
+    repeat (low_cycles) @(posedge clk);
+    #2 rst_n = 1;
+    wait_releases();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case traffic
+  // --------------------------------------------------------------------------
+
+  function automatic demod_case load_case(string name);
+    demod_case loaded;
+    loaded = new(name);
+    if (!loaded.load()) begin
+      error($sformatf("case %s could not be loaded", name));
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+      $finish;
+    end
+    note($sformatf("case %s: %0d words, %0d records expected, %0.1f us of samples",
+                   name, loaded.words, loaded.record_total(), loaded.duration_ns() / 1000.0));
+    return loaded;
+  endfunction
+
+  task automatic start_case(demod_case traffic, bit allow_drops = 0);
+    u_host.arm(traffic, allow_drops);
+    foreach (traffic.setup_address[i])
+      reg_write(traffic.setup_address[i], traffic.setup_data[i]);
+    u_link.wait_sent();
+    u_link.start_play(traffic);
+  endtask
+
+  // Waits for every expected record, or for a quiet host link once the
+  // samples are done
+  task automatic drain_case(realtime quiet_ns = 300_000.0, realtime limit_ns = 5_000_000.0);
+    realtime deadline;
+    while (u_link.playing) #500;
+    deadline = $realtime + limit_ns;
+    while ($realtime < deadline) begin
+      if (u_host.all_received()) break;
+      if ($realtime > u_link.last_sample_frame + quiet_ns && $realtime > u_host.last_byte_time + quiet_ns) break;
+      #1000;
+    end
+    #20_000;
+  endtask
+
+  task automatic check_all_records(demod_case traffic);
+    int missing;
+    missing = u_host.missing_records();
+    if (!u_host.drops_allowed && missing != 0)
+      error($sformatf("case %s: %0d of %0d expected records never arrived",
+                      traffic.name, missing, traffic.record_total()));
+    note($sformatf("case %s: %0d records received (%0d block, %0d status), %0d missing, %0d record errors",
+                   traffic.name, u_host.received_total(), u_host.block_records, u_host.status_records,
+                   missing + u_host.sequence_gaps, u_host.record_errors));
+  endtask
+
+  // Counters and status after a whole case, all against the case files
+  task automatic check_case_counters(demod_case traffic, int dropped_records, int refused);
+    bit [31:0] status_bits;
+    status_bits = 0;
+    status_bits[0] = traffic.status_total() > 0;
+    status_bits[1] = dropped_records > 0;
+    status_bits[3] = expected_link_errors > 0;
+    status_bits[4] = refused > 0;
+    status_bits[5] = traffic.header_error_total() > 0;
+    reg_expect(LOST_SAMPLES, 0);
+    reg_expect(LINK_ERRORS, expected_link_errors);
+    reg_expect(RECORDS_DROPPED, dropped_records);
+    reg_expect(PACKETS_REFUSED, refused);
+    reg_expect(PACKETS_DONE, traffic.counter_value("PACKETS_DONE", traffic.status_total()));
+    reg_expect(CRC_ERRORS, traffic.counter_value("CRC_ERRORS", traffic.crc_error_total()));
+    reg_expect(ACTIVE, 0);
+    reg_expect(SLOTS_BUSY, 0);
+    reg_expect(IRQ_STATUS, status_bits);
+    wait_reads();
+  endtask
+
+  task automatic run_whole_case(demod_case traffic);
+    start_case(traffic);
+    drain_case();
+    check_all_records(traffic);
+    check_case_counters(traffic, 0, traffic.counter_value("PACKETS_REFUSED", 0));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // TAP scans
+  // --------------------------------------------------------------------------
+
+  task automatic tap_instruction(bit [3:0] instruction);
+    logic [3:0] captured;
+    u_tap.ir_scan(instruction, captured);
+    if (captured != 4'b0001)
+      error($sformatf("instruction register captured %04b, expected 0001", captured));
+  endtask
+
+  task automatic tap_data(int length, logic [63:0] data_in, output logic [63:0] data_out);
+    u_tap.dr_scan(length, data_in, data_out);
+  endtask
+
+  task automatic check_idcode(string when);
+    logic [63:0] data_out;
+    tap_data(32, 64'h0, data_out);
+    if (data_out[31:0] !== IDCODE_VALUE)
+      error($sformatf("IDCODE %s read %08h, expected %08h", when, data_out[31:0], IDCODE_VALUE));
+  endtask
+
+  // A one-bit register delays the pattern by one, after its captured 0
+  task automatic check_bypass(string when);
+    logic [63:0] data_out;
+    logic [63:0] pattern;
+    pattern = 64'h0000_0000_0000_B5C3;
+    tap_data(17, pattern, data_out);
+    if (data_out[16:0] !== {pattern[15:0], 1'b0})
+      error($sformatf("BYPASS %s shifted out %05h, expected %05h", when, data_out[16:0], {pattern[15:0], 1'b0}));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run end
+  // --------------------------------------------------------------------------
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    forever begin
+      #100_000;
+      if ($realtime > watchdog_ns) begin
+        error($sformatf("watchdog: run %s still going at %0.1f us", test_name, $realtime / 1000.0));
+        finish_run();
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  function automatic string pick_case(string default_case);
+    if (case_name != "") return case_name;
+    return default_case;
+  endfunction
+
+  function automatic void set_watchdog(demod_case traffic, int plays, realtime extra_ns);
+    watchdog_ns = $realtime + plays * (traffic.duration_ns() + 6_000_000.0) + extra_ns;
+  endfunction
+
+  function automatic int ones(bit [31:0] value);
+    return $countones(value);
+  endfunction
+
+  // TIMESTAMP counts from origin_time, read by a frame that ended at frame_end
+  // and returned at arrival. Slack covers synchronizers and the queue.
+  function automatic void check_timestamp(bit [31:0] value, realtime origin_time, realtime frame_end,
+                                          realtime arrival, int pps_count, string when);
+    int low;
+    int high;
+    low = core_cycles(origin_time, frame_end) - 12;
+    high = core_cycles(origin_time, arrival) + 1;
+    if (value[31:27] != 5'(pps_count))
+      error($sformatf("TIMESTAMP %s PPS count %0d, expected %0d", when, value[31:27], pps_count));
+    if (int'(value[26:0]) < low || int'(value[26:0]) > high)
+      error($sformatf("TIMESTAMP %s cycle count %0d outside %0d to %0d", when, value[26:0], low, high));
+  endfunction
+
+  task automatic check_irq(bit expected, string when);
+    if (irq !== expected)
+      error($sformatf("irq is %b %s, expected %b", irq, when, expected));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Decode runs
+  // --------------------------------------------------------------------------
+
+  task automatic test_decode(string default_case);
+    demod_case traffic;
+    traffic = load_case(pick_case(default_case));
+    set_watchdog(traffic, 1, 0);
+    pps_enable = 1;
+    u_host.ready_pattern = 1;
+    run_whole_case(traffic);
+  endtask
+
+  task automatic test_workload();
+    demod_case traffic;
+    bit [31:0] busy;
+    bit [31:0] window_max;
+    bit [31:0] lost;
+    realtime busy_start;
+    realtime frame_end;
+    realtime arrival;
+    int elapsed;
+
+    traffic = load_case(pick_case("workload"));
+    set_watchdog(traffic, 1, 0);
+    pps_enable = 1;
+
+    // setup, then ENGINE_BUSY cleared just before the first sample
+    u_host.arm(traffic, 0);
+    foreach (traffic.setup_address[i])
+      reg_write(traffic.setup_address[i], traffic.setup_data[i]);
+    reg_write(ENGINE_BUSY, 0);
+    u_link.wait_sent();
+    busy_start = u_link.last_frame_end;
+    u_link.start_play(traffic);
+
+    while (u_link.playing) #500;
+    reg_read_timed(ENGINE_BUSY, busy, frame_end, arrival);
+    elapsed = core_cycles(busy_start, frame_end);
+
+    drain_case();
+    check_all_records(traffic);
+    reg_read(WINDOW_MAX, window_max);
+    reg_read(LOST_SAMPLES, lost);
+
+    $display("FIGURE window_cycles %0d", window_max[15:0]);
+    $display("FIGURE lost_samples %0d", lost[15:0]);
+    if (elapsed <= 0) elapsed = 1;
+    $display("FIGURE engine_busy_pct %0d", (longint'(busy) * 100 + elapsed / 2) / elapsed);
+    note($sformatf("ENGINE_BUSY %0d of %0d core clock cycles under load", busy, elapsed));
+
+    if (window_max[15:0] == 0)
+      error("WINDOW_MAX is 0 after the workload");
+    if (window_max[15:0] > WINDOW_LIMIT)
+      error($sformatf("WINDOW_MAX %0d exceeds %0d cycles", window_max[15:0], WINDOW_LIMIT));
+    if (busy == 0)
+      error("ENGINE_BUSY is 0 after the workload");
+    check_case_counters(traffic, 0, traffic.counter_value("PACKETS_REFUSED", 0));
+
+    // WINDOW_MAX holds a value here, so its clear by a write shows
+    reg_write(WINDOW_MAX, 32'h0000_0001);
+    reg_check(WINDOW_MAX, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sixteen packets in flight
+  // --------------------------------------------------------------------------
+
+  task automatic poll_in_flight();
+    bit [31:0] active;
+    bit [31:0] slots;
+    poll_running = 1;
+    while (poll_enable) begin
+      reg_read(ACTIVE, active);
+      reg_read(SLOTS_BUSY, slots);
+      poll_count++;
+      if ((active & ~packet_contexts) != 0)
+        error($sformatf("ACTIVE %08h names contexts with no packet in the case", active));
+      if (slots[31:16] != 0 || ones(slots) > 16 || ones(active) > 16)
+        error($sformatf("ACTIVE %08h and SLOTS_BUSY %08h hold more than 16 packets", active, slots));
+      if (ones(active) > max_active) max_active = ones(active);
+      if (ones(slots) > max_slots) max_slots = ones(slots);
+      #20_000;
+    end
+    poll_running = 0;
+  endtask
+
+  task automatic test_in_flight();
+    demod_case traffic;
+
+    traffic = load_case(pick_case("in_flight"));
+    set_watchdog(traffic, 1, 0);
+    pps_enable = 1;
+    packet_contexts = 0;
+    for (int context_index = 0; context_index < 32; context_index++)
+      if (traffic.expected[context_index].size() > 0) packet_contexts[context_index] = 1;
+
+    max_active = 0;
+    max_slots = 0;
+    poll_count = 0;
+    poll_enable = 1;
+    start_case(traffic);
+    fork
+      poll_in_flight();
+    join_none
+    drain_case();
+    poll_enable = 0;
+    #1;
+    while (poll_running) #1000;
+    check_all_records(traffic);
+    note($sformatf("%0d polls: at most %0d contexts active and %0d slots busy", poll_count, max_active, max_slots));
+    if (max_slots != 16) error($sformatf("SLOTS_BUSY never showed 16 slots (at most %0d)", max_slots));
+    if (max_active != 16) error($sformatf("ACTIVE never showed 16 contexts (at most %0d)", max_active));
+
+    check_case_counters(traffic, 0, traffic.counter_value("PACKETS_REFUSED", 1));
+    reg_write(PACKETS_REFUSED, 32'h1234_5678);
+    reg_check(PACKETS_REFUSED, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Host back-pressure
+  // --------------------------------------------------------------------------
+
+  task automatic test_backpressure();
+    demod_case traffic;
+    realtime low_from;
+    realtime low_length;
+    int received_after;
+    int dropped;
+    bit [31:0] value;
+
+    traffic = load_case(pick_case("backpressure"));
+    set_watchdog(traffic, 1, 0);
+    pps_enable = 1;
+    low_from = traffic.param_real("host_ready_low_from_ns", traffic.duration_ns() / 3.0);
+    low_length = traffic.param_real("host_ready_low_ns", 1_000_000.0);
+    start_case(traffic, 1);
+    while (u_link.sample_frames_sent == 0) #500;
+    #(u_link.play_start + low_from - $realtime);
+    u_host.ready_hold_low = 1;
+    note($sformatf("host_ready low for %0.1f us", low_length / 1000.0));
+    #(low_length);
+    u_host.ready_hold_low = 0;
+    received_after = u_host.records_received;
+
+    drain_case();
+    check_all_records(traffic);
+    dropped = u_host.sequence_gaps + u_host.missing_records();
+    reg_read(RECORDS_DROPPED, value);
+    $display("FIGURE records_dropped %0d", value[15:0]);
+    note($sformatf("records dropped: %0d by sequence numbers, %0d by RECORDS_DROPPED", dropped, value));
+    if (value != dropped)
+      error($sformatf("RECORDS_DROPPED %0d, sequence numbers show %0d", value, dropped));
+    if (dropped == 0)
+      error("no record was dropped while host_ready was low");
+    if (u_host.records_received == received_after)
+      error("no record arrived after host_ready returned");
+    check_case_counters(traffic, dropped, traffic.counter_value("PACKETS_REFUSED", 0));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Registers
+  // --------------------------------------------------------------------------
+
+  task automatic poll_registers();
+    bit [31:0] value;
+    poll_running = 1;
+    while (poll_enable) begin
+      reg_expect(ID, ID_VALUE);
+      reg_expect(CONTROL, 1);
+      reg_expect(SYNC_WORD, poll_sync_value);
+      reg_read(TIMESTAMP, value);
+      if (value <= last_timestamp)
+        error($sformatf("TIMESTAMP %08h not after %08h", value, last_timestamp));
+      last_timestamp = value;
+      poll_count++;
+      #25_000;
+    end
+    poll_running = 0;
+  endtask
+
+  task automatic test_registers();
+    demod_case traffic;
+    demod_case stale_case;
+    realtime deadline;
+    bit [31:0] value;
+    bit [31:0] pattern;
+    realtime frame_end;
+    realtime arrival;
+    int first_ticket;
+    int received;
+    int dropped;
+
+    traffic = load_case(pick_case("back_to_back"));
+    set_watchdog(traffic, 1, 20_000_000.0);
+
+    // reset values
+    check_reset_values();
+    probe_channels();
+    reg_read_timed(TIMESTAMP, value, frame_end, arrival);
+    check_timestamp(value, core_release_time, frame_end, arrival, 0, "after reset");
+
+    // write and read back at once
+    for (int address = CONTROL; address <= LAST_REGISTER; address++) begin
+      if (writable_bits(8'(address)) == 0 || address == DETECT) continue;
+      pattern = 32'hA5C3_96F0 ^ (32'h0101_0101 * address);
+      write_then_read(8'(address), 32'hFFFF_FFFF, writable_bits(8'(address)));
+      write_then_read(8'(address), pattern, pattern & writable_bits(8'(address)));
+      write_then_read(8'(address), ~pattern, ~pattern & writable_bits(8'(address)));
+    end
+
+    // preamble_min is kept within 1 to 8
+    write_then_read(DETECT, 32'hFFFF_F8FF, 32'h0000_08FF);
+    write_then_read(DETECT, 32'h5A5A_A100, 32'h0000_0100);
+    write_then_read(DETECT, 32'h0000_065A, 32'h0000_065A);
+    wait_reads();
+    check_irq(0, "with IRQ_STATUS clear and every enable set");
+    for (int address = CONTROL; address <= LAST_REGISTER; address++)
+      if (writable_bits(8'(address)) != 0) reg_write(8'(address), reset_value(8'(address)));
+
+    // read-only registers, counters and IRQ_STATUS ignore the data
+    reg_write(ID, 32'h0000_0000);
+    reg_write(TIMESTAMP, 32'h0000_0000);
+    reg_write(ACTIVE, 32'hFFFF_FFFF);
+    reg_write(SLOTS_BUSY, 32'hFFFF_FFFF);
+    reg_write(IRQ_STATUS, 32'hFFFF_FFFF);
+    for (int address = LOST_SAMPLES; address <= ENGINE_BUSY; address++)
+      reg_write(8'(address), 32'hFFFF_FFFF);
+    check_reset_values();
+    reg_read_timed(TIMESTAMP, value, frame_end, arrival);
+    check_timestamp(value, core_release_time, frame_end, arrival, 0, "after a write to it");
+
+    // unused addresses
+    for (int address = LAST_REGISTER + 1; address <= 255; address++) begin
+      reg_write(8'(address), 32'hFFFF_FFFF);
+      reg_expect(8'(address), 32'h0);
+    end
+    wait_reads();
+    check_reset_values();
+    note("reset values, read-back, read-only and unused addresses checked");
+
+    // readbacks while records flow
+    poll_sync_value = reset_value(SYNC_WORD);
+    foreach (traffic.setup_address[i])
+      if (traffic.setup_address[i] == SYNC_WORD) poll_sync_value = traffic.setup_data[i] & 32'hFF;
+    pps_enable = 1;
+    start_case(traffic);
+    poll_count = 0;
+    poll_enable = 1;
+    last_timestamp = 0;
+    fork
+      poll_registers();
+    join_none
+    drain_case();
+    poll_enable = 0;
+    #1;
+    while (poll_running) #1000;
+    pps_enable = 0;
+    check_all_records(traffic);
+    note($sformatf("%0d register polls while %0d records arrived", poll_count,
+                   u_host.block_records + u_host.status_records));
+    check_case_counters(traffic, 0, traffic.counter_value("PACKETS_REFUSED", 0));
+
+    // counters cleared by a write, whatever the data
+    reg_read(ENGINE_BUSY, value);
+    if (value == 0) error("ENGINE_BUSY is 0 after a case");
+    reg_read(PACKETS_DONE, value);
+    if (traffic.status_total() > 0 && value == 0) error("PACKETS_DONE is 0 after a case");
+    reg_read(WINDOW_MAX, value);
+    note($sformatf("WINDOW_MAX %0d after case %s", value, traffic.name));
+    reg_write(CONTROL, 0);
+    for (int address = LOST_SAMPLES; address <= ENGINE_BUSY; address++) begin
+      reg_write(8'(address), 32'h0000_0001 << address);
+      reg_expect(8'(address), 0);
+    end
+    wait_reads();
+
+    // IRQ_STATUS write-1-to-clear and irq
+    reg_write(IRQ_STATUS, 32'hFFFF_FFFF);
+    reg_check(IRQ_STATUS, 0);
+    u_link.send('{8'hE0, 8'h00});
+    reg_check(LINK_ERRORS, 1);
+    reg_check(IRQ_STATUS, 32'h08);
+    check_irq(0, "with IRQ_ENABLE clear");
+    reg_write(IRQ_ENABLE, 32'h37);
+    reg_check(IRQ_ENABLE, 32'h37);
+    check_irq(0, "with the link-error enable clear");
+    reg_write(IRQ_ENABLE, 32'h08);
+    reg_check(IRQ_ENABLE, 32'h08);
+    check_irq(1, "with a link error enabled");
+    reg_write(IRQ_STATUS, 32'hFFFF_FFF7);
+    reg_check(IRQ_STATUS, 32'h08);
+    check_irq(1, "after writing 1 to the other bits");
+    reg_write(IRQ_STATUS, 32'h08);
+    reg_check(IRQ_STATUS, 0);
+    check_irq(0, "after IRQ_STATUS was cleared");
+    reg_write(LINK_ERRORS, 0);
+    reg_check(LINK_ERRORS, 0);
+
+    // readbacks dropped at a full record FIFO
+    u_host.ready_hold_low = 1;
+    u_host.read_drops_allowed = 1;
+    first_ticket = u_host.reads_issued;
+    for (int i = 0; i < 20; i++) begin
+      void'(u_host.expect_read(ID, 1, ID_VALUE, 32'hFFFF_FFFF));
+      u_link.read_frame(ID);
+    end
+    u_link.wait_sent();
+    #20_000;
+    u_host.ready_hold_low = 0;
+    #20_000;
+    received = u_host.reads_matched - first_ticket;
+    u_host.flush();
+    u_host.read_drops_allowed = 0;
+    dropped = 20 - received;
+    note($sformatf("%0d of 20 readbacks held by a stalled host, %0d dropped", received, dropped));
+    if (dropped == 0) error("twenty readbacks fitted a 64-byte record FIFO");
+    reg_write(IRQ_ENABLE, 32'h02);
+    reg_check(RECORDS_DROPPED, dropped);
+    reg_check(IRQ_STATUS, 32'h02);
+    check_irq(1, "with a dropped record enabled");
+    reg_write(IRQ_STATUS, 32'h02);
+    reg_write(RECORDS_DROPPED, 32'hFFFF_FFFF);
+    reg_check(RECORDS_DROPPED, 0);
+    reg_check(IRQ_STATUS, 0);
+    check_irq(0, "after the dropped-record bit was cleared");
+
+    // a stale window inside a packet aborts it
+    chip_reset(20);
+    stale_case = load_case("back_to_back");
+    reg_write(IRQ_ENABLE, 32'h04);
+    start_case(stale_case);
+    u_host.abort_allowed = 1;
+    deadline = $realtime + 3_000_000.0;
+    while (u_host.block_records == 0 && $realtime < deadline) #1000;
+    if (u_host.block_records == 0) error("no block record came to mark a packet in progress");
+    reg_write(CONTROL, 0);
+    #(2200 * stale_case.sample_period_ns);
+    reg_write(CONTROL, 1);
+    deadline = $realtime + 1_000_000.0;
+    while (u_host.aborted_records == 0 && $realtime < deadline) #1000;
+    u_link.stop_play();
+    u_host.abort_allowed = 0;
+    if (u_host.aborted_records != 1)
+      error($sformatf("%0d aborted status records after a stale window in a packet, expected 1",
+                      u_host.aborted_records));
+    #20_000;
+    reg_read(LOST_SAMPLES, value);
+    if (value < 2200 - 1984 || value > 2200 + 1024)
+      error($sformatf("LOST_SAMPLES %0d after a stale SF7 window", value));
+    reg_check(IRQ_STATUS, 32'h04, 32'h04);
+    check_irq(1, "with a lost sample enabled");
+    reg_write(CONTROL, 0);
+    reg_write(LOST_SAMPLES, 0);
+    reg_write(IRQ_STATUS, 32'h3F);
+    reg_check(LOST_SAMPLES, 0);
+    reg_check(IRQ_STATUS, 0);
+    check_irq(0, "after the lost-sample bit was cleared");
+    reg_write(IRQ_ENABLE, 0);
+    u_host.disarm();
+
+    // a counter stops at its maximum
+    note("65,540 reserved-type frames for LINK_ERRORS to saturate");
+    for (int i = 0; i < 65540; i++) u_link.send('{8'hE0});
+    u_link.wait_sent();
+    #2000;
+    reg_check(LINK_ERRORS, 32'h0000_FFFF);
+    reg_check(IRQ_STATUS, 32'h08);
+    reg_write(LINK_ERRORS, 0);
+    reg_write(IRQ_STATUS, 32'h08);
+    reg_check(LINK_ERRORS, 0);
+    reg_check(IRQ_STATUS, 0);
+
+    // PPS and TIMESTAMP, the PPS count wrapping after 32 pulses
+    repeat (32) pulse_pps();
+    #2000;
+    reg_read_timed(TIMESTAMP, value, frame_end, arrival);
+    check_timestamp(value, last_pps_time, frame_end, arrival, u_host.pps_sent, "after 32 more PPS pulses");
+    pulse_pps();
+    #2000;
+    reg_read_timed(TIMESTAMP, value, frame_end, arrival);
+    check_timestamp(value, last_pps_time, frame_end, arrival, u_host.pps_sent, "after a PPS pulse");
+    pulse_pps();
+    #7000;
+    reg_read_timed(TIMESTAMP, value, frame_end, arrival);
+    check_timestamp(value, last_pps_time, frame_end, arrival, u_host.pps_sent, "after another PPS pulse");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Framing errors
+  // --------------------------------------------------------------------------
+
+  // Every frame below is discarded and counted once in LINK_ERRORS
+  function automatic int bad_frame(int index, int channel, output logic [7:0] frame_bytes[$]);
+    logic [7:0] header;
+    int length;
+    int kind;
+    frame_bytes.delete();
+    length = 0;
+    header = 0;
+    if (index < 5) begin
+      // reserved types
+      header = {3'(index + 3), 5'b00000};
+      case (index)
+        0: length = 2;
+        1: length = 6;
+        2: length = 9;
+        3: length = 1;
+        default: length = 3;
+      endcase
+    end else if (index < 14) begin
+      // reserved header bits
+      kind = (index - 5) / 3;
+      header = {3'(kind), 2'((index - 5) % 3 + 1), kind == 0 ? 3'(channel) : 3'd0};
+      length = kind == 0 ? 9 : kind == 1 ? 6 : 2;
+    end else if (index < 22) begin
+      // short sample frames
+      header = {5'b00000, 3'(channel)};
+      length = index - 13;
+    end else if (index < 24) begin
+      // long sample frames
+      header = {5'b00000, 3'(channel)};
+      length = index == 22 ? 10 : 12;
+    end else if (index < 29) begin
+      // short register writes
+      header = 8'h20;
+      length = index - 23;
+    end else if (index < 31) begin
+      // long register writes
+      header = 8'h20;
+      length = index == 29 ? 7 : 8;
+    end else if (index < 32) begin
+      // short register read
+      header = 8'h40;
+      length = 1;
+    end else if (index < 34) begin
+      // long register reads
+      header = 8'h40;
+      length = index == 32 ? 3 : 4;
+    end else begin
+      return 0;
+    end
+    frame_bytes.push_back(header);
+    for (int i = 1; i < length; i++)
+      frame_bytes.push_back(header[7:5] == 3'd0 ? 8'(8'h35 + 8'h4B * i) : i == 1 ? IRQ_ENABLE : 8'h2A);
+    return 1;
+  endfunction
+
+  task automatic test_framing();
+    demod_case traffic;
+    logic [7:0] frame_bytes[$];
+    int channel;
+    int count;
+    bit [31:0] pattern;
+
+    traffic = load_case(pick_case("back_to_back"));
+    set_watchdog(traffic, 1, 2_000_000.0);
+    channel = 0;
+    for (int c = 7; c >= 0; c--)
+      if (traffic.channel_mask[c]) channel = c;
+
+    probe_channels();
+    start_case(traffic);
+    count = 0;
+    while (bad_frame(count, channel, frame_bytes)) begin
+      #20_000;
+      pattern = 32'h01 + (count % 5) * 32'h0C;
+      reg_write(IRQ_ENABLE, pattern);
+      u_link.send(frame_bytes);
+      reg_expect(IRQ_ENABLE, pattern);
+      count++;
+      expected_link_errors++;
+    end
+
+    // sample frames for channels that are not built
+    for (int c = channels_built; c < 8; c++) begin
+      #20_000;
+      reg_write(IRQ_ENABLE, 32'h15);
+      u_link.send('{8'(c), 8'h11, 8'h22, 8'h33, 8'h44, 8'h55, 8'h66, 8'h77, 8'h88});
+      reg_expect(IRQ_ENABLE, 32'h15);
+      count++;
+      expected_link_errors++;
+    end
+    if (channels_built == 8)
+      note("with eight channels built no channel field is out of range, so that framing error is not sent");
+
+    wait_reads();
+    reg_write(IRQ_ENABLE, 0);
+    note($sformatf("%0d bad frames sent between good ones", count));
+    drain_case();
+    check_all_records(traffic);
+    check_case_counters(traffic, 0, traffic.counter_value("PACKETS_REFUSED", 0));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  // Samples flowing and readbacks on the host link when the reset comes
+  task automatic mid_traffic(demod_case traffic, realtime run_ns);
+    start_case(traffic);
+    #(run_ns);
+    for (int i = 0; i < 8; i++) reg_expect(ID, ID_VALUE);
+    u_link.wait_sent();
+    #400;
+    u_link.stop_play();
+    u_link.paused = 1;
+    @(posedge smp_clk);
+    #1;
+    while (!u_link.idle) #20;
+  endtask
+
+  task automatic assert_reset();
+    rst_n = 0;
+    enter_reset();
+    #1;
+    if (host_valid !== 1'b0) error("host_valid not low at once when rst_n fell");
+  endtask
+
+  // The outcome after every release: the write in the first frame applied,
+  // whatever came earlier ignored and uncounted
+  task automatic check_after_release(string scenario);
+    bit [31:0] value;
+    realtime frame_end;
+    realtime arrival;
+    while (u_host.valid_forbidden) #20;
+    u_link.paused = 0;
+    reg_check(SYNC_WORD, 32'h5A);
+    check_reset_values(SYNC_WORD);
+    reg_read_timed(TIMESTAMP, value, frame_end, arrival);
+    check_timestamp(value, core_release_time, frame_end, arrival, 0, {"after reset ", scenario});
+    note($sformatf("reset %s checked", scenario));
+  endtask
+
+  task automatic reset_both_running(bit frame_in_progress);
+    @(posedge clk);
+    #(clk_high_ns + 1.0);
+    assert_reset();
+    repeat (4) @(posedge smp_clk);
+    u_link.send_now('{8'h20, IRQ_ENABLE, 8'h00, 8'h00, 8'h00, 8'h3F});
+    u_link.send_now('{8'h40, IRQ_ENABLE});
+    repeat (10) @(posedge clk);
+    #2 rst_n = 1;
+    count_core_release();
+    if (frame_in_progress) begin
+      // header taken at or before the release edge, so the frame is ignored
+      fork
+        count_link_release();
+        u_link.send_now('{8'h20, IRQ_ENABLE, 8'h00, 8'h00, 8'h00, 8'h15});
+      join
+      if (u_link.last_frame_end < link_release_time)
+        error("bench: frame meant to be in progress ended before the link release");
+      u_link.send_now('{8'h20, SYNC_WORD, 8'h00, 8'h00, 8'h00, 8'h5A});
+    end else begin
+      count_link_release();
+      u_link.send_now('{8'h20, SYNC_WORD, 8'h00, 8'h00, 8'h00, 8'h5A}, 1);
+    end
+    check_after_release(frame_in_progress ? "with both clocks running, frame in progress at release"
+                                          : "with both clocks running, frame right after release");
+  endtask
+
+  task automatic reset_clk_stopped();
+    @(posedge clk);
+    #1 clk_enable = 0;
+    #100;
+    assert_reset();
+
+    // frames while clk is stopped, with rst_n low and then high
+    @(posedge smp_clk);
+    u_link.send_now('{8'h20, IRQ_ENABLE, 8'h00, 8'h00, 8'h00, 8'h3F});
+    u_link.send_now('{8'h40, IRQ_ENABLE});
+    u_link.send_now('{8'hE0, 8'h00});
+    #200 rst_n = 1;
+    @(posedge smp_clk);
+    u_link.send_now('{8'h20, DETECT, 8'h00, 8'h00, 8'h01, 8'h23});
+    u_link.send_now('{8'h40, DETECT});
+    u_link.send_now('{8'h00, 8'h11, 8'h22, 8'h33, 8'h44, 8'h55, 8'h66, 8'h77, 8'h88});
+    #500;
+
+    // clk runs again; a frame that starts at once is still in progress at release
+    @(posedge smp_clk);
+    #10;
+    clk_enable = 1;
+    -> clk_start;
+    count_core_release();
+    fork
+      count_link_release();
+      u_link.send_now('{8'h20, IRQ_ENABLE, 8'h00, 8'h00, 8'h00, 8'h15});
+    join
+    if (u_link.last_frame_end < link_release_time)
+      error("bench: frame meant to be in progress ended before the link release");
+    u_link.send_now('{8'h20, SYNC_WORD, 8'h00, 8'h00, 8'h00, 8'h5A});
+    check_after_release("with clk stopped");
+  endtask
+
+  task automatic reset_smp_clk_stopped();
+    @(posedge smp_clk);
+    #1 smp_clk_enable = 0;
+    #50;
+    @(posedge clk);
+    #(clk_high_ns + 1.0);
+    assert_reset();
+    repeat (20) @(posedge clk);
+    #2 rst_n = 1;
+    count_core_release();
+    while (u_host.valid_forbidden) #20;
+    #2000;
+
+    // the link domain leaves reset on the second edge once smp_clk runs
+    link_count_origin = $realtime;
+    smp_clk_enable = 1;
+    -> smp_clk_start;
+    count_link_release();
+    u_link.send_now('{8'h20, SYNC_WORD, 8'h00, 8'h00, 8'h00, 8'h5A}, 1);
+    check_after_release("with smp_clk stopped");
+  endtask
+
+  task automatic reset_tap_in_scan(demod_case traffic);
+    logic unused;
+    logic [63:0] data_out;
+    logic [3:0] captured;
+    bit [31:0] sync_value;
+
+    // IR holds BYPASS, and a scan is under way when trst_n falls
+    tap_instruction(IR_BYPASS);
+    u_tap.align();
+    u_tap.step(1, 0, unused);
+    u_tap.step(0, 0, unused);
+    u_tap.step(0, 0, unused);
+    repeat (5) u_tap.step(0, 1, unused);
+    u_tap.trst_n = 0;
+    u_tap.step(0, 1, unused);
+    u_tap.step(1, 0, unused);
+    #(20.0 + 5.0) u_tap.trst_n = 1;
+
+    // the first rising edge after release already moves the state machine
+    u_tap.tms = 0;
+    u_tap.step(0, 0, unused);
+    u_tap.step(1, 0, unused);
+    u_tap.step(0, 0, unused);
+    u_tap.step(0, 0, unused);
+    u_tap.shift(32, 64'h0, data_out);
+    u_tap.step(1, 0, unused);
+    u_tap.step(0, 0, unused);
+    if (data_out[31:0] !== IDCODE_VALUE)
+      error($sformatf("first scan after trst_n read %08h, expected IDCODE %08h", data_out[31:0], IDCODE_VALUE));
+    u_tap.ir_scan(IR_BYPASS, captured);
+    if (captured != 4'b0001) error($sformatf("instruction register captured %04b after trst_n", captured));
+    check_bypass("after trst_n");
+
+    // functional logic kept its configuration
+    sync_value = reset_value(SYNC_WORD);
+    foreach (traffic.setup_address[i])
+      if (traffic.setup_address[i] == SYNC_WORD) sync_value = traffic.setup_data[i] & 32'hFF;
+    reg_check(CONTROL, 1);
+    reg_check(SYNC_WORD, sync_value);
+    note("trst_n during a TAP scan checked");
+  endtask
+
+  task automatic test_resets();
+    demod_case traffic;
+    realtime run_ns;
+
+    traffic = load_case(pick_case("back_to_back"));
+    set_watchdog(traffic, 2, 10_000_000.0);
+    run_ns = traffic.param_real("reset_after_ns", 300_000.0);
+
+    mid_traffic(traffic, run_ns);
+    reset_both_running(0);
+    mid_traffic(traffic, run_ns);
+    reset_clk_stopped();
+    mid_traffic(traffic, run_ns);
+    reset_smp_clk_stopped();
+    mid_traffic(traffic, run_ns);
+    reset_both_running(1);
+
+    // the last case runs to the end around a TAP reset
+    u_tap.idle(2);
+    start_case(traffic);
+    #(run_ns);
+    reset_tap_in_scan(traffic);
+    drain_case();
+    check_all_records(traffic);
+    check_case_counters(traffic, 0, traffic.counter_value("PACKETS_REFUSED", 0));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // TAP and memory BIST
+  // --------------------------------------------------------------------------
+
+  // From 16 cycles after the start the run holds the links in reset, so
+  // frames sent now must be ignored and no readback may follow them.
+  task automatic bist_entry();
+    #(bist_start + 16 * period_ns - $realtime);
+    enter_reset();
+    u_host.reset_pending = 0;
+    u_link.send('{8'h40, ID});
+    u_link.send('{8'h20, SYNC_WORD, 8'h00, 8'h00, 8'h00, 8'h66});
+    u_link.send('{8'h40, SYNC_WORD});
+  endtask
+
+  task automatic test_bist();
+    demod_case traffic;
+    logic [63:0] data_out;
+    logic [3:0] captured;
+    logic [15:0] status;
+    realtime done_time;
+    realtime traffic_stop;
+    realtime deadline;
+    bit [31:0] value;
+    realtime frame_end;
+    realtime arrival;
+    int polls;
+    int bist_cycles;
+    bit traffic_on;
+    string names[12];
+
+    traffic = load_case(pick_case("back_to_back"));
+    set_watchdog(traffic, 2, 5_000_000.0);
+    names = '{"sample buffer 0", "sample buffer 1", "sample buffer 2", "sample buffer 3",
+              "sample buffer 4", "sample buffer 5", "sample buffer 6", "sample buffer 7",
+              "transform ping", "transform pong", "context memory", "soft-value memory"};
+
+    // IDCODE and BYPASS
+    u_tap.idle(1);
+    check_idcode("after trst_n");
+    tap_instruction(IR_BYPASS);
+    check_bypass("with 1111");
+    for (int code = 0; code < 15; code++) begin
+      if (code == IR_IDCODE || code == IR_MBIST_CTRL || code == IR_MBIST_STATUS) continue;
+      tap_instruction(4'(code));
+      check_bypass($sformatf("with %04b", code));
+    end
+    tap_instruction(IR_IDCODE);
+    check_idcode("with 0001");
+    tap_instruction(IR_BYPASS);
+    u_tap.reset_by_tms();
+    check_idcode("after five tck cycles with tms high");
+
+    // scans that rest in Pause-IR and Pause-DR
+    u_tap.ir_scan_paused(IR_BYPASS, 2, captured);
+    if (captured != 4'b0001) error($sformatf("paused IR scan captured %04b, expected 0001", captured));
+    check_bypass("loaded by a paused IR scan");
+    tap_instruction(IR_IDCODE);
+    u_tap.dr_scan_paused(32, 64'h0, 13, data_out);
+    if (data_out[31:0] !== IDCODE_VALUE)
+      error($sformatf("IDCODE read %08h through Pause-DR, expected %08h", data_out[31:0], IDCODE_VALUE));
+    tap_instruction(IR_MBIST_STATUS);
+    tap_data(16, 0, data_out);
+    if (data_out[15:0] !== 16'h0000)
+      error($sformatf("MBIST_STATUS %04h before any run, expected 0000", data_out[15:0]));
+    tap_instruction(IR_MBIST_CTRL);
+    tap_data(1, 0, data_out);
+    if (data_out[0] !== 1'b0) error("MBIST_CTRL captured running before any run");
+    note("IDCODE, BYPASS and the TAP resets checked");
+
+    // traffic, then the run starts under it
+    start_case(traffic);
+    #(traffic.param_real("bist_after_ns", 300_000.0));
+    traffic_on = 1;
+    tap_instruction(IR_MBIST_CTRL);
+    u_host.reset_pending = 1;
+    tap_data(1, 1, data_out);
+    bist_start = u_tap.last_update_time;
+    if (data_out[0] !== 1'b0) error("MBIST_CTRL captured running before the run");
+    traffic_stop = bist_start + 100_000.0;
+    bist_entry();
+
+    tap_instruction(IR_MBIST_STATUS);
+    polls = 0;
+    deadline = bist_start + 2.0 * BIST_LIMIT * period_ns;
+    done_time = 0;
+    while (done_time == 0 && $realtime < deadline) begin
+      tap_data(16, 0, data_out);
+      status = data_out[15:0];
+      if (status[12]) begin
+        done_time = u_tap.last_capture_time;
+        break;
+      end
+      polls++;
+      if (status[13] !== 1'b1 || status[11:0] !== 12'h000 || status[15:14] !== 2'b00)
+        error($sformatf("MBIST_STATUS %04h during the run, expected running alone", status));
+      if (traffic_on && $realtime > traffic_stop) begin
+        u_link.stop_play();
+        traffic_on = 0;
+      end
+      if (polls == 4) begin
+        // every instruction works during a run, and neither a second start
+        // nor a TAP reset disturbs it
+        tap_instruction(IR_IDCODE);
+        check_idcode("during the run");
+        tap_instruction(IR_BYPASS);
+        check_bypass("during the run");
+        tap_instruction(IR_MBIST_CTRL);
+        tap_data(1, 1, data_out);
+        if (data_out[0] !== 1'b1) error("MBIST_CTRL did not capture running during the run");
+        u_tap.pulse_trst();
+        u_tap.idle(1);
+        check_idcode("after trst_n during the run");
+        tap_instruction(IR_MBIST_STATUS);
+      end
+    end
+    u_link.stop_play();
+    if (done_time == 0) begin
+      error("memory BIST never reported done");
+      finish_run();
+    end
+
+    bist_cycles = core_cycles(bist_start, done_time);
+    $display("FIGURE bist_cycles %0d", bist_cycles);
+    note($sformatf("MBIST_STATUS %04h after %0d polls", status, polls));
+    for (int i = 0; i < 12; i++)
+      note($sformatf("BIST fail bit %0d (%s): %0d", i, names[i], status[i]));
+    if (status[13] !== 1'b0 || status[11:0] !== 12'h000 || status[15:14] !== 2'b00)
+      error($sformatf("MBIST_STATUS %04h at the end, expected done alone", status));
+    if (bist_cycles >= BIST_LIMIT)
+      error($sformatf("memory BIST took %0d core clock cycles, limit %0d", bist_cycles, BIST_LIMIT));
+    if (polls == 0)
+      error("memory BIST reported done at the first poll");
+
+    tap_data(16, 0, data_out);
+    if (data_out[15:0] !== 16'h1000)
+      error($sformatf("MBIST_STATUS %04h after the run, expected 1000", data_out[15:0]));
+
+    // registers are back at their reset values
+    #1000;
+    u_host.valid_forbidden = 0;
+    check_reset_values();
+    reg_read_timed(TIMESTAMP, value, frame_end, arrival);
+    if (core_cycles(bist_start, arrival) < int'(value[26:0]) || value[31:27] != 0)
+      error($sformatf("TIMESTAMP %08h after BIST, not restarted by the run", value));
+
+    // a run that ended before the samples stopped leaves the sample count off
+    if (done_time < traffic_stop && traffic_on) begin
+      note("BIST ended while samples still flowed, so the chip is reset before the next case");
+      chip_reset(20);
+    end
+
+    // configured again, the chip decodes
+    pps_enable = 1;
+    run_whole_case(traffic);
+  endtask
+
+
+  // --------------------------------------------------------------------------
+  // Main
+  // --------------------------------------------------------------------------
+
+  initial begin : main
+    real period_argument;
+    if ($value$plusargs("period_ns=%f", period_argument)) period_ns = period_argument;
+    clk_high_ns = $rtoi(period_ns * 500.0) / 1000.0;
+    clk_low_ns = period_ns - clk_high_ns;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    if (!$value$plusargs("case=%s", case_name)) case_name = "";
+    note($sformatf("run %s, clk period %0.3f ns", test_name, period_ns));
+
+    // Both resets fall after time 0, so that every asynchronous reset sees
+    // an edge whatever state the flops start in. tck runs while trst_n is
+    // low. Outputs are judged only once the reset has acted.
+    #1;
+    rst_n = 0;
+    u_tap.trst_n = 0;
+    u_tap.start_clock();
+    #20;
+    enter_reset();
+    u_host.enabled = 1;
+    #180;
+    u_tap.trst_n = 1;
+    u_tap.stop_clock();
+    chip_reset(20);
+    check_host_clock();
+
+    case (test_name)
+      "workload":        test_workload();
+      "decode_sf7_sf8":  test_decode("decode_sf7_sf8");
+      "decode_sf9_sf10": test_decode("decode_sf9_sf10");
+      "back_to_back":    test_decode("back_to_back");
+      "in_flight":       test_in_flight();
+      "registers":       test_registers();
+      "framing":         test_framing();
+      "resets":          test_resets();
+      "backpressure":    test_backpressure();
+      "bist":            test_bist();
+      default:           error($sformatf("unknown test '%s'", test_name));
+    endcase
+
+    finish_run();
+  end
+
+endmodule
