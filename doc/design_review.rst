@@ -12,7 +12,9 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each finding below showed a failing case. The table gives the case,
 its severity, the fix taken into the plan, and the test or run that covers it.
-A run marked planned is named now and arrives with routing.
+A run marked planned is named now and arrives with routing. The testbench
+runs named below (workload, back_to_back, in_flight, backpressure, resets,
+bist) all pass on the RTL; the unit testbenches are under tests/unit.
 
 .. table:: Findings on the architecture plan
 

@@ -512,7 +512,7 @@ Flow and sign-off
 =================
 
 Synthesis is followed by the project's own layout stages, which pass DEF
-between stages: floorplan and pads, macro placement, power grid, scan swap,
+between stages: floorplan and pads, macro placement, scan swap, power grid,
 global placement, scan stitch, placement repair, clock tree, post-tree repair,
 global route, detailed route, ECO, fill, seal ring and GDS. Every stage saves
 its database, and a rebuild restarts at the stage whose inputs' content
