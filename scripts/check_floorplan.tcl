@@ -136,7 +136,15 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
-result [expr {[llength $macros] == 12}] "12 macros ([llength $macros] found)"
+# One sample buffer a channel and four more macros, as the package sizes them
+set package [open rtl/demod_pkg.sv]
+set package_text [read $package]
+close $package
+if {![regexp {localparam\s+int\s+CHANNELS\s*=\s*(\d+)} $package_text -> channels]} {
+    error "check_floorplan: CHANNELS not found in rtl/demod_pkg.sv"
+}
+set expected_macros [expr {$channels + 4}]
+result [expr {[llength $macros] == $expected_macros}] "$expected_macros macros ([llength $macros] found)"
 
 foreach inst $macros {
     set name   [$inst getName]
