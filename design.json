@@ -99,7 +99,8 @@
       "+test=framing",
       "+test=resets",
       "+test=backpressure",
-      "+test=bist"
+      "+test=bist",
+      "+test=queue_overflow"
     ],
     "timescale": "1ns/1ps"
   },

@@ -90,7 +90,9 @@ the core clock domain in link order, so a register write is applied before a
 register read that follows it on the link, and the read returns the new value.
 The queue holds eight frames. A frame that completes while the queue is full is
 dropped: a sample frame adds 4 to LOST_SAMPLES, and any other frame adds 1 to
-LINK_ERRORS.
+LINK_ERRORS. Drops are counted in the sample-link domain, so
+frames dropped while the core clock is stopped are counted when it runs again,
+up to 255 of each kind.
 
 Each channel's four samples of a frame are written as one word of its sample
 buffer. A window read and a sample write on the same buffer do not conflict:

@@ -300,15 +300,18 @@ module smp_rx_tb;
     drain();
 
     // Overflow while clk is stopped
-    // One event of each kind is sent, because two events of a kind inside
-    // the stop cancel in the toggle.
+    // Several events of each kind fall inside the stop, and every one must
+    // be counted once the clock runs again.
     @(negedge clk);
     clk_running = 1'b0;
     send_random(8);
     send_samples(3'd4, 1'b0);
     send_read(8'h33, 1'b0);
-    lost_expected++;
-    error_expected++;
+    send_samples(3'd3, 1'b0);
+    send_read(8'h34, 1'b0);
+    send_samples(3'd2, 1'b0);
+    lost_expected += 3;
+    error_expected += 2;
     clk_running = 1'b1;
     drain();
 
@@ -330,17 +333,13 @@ module smp_rx_tb;
     smp_half = 10.0;
 
     // Write side reset alone, mid-frame, with frames waiting
-    // Both event toggles are left at 1, so a reset that passed their return
-    // to 0 as an event would show in the counts.
+    // The reset returns both event counts to 0, which must not show as
+    // events in the core clock domain.
     set_ready(1'b0);
     send_random(8);
     if ((error_expected % 2) == 0) begin
       send({8'hFF});
       error_expected++;
-    end
-    if ((lost_expected % 2) == 0) begin
-      send_samples(3'd0, 1'b0);
-      lost_expected++;
     end
     expected.delete();
     fork
