@@ -83,6 +83,7 @@ class Case:
     seed: int
     sync_word: int = 0x34
     refused: tuple = ()
+    unsynced: tuple = ()
     host_ready_low_ns: int = 0
     params: dict = field(default_factory=dict)
 
@@ -117,7 +118,17 @@ def decode_sf7_sf8(channels):
         burst(8, 3, 2, 900, bad_crc=True, phase=0.7),
         burst(7, 3, 9, 3700, crc_on=False, phase=-1.2),
     ])
-    return Case("decode_sf7_sf8", 250, 2240, 0x3, {1: channel1, 4: channel4}, seed=101)
+
+    # Channel 2: a preamble long enough to reach the ten-window sync limit,
+    # a header error, and padding nibbles sent as F, which no record may
+    # show above an odd last nibble.
+    channel2 = ChannelPlan(-200, 3.0, [
+        burst(7, 1, 0, 180, crc_on=False, phase=0.9, preamble=16),
+        burst(8, 2, 2, 650, phase=-0.4, bad_header=True),
+        burst(7, 1, 2, 4600, phase=1.5, padding=0xF),
+    ])
+    return Case("decode_sf7_sf8", 250, 2240, 0x3, {1: channel1, 2: channel2, 4: channel4},
+                seed=101, unsynced=((2, 180),))
 
 
 def decode_sf9_sf10(channels):
@@ -223,7 +234,7 @@ def transmitted_records(case):
     for c, plan in case.channels.items():
         for item in plan.bursts:
             packet = item.packet
-            if (c, item.start) in case.refused:
+            if (c, item.start) in case.refused or (c, item.start) in case.unsynced:
                 continue
             assert item.end() <= case.samples, f"{case.name}: packet at {item.start} cut short"
             if packet.sync_word != case.sync_word:
@@ -231,6 +242,9 @@ def transmitted_records(case):
             if not (case.sf_enable >> (packet.sf - 7)) & 1:
                 continue
             number = context_byte(c, packet.sf)
+            if packet.bad_header:
+                expected.setdefault(number, []).append((item.start, [f"S {number:02x} 00 0"]))
+                continue
             nibbles = payload_nibbles(packet)
             lines = []
             for block in range(payload_block_count(packet.length, packet.crc_on, packet.sf)):
@@ -258,6 +272,14 @@ def check_case(case, receiver):
     errors = []
     if receiver.counters.packets_refused != len(case.refused):
         errors.append(f"refused {receiver.counters.packets_refused}, wanted {len(case.refused)}")
+
+    # each unsynced packet must end its wait at the ten-window limit
+    limits = [(sample, number) for sample, kind, number, _ in receiver.events if kind == "sync_limit"]
+    for c, start in case.unsynced:
+        item = next(b for b in case.channels[c].bursts if b.start == start)
+        number = context_byte(c, item.packet.sf)
+        if not any(number == hit and start < sample <= item.end() for sample, hit in limits):
+            errors.append(f"context {number:02x}: packet at {start} never reached the sync limit")
     for number in sorted(set(produced) | set(expected)):
         if produced.get(number, []) != expected.get(number, []):
             errors.append(f"context {number:02x}: model {produced.get(number)} "
@@ -269,7 +291,7 @@ def check_case(case, receiver):
 def check_refusal_margin(case, receiver):
     """A refusal must not depend on window scheduling, so keep it clear of slot events."""
     refusals = [sample for sample, kind, _, _ in receiver.events if kind == "refused"]
-    others = [sample for sample, kind, _, _ in receiver.events if kind != "refused"]
+    others = [sample for sample, kind, _, _ in receiver.events if kind == "slot"]
     others += [record.sample for record in receiver.records if record.kind == "S"]
     for refusal in refusals:
         margin = min(abs(refusal - other) for other in others)

@@ -1214,6 +1214,74 @@ module alnwick_demod_tb;
     note("trst_n during a TAP scan checked");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Link queue overflow
+  // --------------------------------------------------------------------------
+
+  // clk stops with rst_n high, so the queue fills from the link alone. The
+  // first eight frames are held and every later one is dropped, the register
+  // writes last.
+  task automatic queue_overflow_clk_stopped(int sample_frames, int writes);
+    int dropped_samples;
+    bit [31:0] status_bits;
+
+    dropped_samples = 4 * (sample_frames - 8);
+    status_bits = 0;
+    status_bits[2] = dropped_samples > 0;
+    status_bits[3] = writes > 0;
+    reg_write(IRQ_ENABLE, 32'h04);
+    reg_check(IRQ_ENABLE, 32'h04);
+    u_link.wait_sent();
+    u_link.paused = 1;
+    while (!u_link.idle) #20;
+
+    @(posedge clk);
+    #1 clk_enable = 0;
+    #100;
+
+    // samples for channel 0, then writes that find the queue full
+    for (int frame = 0; frame < sample_frames; frame++)
+      u_link.send_now('{8'h00, 8'(frame), 8'h11, 8'h22, 8'h33, 8'h44, 8'h55, 8'h66, 8'h77});
+    for (int frame = 0; frame < writes; frame++)
+      u_link.send_now('{8'h20, DETECT, 8'h00, 8'h00, 8'h01, 8'(frame)});
+    check_irq(0, "with clk stopped before the drops are seen");
+    #500;
+
+    @(posedge smp_clk);
+    #10;
+    clk_enable = 1;
+    -> clk_start;
+    u_link.paused = 0;
+
+    // held frames drain ahead of these reads
+    reg_check(LOST_SAMPLES, dropped_samples);
+    reg_check(LINK_ERRORS, writes);
+    reg_check(IRQ_STATUS, status_bits);
+    reg_check(DETECT, reset_value(DETECT));
+    check_irq(status_bits[2], $sformatf("after %0d sample frames were dropped", sample_frames - 8));
+
+    reg_write(LOST_SAMPLES, 0);
+    reg_write(LINK_ERRORS, 0);
+    reg_write(IRQ_STATUS, status_bits);
+    reg_check(LOST_SAMPLES, 0);
+    reg_check(LINK_ERRORS, 0);
+    reg_check(IRQ_STATUS, 0);
+    check_irq(0, "after IRQ_STATUS was cleared");
+    reg_write(IRQ_ENABLE, 0);
+    wait_reads();
+    note($sformatf("queue overflow with clk stopped checked, %0d sample frames and %0d writes dropped",
+                   sample_frames - 8, writes));
+  endtask
+
+  // Several frames dropped in one stop of clk, each of them counted
+  task automatic test_queue_overflow();
+    int sample_frames;
+    int writes;
+    if (!$value$plusargs("frames=%d", sample_frames)) sample_frames = 12;
+    if (!$value$plusargs("writes=%d", writes)) writes = 2;
+    queue_overflow_clk_stopped(sample_frames, writes);
+  endtask
+
   task automatic test_resets();
     demod_case traffic;
     realtime run_ns;
@@ -1221,6 +1289,8 @@ module alnwick_demod_tb;
     traffic = load_case(pick_case("back_to_back"));
     set_watchdog(traffic, 2, 10_000_000.0);
     run_ns = traffic.param_real("reset_after_ns", 300_000.0);
+
+    queue_overflow_clk_stopped(9, 1);
 
     mid_traffic(traffic, run_ns);
     reset_both_running(0);
@@ -1439,6 +1509,7 @@ module alnwick_demod_tb;
       "resets":          test_resets();
       "backpressure":    test_backpressure();
       "bist":            test_bist();
+      "queue_overflow":  test_queue_overflow();
       default:           error($sformatf("unknown test '%s'", test_name));
     endcase
 

@@ -143,6 +143,9 @@ class Packet:
     crc_on: bool = True
     sync_word: int = 0x34
     bad_crc: bool = False
+    preamble: int = PREAMBLE_SYMBOLS
+    bad_header: bool = False
+    padding: int = 0
 
     @property
     def length(self):
@@ -191,16 +194,21 @@ def packet_symbols(packet):
     """Symbol values on air, Gray mapped, preamble first."""
     sf = packet.sf
     scale = 1 << (sf - 4)
-    symbols = [0] * PREAMBLE_SYMBOLS
+    symbols = [0] * packet.preamble
     symbols += [(packet.sync_word >> 4) * scale, (packet.sync_word & 0xF) * scale]
 
+    # A bad header flips one bit of chk, so the check fails and cr stays valid.
     header = header_nibbles(packet.length, packet.crc_on, packet.cr)
+    if packet.bad_header:
+        header[3] ^= 0x4
     header += [0] * (sf - len(header))
     symbols += [gray(w) for w in interleave(header, sf, HEADER_CR)]
 
     nibbles = payload_nibbles(packet)
     blocks = payload_block_count(packet.length, packet.crc_on, sf)
-    nibbles += [0] * (blocks * sf - len(nibbles))
+    # Padding is 0 from a conforming sender. A non-zero fill is allowed so
+    # that a case can show the receiver keeping it out of the records.
+    nibbles += [packet.padding] * (blocks * sf - len(nibbles))
     for block in range(blocks):
         chunk = nibbles[block * sf:(block + 1) * sf]
         symbols += [gray(w) for w in interleave(chunk, sf, packet.cr)]

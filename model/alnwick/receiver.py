@@ -142,6 +142,7 @@ class Context:
             if near(result.peak_bin, 0, n_points):
                 self.sync_waits += 1
                 if self.sync_waits >= SYNC_WAIT_LIMIT:
+                    receiver.events.append((start + n_points, "sync_limit", self.number, None))
                     self.to_search()
             elif near(result.peak_bin, sync1, n_points):
                 self.state = SYNC2

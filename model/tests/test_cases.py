@@ -14,6 +14,7 @@ import numpy as np
 
 import gen_cases
 from alnwick import chirp, dsp, receiver
+from alnwick.coding import payload_nibbles
 
 CASES_DIR = os.path.join(os.path.dirname(harness.MODEL), "tests", "cases")
 NAMES = ("decode_sf7_sf8", "decode_sf9_sf10", "back_to_back", "in_flight", "workload",
@@ -209,6 +210,40 @@ def test_refusal_margin():
 def bad_refusal_margin():
     refused_start = gen_cases.in_flight(CHANNELS).refused[0][1]
     check_refusal(refused_start + 300)
+
+
+# -----------------------------------------------------------------------------
+# Packets that end early or carry a padding fill
+# -----------------------------------------------------------------------------
+def check_early_ends(case):
+    model = gen_cases.run_case(case)[2]
+    lines = [record.line(quality=False) for record in model.records]
+    assert model.counters.header_errors == 1, f"{model.counters.header_errors} header errors"
+    assert any(line.endswith(" 00 0") and line.startswith("S ") for line in lines), "no header error record"
+    limits = [event for event in model.events if event[1] == "sync_limit"]
+    assert len(limits) == len(case.unsynced) == 1, f"{len(limits)} sync limits"
+    padded = [item.packet for plan in case.channels.values() for item in plan.bursts
+              if item.packet.padding and len(payload_nibbles(item.packet)) % item.packet.sf % 2]
+    assert padded, "no packet with a padding fill after an odd last nibble"
+
+
+def test_early_ends():
+    """decode_sf7_sf8 holds a header error, a packet that reaches the sync limit, and a
+    padding fill after an odd last nibble.
+
+    Seen to fail with bad_early_ends, which sends those packets in the ordinary way.
+    """
+    check_early_ends(gen_cases.decode_sf7_sf8(CHANNELS))
+
+
+def bad_early_ends():
+    case = gen_cases.decode_sf7_sf8(CHANNELS)
+    for item in case.channels[2].bursts:
+        item.packet.preamble = 8
+        item.packet.bad_header = False
+        item.packet.padding = 0
+    case.unsynced = ()
+    check_early_ends(case)
 
 
 if __name__ == "__main__":

@@ -259,5 +259,28 @@ def bad_block_quality():
     check_block_quality(hard_nibbles)
 
 
+# -----------------------------------------------------------------------------
+# Padding fill
+# -----------------------------------------------------------------------------
+def check_padding_fill(fill):
+    packet = coding.Packet(7, 1, b"\x12\x34", True, padding=0xF)
+    nibbles = coding.payload_nibbles(packet)
+    last = nibbles[7:] + [fill] * (14 - len(nibbles))
+    wanted = [coding.gray(w) for w in coding.interleave(last, 7, 1)]
+    assert coding.packet_symbols(packet)[-5:] == wanted, "last block on air"
+
+
+def test_padding_fill():
+    """A padding fill reaches the symbols of the last block, after the odd last nibble.
+
+    Seen to fail with bad_padding_fill, which expects zero padding.
+    """
+    check_padding_fill(0xF)
+
+
+def bad_padding_fill():
+    check_padding_fill(0x0)
+
+
 if __name__ == "__main__":
     harness.run(globals(), sys.argv)
