@@ -9,9 +9,11 @@ THREADS     := 6
 SYNTH       := gatesyn
 SYNTH_RUN    = $(SYNTH) tools/synth.tcl
 
-# Place and route: runs one layout script and exits
+# Place and route: runs one layout script and exits. The layout stages source
+# the hooks for the tool's own options.
 PNR         := laypnr
 PNR_RUN      = $(PNR) -exit -no_splash -threads $(THREADS)
+export PNR_HOOKS := tools/pnr_hooks.tcl
 
 # Simulation
 SIM         := poppy
