@@ -6,17 +6,19 @@
 include tools/tools.mk
 
 TOP       := alnwick_demod
-FLOW      := build/flow
+FLOW      ?= build/flow
 SIGNOFF   := signoff/$(TOP).toml
 RTL       := rtl/demod_pkg.sv $(filter-out rtl/demod_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC       := $(sort $(wildcard constraints/*.sdc))
 MODES     := func shift capture bist
 LIBRARIES := flow/settings.tcl flow/libraries.tcl
+TIMED     := flow/timing.tcl flow/corners.tcl flow/report.tcl $(SDC)
 
 export PDK_ROOT  ?= /opt/pdk
+export FLOW_DIR  := $(FLOW)
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all synth floorplan place ci-flow ci-flow-case eqcheck early check-floorplan \
+.PHONY: all synth floorplan place cts route final scan-chains signoff check-route-layers placement-picture ci-flow ci-flow-case eqcheck early check-floorplan \
         check-floorplan-case cell-counts power-sources picture ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -71,9 +73,59 @@ $(eval $(call stage,grid,$(FLOW)/scan_swap/$(TOP).def))
 $(eval $(call stage,place,$(FLOW)/grid/$(TOP).def,flow/timing.tcl $(SDC)))
 $(eval $(call stage,stitch,$(FLOW)/place/$(TOP).def,flow/scan_clocks.tcl))
 $(eval $(call stage,repair,$(FLOW)/stitch/$(TOP).def,flow/timing.tcl flow/report.tcl $(SDC)))
+$(eval $(call stage,cts,$(FLOW)/repair/$(TOP).def,flow/timing.tcl flow/report.tcl $(SDC)))
+$(eval $(call stage,cts_repair,$(FLOW)/cts/$(TOP).def,$(TIMED)))
+$(eval $(call stage,groute,$(FLOW)/cts_repair/$(TOP).def,$(TIMED)))
+$(eval $(call stage,route,$(FLOW)/groute/$(TOP).def,$(TIMED)))
+$(eval $(call stage,eco,$(FLOW)/route/$(TOP).def,$(TIMED)))
+$(eval $(call stage,final,$(FLOW)/eco/$(TOP).def))
 
 floorplan: $(FLOW)/grid/$(TOP).def
 place: $(FLOW)/repair/$(TOP).def
+cts: $(FLOW)/cts_repair/$(TOP).def
+route: $(FLOW)/eco/$(TOP).def
+final: $(FLOW)/final/$(TOP).gds $(FLOW)/final/$(TOP).v
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+# The DEF, with its metal fill, is streamed with the kit's layouts of the
+# cells, pads and SRAMs, and the seal ring goes round the die.
+KIT_TECH    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
+GDS_LEFS    := $(PLATFORM)/lef/sg13g2_tech.lef,$(PLATFORM)/lef/sg13g2_stdcell.lef,$(PLATFORM)/lef/sg13g2_io.lef,$(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef,$(PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef,$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+GDS_LAYOUTS := $(PLATFORM)/gds/sg13g2_stdcell.gds,$(PLATFORM)/gds/sg13g2_io.gds,$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds,$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds,$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+
+$(FLOW)/final/$(TOP).v $(FLOW)/final/$(TOP).odb $(FLOW)/final/scan_chains.txt: $(FLOW)/final/$(TOP).def
+
+$(FLOW)/final/seal_ring.gds: $(FLOW)/final/$(TOP).def
+	side=$$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit; exit}' $<); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_TECH) klayout -n sg13g2 -zz -r $(KIT_TECH)/tech/scripts/sealring.py \
+	    -rd width=$$side -rd height=$$side -rd output=$(abspath $@) > $(FLOW)/final/seal_ring.log 2>&1
+
+$(FLOW)/final/$(TOP).gds: $(FLOW)/final/$(TOP).def $(FLOW)/final/seal_ring.gds scripts/gds_merge.py
+	klayout -zz -r scripts/gds_merge.py -rd design=$< -rd out=$@ -rd tech=$(PLATFORM)/sg13g2.lyt \
+	    -rd lefs=$(GDS_LEFS) -rd layouts=$(GDS_LAYOUTS) -rd seal=$(FLOW)/final/seal_ring.gds \
+	    > $(FLOW)/final/merge.log 2>&1
+
+# No signal or clock wire of the router may lie above Metal5. The chip's
+# ports sit on the pads' TopMetal2 bond pins, which the DEF holds under PINS,
+# so only the routed nets are read.
+check-route-layers: $(FLOW)/final/$(TOP).def
+	awk '/^NETS/ {inside = 1} /^END NETS/ {inside = 0} inside && /TopMetal/ {count++} \
+	    END {print count + 0 " signal wire segments above Metal5"; exit (count > 0)}' $<
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+HANDOFF := $(FLOW)/handoff
+
+scan-chains: $(HANDOFF)/$(TOP).scan_chains.txt
+
+$(HANDOFF)/$(TOP).scan_chains.txt: $(FLOW)/final/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
 
 # ----------------------------------------------------------------------------
 # CI flow
@@ -136,15 +188,22 @@ power-sources: $(FLOW)/grid/$(TOP).def
 # ----------------------------------------------------------------------------
 picture: doc/layout.png
 
-doc/layout.png: $(FLOW)/repair/$(TOP).def scripts/layout_image.tcl
+doc/layout.png: $(FLOW)/final/$(TOP).def scripts/routed_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$(abspath $@) \
-	    openroad -exit -no_splash scripts/layout_image.tcl > $(FLOW)/picture.log 2>&1
+	    openroad -exit -no_splash scripts/routed_image.tcl > $(FLOW)/picture.log 2>&1
+
+# Placement density of the repaired placement
+placement-picture: $(FLOW)/repair/placement.png
+
+$(FLOW)/repair/placement.png: $(FLOW)/repair/$(TOP).def scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$(abspath $@) \
+	    openroad -exit -no_splash scripts/layout_image.tcl > $(FLOW)/placement_picture.log 2>&1
 
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
 ci:
-	signoff run $(SIGNOFF) --only lock,design,bench
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants
 	$(MAKE) ci-flow
 	$(MAKE) eqcheck
 	$(MAKE) early
@@ -152,5 +211,19 @@ ci:
 	$(MAKE) check-floorplan-case
 	$(MAKE) ci-flow-case
 
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# From a clean checkout: every stage to the final views, the sign-off
+# command, then the project's own checks. A failure of either is reported,
+# and the own checks run even after the command has failed.
+signoff: final scan-chains
+	status=0; \
+	signoff run $(SIGNOFF) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(FLOW)
+
+include scripts/checks.mk

@@ -35,18 +35,28 @@ proc report_stage {folder} {
     set dbu   [$block getDefUnits]
 
     # Summary figures, by mode
+    # Hold repair names its cells hold*, which counts them against their limit.
     set area 0.0
     set cells 0
+    set hold_area 0.0
+    set hold_cells 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[string match CORE* [$master getType]]} {
-            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[string match CORE* [$master getType]] && ![string match sg13g2_fill_* [$master getName]]} {
+            set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+            set area [expr {$area + $cell_area}]
             incr cells
+            if {[string match hold* [$inst getName]]} {
+                set hold_area [expr {$hold_area + $cell_area}]
+                incr hold_cells
+            }
         }
     }
     set summary [open $folder/summary.txt w]
     puts $summary [format "%-16s %d" cells $cells]
     puts $summary [format "%-16s %.0f" cell_area_um2 $area]
+    puts $summary [format "%-16s %d" hold_cells $hold_cells]
+    puts $summary [format "%-16s %.2f" hold_share_pct [expr {100.0 * $hold_area / $area}]]
     foreach scene [sta::scenes] {
         set mode [string map {_slow ""} [$scene name]]
         set total 0.0
@@ -105,4 +115,46 @@ proc report_stage {folder} {
             [dict get $failing $unit] [dict get $close $unit] $start $end]
     }
     close $units
+}
+
+# Insertion delay and skew of the core clock at the register clock pins of
+# one scene, from the late rising arrival. Macros are listed apart, since
+# they are clocked ahead of their registers on purpose.
+proc report_clock_tree {folder scene} {
+    set block [ord::get_db_block]
+    set low ""
+    set high ""
+    set count 0
+    set macros {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[$inst findITerm A_CLK] ne "NULL"} {
+            set pin A_CLK
+        } elseif {[regexp {^sg13g2_s?dfrbpq} $master]} {
+            set pin CLK
+        } else {
+            continue
+        }
+        set late [clock_arrival "[$inst getName]/$pin" $scene late]
+        if {$late eq ""} {
+            continue
+        }
+        if {$pin eq "A_CLK"} {
+            lappend macros [$inst getName] $late
+            continue
+        }
+        if {$low eq "" || $late < $low} { set low $late }
+        if {$high eq "" || $late > $high} { set high $late }
+        incr count
+    }
+    set out [open $folder/clock_tree.txt w]
+    puts $out [format "%-24s %s" scene $scene]
+    puts $out [format "%-24s %d" registers $count]
+    puts $out [format "%-24s %.3f" insertion_min_ns $low]
+    puts $out [format "%-24s %.3f" insertion_max_ns $high]
+    puts $out [format "%-24s %.3f" skew_ns [expr {$high - $low}]]
+    foreach {name late} $macros {
+        puts $out [format "macro %-50s %.3f" $name $late]
+    }
+    close $out
 }

@@ -5,7 +5,7 @@
 
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set top      alnwick_demod
-set flow_dir build/flow
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 
 # ----------------------------------------------------------------------------
 # Floorplan and pads
@@ -13,7 +13,7 @@ set flow_dir build/flow
 set target_utilization 0.52
 set core_grid          30.24  ;# common multiple of the 0.48 um site and 3.78 um row
 set core_ring_space    35.0   ;# core edge to pad ring, holds the core ring
-set seal_margin        40.0   ;# die edge to pad ring
+set seal_margin        55.0   ;# die edge to pad ring, clear of the seal ring corners
 set pad_depth          180.0
 set pad_width          80.0
 set clock_pad_gap      10.0   ;# filler between the clk pad and the corner
@@ -98,3 +98,62 @@ set scan_flop       sg13g2_sdfrbpq_1
 set scan_flops      sg13g2_sdfrbpq_*  ;# any size that repair may give it
 set plain_flop      sg13g2_dfrbpq_1
 set lockup_latch    sg13g2_dllrq_1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set trunk_buffer       sg13g2_buf_16
+set trunk_step         320.0  ;# between trunk buffers, pad to core centre
+set trunk_inset        90.0   ;# trunk runs this far below the core's top edge
+set tree_max_skew      0.12   ;# leaves room for the macro lead within 0.6 ns
+set fanout_limit       8      ;# Liberty fanout limit of the kit, clocks too
+set tree_cluster_size  6      ;# leaves room on each net for lifted macro pins
+set small_tree_buffer  sg13g2_buf_4
+set macro_lead_min     0.30   ;# macro clock pin ahead of its registers
+set macro_lift_levels  4
+set lift_buffer        sg13g2_buf_8
+
+# ----------------------------------------------------------------------------
+# Post-tree repair
+# ----------------------------------------------------------------------------
+set fast_libraries {
+    sg13g2_stdcell_fast_1p32V_m40C.lib
+    sg13g2_io_fast_1p32V_3p6V_m40C.lib
+}
+set hold_margin        0.10   ;# SRAM input hold reads tight at sign-off
+set hold_buffer_limit  8.0    ;# cap on the buffers that hold repair adds, percent
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Capacity cuts by layer. Metal2 carries most pin access and is kept light,
+# which shortens detailed routing against one flat cut. At 0.65 on Metal2
+# the mouths of the sample buffer channels overflowed.
+set layer_adjustments {
+    Metal1 0.30
+    Metal2 0.50
+    Metal3 0.40
+    Metal4 0.15
+    Metal5 0.15
+}
+set antenna_diode      sg13g2_antennanp
+set antenna_margin     30
+set route_time_limit   3000   ;# seconds of detailed routing at most
+set route_seed         0
+
+# ----------------------------------------------------------------------------
+# Fill and final views
+# ----------------------------------------------------------------------------
+set filler_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------------
+# Tool hooks
+# ----------------------------------------------------------------------------
+# Options that only the layout tool in use has, and the clock arrival helper,
+# come from its hook file.
+set tree_options    {}
+set route_options   {}
+set extract_options {}
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)
+}

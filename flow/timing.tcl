@@ -7,7 +7,9 @@
 # repair see every mode at once. The first mode is the one of commands.
 set corner_libraries {}
 foreach library [get_libs *] {
-    lappend corner_libraries [get_name $library]
+    if {![info exists fast_corner] || [get_name $library] ni $fast_corner} {
+        lappend corner_libraries [get_name $library]
+    }
 }
 foreach mode $timing_modes {
     read_sdc -mode $mode constraints/$mode.sdc

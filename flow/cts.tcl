@@ -1,0 +1,408 @@
+# ============================================================================
+# cts.tcl
+# Clock trunk, trees, macro lead and lockup latches
+# ============================================================================
+
+source flow/settings.tcl
+source flow/libraries.tcl
+
+read_db $flow_dir/repair/$top.odb
+set timing_modes $all_modes
+source flow/timing.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+# The clk pad stands by the north-east corner. A chain of strong buffers runs
+# from below the pad along the top of the core to the centre column, and down
+# that column to the tap point at the core centre. The tree is built from the
+# tap net only, so the trunk is kept as placed.
+set core        [$block getCoreArea]
+set pad_box     [[$block findInst u_pad_clk] getBBox]
+set pad_x       [expr {double([$pad_box xCenter]) / $dbu}]
+set centre_x    [expr {double([$core xCenter]) / $dbu}]
+set centre_y    [expr {double([$core yCenter]) / $dbu}]
+set trunk_y     [expr {double([$core yMax]) / $dbu - $trunk_inset}]
+set waypoints   [list $pad_x $trunk_y $centre_x $trunk_y $centre_x $centre_y]
+
+set length [expr {abs($pad_x - $centre_x) + abs($trunk_y - $centre_y)}]
+set steps  [expr {int(ceil($length / $trunk_step))}]
+
+proc point_along {waypoints distance} {
+    foreach {x0 y0 x1 y1} [lrange $waypoints 0 3] {}
+    set first [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $first} {
+        set share [expr {$first > 0 ? $distance / $first : 0}]
+        return [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+    }
+    return [point_along [lrange $waypoints 2 end] [expr {$distance - $first}]]
+}
+
+proc output_net {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getNet]
+        }
+    }
+    return "NULL"
+}
+
+set net   [[[$block findInst u_pad_clk] findITerm p2c] getNet]
+set trunk {}
+for {set index 0} {$index <= $steps} {incr index} {
+    set at [point_along $waypoints [expr {$length * $index / $steps}]]
+    set name [get_full_name [insert_buffer -buffer_cell $trunk_buffer -net [$net getName] \
+        -location $at -buffer_name clk_trunk_$index -net_name clk_trunk_net_$index]]
+    set inst [$block findInst $name]
+    lappend trunk $inst
+    set net [output_net $inst]
+}
+set tap_net $net
+
+foreach inst $trunk {
+    $inst setDoNotTouch 1
+    set input [[$inst findITerm A] getNet]
+    $input setDoNotTouch 1
+}
+puts [format "Clock trunk: %d buffers over %.0f um to the tap at (%.0f, %.0f)" \
+    [llength $trunk] $length $centre_x $centre_y]
+
+# ----------------------------------------------------------------------------
+# Nets that get a tree
+# ----------------------------------------------------------------------------
+# Registers, latches and macros are sinks. Through a test multiplexer or an
+# inverter the walk goes on to the cell's output net, which gets a tree of
+# its own when it reaches sinks.
+set sink_pins {CLK GATE GATE_N A_CLK A_BIST_CLK}
+
+proc tree_nets {net} {
+    global sink_pins
+    set found {}
+    set sinks 0
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            continue
+        }
+        if {[[$term getMTerm] getName] in $sink_pins} {
+            incr sinks
+            continue
+        }
+        set next [output_net [$term getInst]]
+        if {$next ne "NULL"} {
+            lappend found {*}[tree_nets $next]
+        }
+    }
+    if {$sinks} {
+        set found [linsert $found 0 [$net getName]]
+    }
+    return [lsort -unique $found]
+}
+
+set clock_nets [tree_nets $tap_net]
+foreach pad {u_pad_smp_clk u_pad_tck} {
+    lappend clock_nets {*}[tree_nets [[[$block findInst $pad] findITerm p2c] getNet]]
+}
+set clock_nets [lsort -unique $clock_nets]
+puts "Clock trees on: [join $clock_nets {, }]"
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+clock_tree_synthesis \
+    -clk_nets             $clock_nets \
+    -sink_clustering_size $tree_cluster_size \
+    {*}$tree_options
+
+# A clock of a few registers can be left without a tree, so one buffer is
+# put behind its driver.
+foreach name $clock_nets {
+    set net [$block findNet $name]
+    set direct 0
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal] && [[$term getMTerm] getName] in $sink_pins} {
+            incr direct
+        }
+    }
+    if {$direct} {
+        insert_buffer -buffer_cell $small_tree_buffer -net $name \
+            -buffer_name clk_small_tree -net_name clk_small_tree_net
+        puts "Clock net $name: $direct sinks had no tree, one buffer added"
+    }
+}
+
+# The tree builder takes each macro clock pin as a sink of its own. The BIST
+# clock pin must stay on the A_CLK net, so it is put back there, and a leaf
+# buffer left without loads goes.
+set placed_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend placed_macros $inst
+    }
+}
+foreach macro $placed_macros {
+    set net  [[$macro findITerm A_CLK] getNet]
+    set bist [$macro findITerm A_BIST_CLK]
+    set old  [$bist getNet]
+    if {$old eq $net} {
+        continue
+    }
+    $bist disconnect
+    $bist connect $net
+    if {[llength [$old getITerms]] == 1} {
+        set leaf [[lindex [$old getITerms] 0] getInst]
+        [$leaf findITerm A] disconnect
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $old
+    }
+    puts "Macro [$macro getName]: A_BIST_CLK joined to the A_CLK net"
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Lockup latches
+# ----------------------------------------------------------------------------
+# Each latch stands beside the flop that launches into it and takes its clock
+# from the same leaf, so that it opens half a cycle after that flop's edge.
+set moved 0
+foreach latch [$block getInsts] {
+    if {![string match scan_lockup_* [$latch getName]]} {
+        continue
+    }
+    set launch ""
+    foreach term [[[$latch findITerm D] getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+            set launch [$term getInst]
+        }
+    }
+    if {$launch eq "" || [$launch findITerm CLK] eq "NULL"} {
+        continue
+    }
+    set leaf [[$launch findITerm CLK] getNet]
+    set gate [$latch findITerm GATE_N]
+    if {[$gate getNet] ne $leaf && [llength [$leaf getITerms]] <= $fanout_limit} {
+        $gate disconnect
+        $gate connect $leaf
+    }
+    lassign [$launch getLocation] x y
+    $latch setLocation [expr {$x + [[$launch getMaster] getWidth]}] $y
+    $latch setPlacementStatus PLACED
+    incr moved
+}
+puts "Lockup latches: $moved placed beside their launching flops"
+
+# ----------------------------------------------------------------------------
+# Lifts on the tree
+# ----------------------------------------------------------------------------
+# A pin is lifted one level by moving it from its leaf net to the net that
+# feeds the leaf's buffer. The trunk and full parents are left alone.
+proc mean_arrival {pins scene} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [clock_arrival $pin $scene]
+        if {$arrival ne ""} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    expr {$count ? $sum / $count : ""}
+}
+
+proc driver_of {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    return ""
+}
+
+# A leaf buffer left with no load is removed, which frees its place on the
+# parent. Where the parent would pass the fanout limit, the leaf buffer is
+# made stronger instead, which gains less.
+proc lift {terms} {
+    global fanout_limit lift_buffer
+    set leaf   [[lindex $terms 0] getNet]
+    set driver [driver_of $leaf]
+    if {$driver eq "" || [$driver isDoNotTouch] || [$driver findITerm A] eq "NULL"} {
+        return 0
+    }
+    set parent [[$driver findITerm A] getNet]
+    set loads  [expr {[llength [$leaf getITerms]] - 1}]
+    set freed  [expr {$loads == [llength $terms] ? 1 : 0}]
+    set after  [expr {[llength [$parent getITerms]] - 1 - $freed + [llength $terms]}]
+    if {$after > $fanout_limit} {
+        if {[[$driver getMaster] getName] eq $lift_buffer} {
+            return 0
+        }
+        $driver swapMaster [[ord::get_db] findMaster $lift_buffer]
+        estimate_parasitics -placement
+        return 1
+    }
+    foreach term $terms {
+        $term disconnect
+        $term connect $parent
+    }
+    if {$freed} {
+        [$driver findITerm A] disconnect
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $leaf
+    }
+    estimate_parasitics -placement
+    return 1
+}
+
+# Clock pins below a net, through the buffers of the tree
+proc sinks_below {net} {
+    global sink_pins
+    set found {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            continue
+        }
+        set inst [$term getInst]
+        if {[[$term getMTerm] getName] in $sink_pins} {
+            lappend found "[$inst getName]/[[$term getMTerm] getName]"
+        } elseif {![string match *_mux* [$inst getName]] && [output_net $inst] ne "NULL"} {
+            lappend found {*}[sinks_below [output_net $inst]]
+        }
+    }
+    return $found
+}
+
+proc every_nth {items step} {
+    set picked {}
+    for {set index 0} {$index < [llength $items]} {incr index $step} {
+        lappend picked [lindex $items $index]
+    }
+    return $picked
+}
+
+# ----------------------------------------------------------------------------
+# Test multiplexer branches
+# ----------------------------------------------------------------------------
+# In test mode the sample and host domains hang on the core tree behind their
+# multiplexers, which the tree builder does not balance. Each multiplexer's
+# clk input gets a spur of trunk buffers straight from the tap, so that its
+# branch starts about one tree depth ahead of the core leaves.
+set tap_driver [driver_of $tap_net]
+lassign [$tap_driver getLocation] tap_x tap_y
+set tap_x [expr {double($tap_x) / $dbu}]
+set tap_y [expr {double($tap_y) / $dbu}]
+
+set core_sinks [every_nth [sinks_below $tap_net] 25]
+set core_mean  [mean_arrival $core_sinks capture_slow]
+file mkdir $flow_dir/cts
+set balance_report [open $flow_dir/cts/branches.txt w]
+puts $balance_report [format "%-40s %9s %9s %9s %6s" multiplexer core_ns before_ns after_ns spur]
+foreach mux [$block getInsts] {
+    if {![string match *clk_mux.u_cell [$mux getName]]} {
+        continue
+    }
+    set branch [every_nth [sinks_below [output_net $mux]] 5]
+    set input  [$mux findITerm A1]
+    set before [mean_arrival $branch capture_slow]
+
+    lassign [$mux getLocation] mux_x mux_y
+    set mux_x  [expr {double($mux_x) / $dbu}]
+    set mux_y  [expr {double($mux_y) / $dbu}]
+    set route  [list $mux_x $mux_y $mux_x $tap_y $tap_x $tap_y]
+    set length [expr {abs($mux_x - $tap_x) + abs($mux_y - $tap_y)}]
+    set count  [expr {max(1, int(ceil($length / $trunk_step)))}]
+
+    $input disconnect
+    $input connect $tap_net
+    set load "[$mux getName]/A1"
+    set spur {}
+    for {set index 0} {$index < $count} {incr index} {
+        set at [point_along $route [expr {$length * ($index + 0.5) / $count}]]
+        set name [get_full_name [insert_buffer -buffer_cell $trunk_buffer -load_pins $load \
+            -location $at -buffer_name clk_spur_$index -net_name clk_spur_net_$index]]
+        lappend spur [$block findInst $name]
+        set load "$name/A"
+    }
+    foreach inst $spur {
+        $inst setDoNotTouch 1
+    }
+    estimate_parasitics -placement
+    set after [mean_arrival $branch capture_slow]
+    puts $balance_report [format "%-40s %9.3f %9.3f %9.3f %6d" [$mux getName] $core_mean $before $after $count]
+}
+close $balance_report
+
+# ----------------------------------------------------------------------------
+# Macro lead
+# ----------------------------------------------------------------------------
+# The macros' input hold is about 1 ns at the slow corner. Each macro's clock
+# pins are lifted until they run ahead of the registers that write and read
+# the macro by the planned lead.
+proc macro_registers {macro} {
+    set pins {}
+    foreach term [$macro getITerms] {
+        set name [[$term getMTerm] getName]
+        set net  [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {$inst eq $macro || [$inst findITerm CLK] eq "NULL"} {
+                continue
+            }
+            if {[string match A_DOUT* $name] || [$other isOutputSignal]} {
+                lappend pins "[$inst getName]/CLK"
+            }
+        }
+    }
+    lsort -unique $pins
+}
+
+proc macro_lead {macro registers} {
+    set own [clock_arrival "[$macro getName]/A_CLK" func_slow]
+    set mean [mean_arrival $registers func_slow]
+    if {$own eq "" || $mean eq ""} {
+        return ""
+    }
+    expr {$mean - $own}
+}
+
+set lead_report [open $flow_dir/cts/macro_lead.txt w]
+puts $lead_report [format "%-56s %8s %8s %6s" macro lead_ns before lifts]
+foreach macro $placed_macros {
+    set registers  [macro_registers $macro]
+    set clock_pins [list [$macro findITerm A_CLK] [$macro findITerm A_BIST_CLK]]
+    set before [macro_lead $macro $registers]
+    set lead   $before
+    set lifts  0
+    while {$lead ne "" && $lead < $macro_lead_min && $lifts < $macro_lift_levels && [lift $clock_pins]} {
+        set lead [macro_lead $macro $registers]
+        incr lifts
+    }
+    puts $lead_report [format "%-56s %8.3f %8.3f %6d" [$macro getName] $lead $before $lifts]
+}
+close $lead_report
+
+# ----------------------------------------------------------------------------
+# Legalize and report
+# ----------------------------------------------------------------------------
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_latency -digits 3 > $flow_dir/cts/latency.txt
+report_clock_skew -digits 3 > $flow_dir/cts/skew.txt
+source flow/report.tcl
+report_stage $flow_dir/cts
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+write_db  $flow_dir/cts/$top.odb
+write_def $flow_dir/cts/$top.def

@@ -1,0 +1,106 @@
+# ============================================================================
+# eco.tcl
+# Timing ECO on the routed database
+# ============================================================================
+
+source flow/settings.tcl
+source flow/libraries.tcl
+
+read_db $flow_dir/route/$top.odb
+set ::clock_tree_built 1
+set timing_modes $all_modes
+source flow/corners.tcl
+
+set block [ord::get_db_block]
+set rules $platform/rcx_patterns.rules
+
+proc violations {delay} {
+    set count 0
+    foreach scene [sta::scenes] {
+        incr count [llength [find_timing_paths -scenes [$scene name] -path_delay $delay \
+            -group_path_count 100000 -endpoint_path_count 1 -slack_max -0.0005]]
+    }
+    return $count
+}
+
+# The chip's ports sit on the pads' bond pins with no wire between, which the
+# extractor can count as open.
+extract_parasitics -ext_model_file $rules {*}$extract_options
+set setup_misses [violations max]
+set hold_misses  [violations min]
+puts "ECO: $setup_misses setup and $hold_misses hold violations on extracted wires"
+file mkdir $flow_dir/eco
+
+# ----------------------------------------------------------------------------
+# Repair round
+# ----------------------------------------------------------------------------
+# Only nets whose pins change are routed again. Every other wire stays.
+proc placed_state {} {
+    set state {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $state
+}
+
+if {$setup_misses || $hold_misses} {
+    set before [placed_state]
+
+    global_route -start_incremental
+    if {$setup_misses} {
+        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+    }
+    if {$hold_misses} {
+        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
+    }
+    detailed_placement
+
+    # Wires of every net on a cell that is new, resized or moved go, and the
+    # router draws them again.
+    set after   [placed_state]
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    puts "ECO: [dict size $touched] nets routed again"
+
+    if {[dict size $touched]} {
+        detailed_route \
+            -output_drc           $flow_dir/eco/violations.rpt \
+            -bottom_routing_layer Metal1 \
+            -top_routing_layer    Metal5 \
+            -or_seed              $route_seed \
+            {*}$route_options
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+write_db  $flow_dir/eco/$top.odb
+write_def $flow_dir/eco/$top.def
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $rules {*}$extract_options
+source flow/report.tcl
+report_stage $flow_dir/eco
+report_clock_tree $flow_dir/eco func_slow
+report_clock_latency -digits 3 > $flow_dir/eco/latency.txt
+report_clock_skew -digits 3 > $flow_dir/eco/skew.txt
