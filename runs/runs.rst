@@ -14,19 +14,29 @@ Runs of the full design
 =======================
 
 Each run takes the full RTL of the day through synthesis and the layout
-stages that exist so far (floorplan and pads, macro placement, scan swap,
-power grid, global placement, scan stitch, placement repair). Timing is at
-the slow corner (1.08 V, 125 C) with 5% derates on cells and nets and 0.3 ns
-of setup uncertainty, on estimated placement wires and ideal clocks, in all
-four modes at once. WNS and TNS are the worst over the modes, and hold is the
-worst hold slack before the clock tree is built. Overflow is that of global
-placement, and DRC is not counted, since nothing is routed yet. Area is the
-standard-cell area after repair, without macros and pads.
+stages that exist at the time. Up to R07 these end at placement repair, and
+timing is at the slow corner (1.08 V, 125 C) with 5% derates on cells and
+nets and 0.3 ns of setup uncertainty, on estimated placement wires and ideal
+clocks, in all four modes at once. WNS and TNS are the worst over the modes,
+and hold is the worst hold slack before the clock tree is built. Overflow is
+that of global placement, and DRC is not counted. Area is the standard-cell
+area after repair, without macros, pads and filler cells.
+
+From R08 on the clocks are propagated through the built tree and every mode
+is also timed at the fast corner (1.32 V, -40 C), so hold is the worst over
+both corners. For R09 to R11, which reach the final views, the figures are
+those of the ECO stage on extracted wires, overflow is that of global routing
+(in tracks over the reduced layer capacity) and DRC is the router's own
+count.
 
 The runs so far are listed in the next table. R07 is the RTL of 07:03 on
-2026-12-20 (47,326 cells after synthesis) with the flow of R06. Its repaired
-placement is the one in ``doc/layout.png``, drawn by ``make picture``
-(``scripts/layout_image.tcl``) with the placement density in colour.
+2026-12-20 (47,326 cells after synthesis) with the flow of R06. R08 and R09
+take the six-channel RTL of 07:43 (44,338 cells after synthesis), R10 the
+RTL of 08:08 (44,498 cells), built by ``make final`` from synthesis on.
+R11 takes the work tree's RTL of 09:19 (44,806 cells), which holds an
+uncommitted change to ``smp_rx_event.sv``, with the pad ring moved 55 um in
+from the die edge. The routed layout of R10 is the one in
+``doc/layout.png``, drawn by ``make picture`` (``scripts/routed_image.tcl``).
 
 ====== ================== ========= ========= ========= ========= ===== ============
 Run    Stage reached      WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   Area (um²)
@@ -38,6 +48,10 @@ R04    placement repair   -0.753    -1.608    -0.618    0.099     n/a   899,238
 R05    placement repair   +0.667    0.000     -0.625    0.099     n/a   897,883
 R06    placement repair   +1.023    0.000     -0.625    0.099     n/a   896,725
 R07    placement repair   +1.181    0.000     -0.618    0.099     n/a   902,290
+R08    post-tree repair   -0.574    -3.012    +0.024    0.100     n/a   915,408
+R09    final views        +0.003    0.000     +0.053    1,348     0     925,919
+R10    sign-off           +0.023    0.000     +0.028    52        0     921,686
+R11    final views        +0.007    0.000     +0.035    441       0     927,734
 ====== ================== ========= ========= ========= ========= ===== ============
 
 Records
@@ -59,4 +73,12 @@ R05    ``r05_tester_strobe.rst``           tester strobes test-mode outputs
                                            at 90% of the period
 R06    ``r06_read_registers_held.rst``     repair leaves the read registers
                                            at their pins
+R08    ``r08_clock_tree.rst``              trunk and tree from the tap, spurs
+                                           for the test multiplexers, macro
+                                           lead by lifting, BIST clock joined
+R09    ``r09_first_route.rst``             layer cuts eased, repair on global
+                                           routes, fill in the database
+R10    ``r10_signoff.rst``                 full sign-off run of the routed
+                                           chip, pad ring clear of the seal
+                                           ring corners (R11)
 ====== =================================== =======================================

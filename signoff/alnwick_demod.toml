@@ -3,8 +3,9 @@
 # Sign-off configuration of the chip
 # ============================================================================
 
-include = "signoff/alnwick_demod.limits.toml"
-design  = "design.json"
+include  = "signoff/alnwick_demod.limits.toml"
+design   = "design.json"
+patience = 2
 
 # The full run reads the platform's views of the kit by default and leaves
 # out the pads' LEF when it reads a DEF, so the list names it.
@@ -15,10 +16,19 @@ lef = [
     "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
 ]
 
+# The flow folder can be moved with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/alnwick_demod.v"
-def   = "build/flow/final/alnwick_demod.def"
-gds   = "build/flow/final/alnwick_demod.gds"
+synth = "$flow/synth/alnwick_demod.v"
+def   = "$flow/final/alnwick_demod.def"
+gds   = "$flow/final/alnwick_demod.gds"
+
+# The kit's extra rules are left out, as at a release of over 10,000 cells,
+# to keep a full run within the hour.
+[decks]
+extra_rules = false
 
 # ----------------------------------------------------------------------------
 # Corners: the pads' own Liberty beside the kit's cells
@@ -39,13 +49,14 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # Supply feed points
 # ----------------------------------------------------------------------------
 # Points on the core ring in front of the six VDD and six VSS core pads, and
-# on the rails of the I/O supply pads, for the 2,721.60 um die of R02 to R07.
-# `make power-sources` prints them anew for the floorplan in the build.
+# on the rails of the I/O supply pads, for the 2,570.40 um die with the pad
+# ring 55 um in (R11). `make power-sources` prints them anew for the
+# floorplan in the build.
 [power]
-sources.VDD = [["TopMetal1", 2473.44, 1057.00], ["TopMetal2", 631.00, 2473.44], ["TopMetal2", 1727.00, 2473.44], ["TopMetal2", 464.00, 248.16], ["TopMetal2", 1768.00, 248.16], ["TopMetal1", 248.16, 1116.00]]
-sources.VSS = [["TopMetal1", 2458.44, 1665.00], ["TopMetal2", 1179.00, 2458.44], ["TopMetal2", 2001.00, 2458.44], ["TopMetal2", 1279.00, 263.16], ["TopMetal2", 2257.00, 263.16], ["TopMetal1", 263.16, 1605.00]]
-sources.IOVDD = [["TopMetal2", 2574.75, 296.00], ["TopMetal2", 357.00, 2574.75], ["TopMetal2", 301.00, 146.25], ["TopMetal2", 146.25, 301.00]]
-sources.IOVSS = [["TopMetal2", 2633.75, 2426.00], ["TopMetal2", 2275.00, 2633.75], ["TopMetal2", 2420.00, 87.25], ["TopMetal2", 87.25, 2420.00]]
+sources.VDD = [["TopMetal1", 2322.24, 1005.00], ["TopMetal2", 612.00, 2322.24], ["TopMetal2", 1617.00, 2322.24], ["TopMetal2", 460.00, 248.16], ["TopMetal2", 1660.00, 248.16], ["TopMetal1", 248.16, 1060.00]]
+sources.VSS = [["TopMetal1", 2307.24, 1565.00], ["TopMetal2", 1115.00, 2307.24], ["TopMetal2", 1868.00, 2307.24], ["TopMetal2", 1210.00, 263.16], ["TopMetal2", 2110.00, 263.16], ["TopMetal1", 263.16, 1510.00]]
+sources.IOVDD = [["TopMetal2", 2408.75, 305.00], ["TopMetal2", 361.00, 2408.75], ["TopMetal2", 310.00, 161.25], ["TopMetal2", 161.25, 310.00]]
+sources.IOVSS = [["TopMetal2", 2467.75, 2265.00], ["TopMetal2", 2120.00, 2467.75], ["TopMetal2", 2260.00, 102.25], ["TopMetal2", 102.25, 2260.00]]
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -131,8 +142,8 @@ reason = "Gray pointers of the sample FIFO, one synchronizer a bit"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_smp_rx.u_error_event.toggle", "u_core.u_smp_rx.u_lost_event.toggle"]
-reason = "link error and lost-sample events, sent as toggles into the core clock"
+from   = ["u_core.u_smp_rx.u_error_event.count_gray", "u_core.u_smp_rx.u_lost_event.count_gray"]
+reason = "link error and lost-sample events, counted in Gray code into the core clock"
 
 [[crossing]]
 scheme = "synchroniser"
