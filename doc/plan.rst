@@ -262,8 +262,11 @@ Units
 =====
 
 Data flows from west to east through the units in the next table. Each unit is
-RTL of its own, one module per file. SRAMs, clock gates, clock multiplexers and
-synchronizers sit behind wrappers.
+RTL of its own, one module per file. SRAMs, clock multiplexers, reset
+multiplexers and synchronizers sit behind wrappers. The RTL instantiates no
+clock gate: a gate in front of the decoder's registers raced the registers
+feeding them in zero-delay simulation, so gating is left to synthesis, where
+it is not enabled yet.
 
 .. table:: Units
 
