@@ -7,12 +7,13 @@ Alnwick-DEMOD design specification
 Design
 ======
 
-Alnwick-DEMOD is an eight-channel chirp spread-spectrum gateway demodulator in
-IHP SG13G2. It receives channelized complex baseband from a down-converter on
-an 8-bit source-synchronous link, searches every channel at spreading factors
-7 to 10 at once, decodes the packets that it finds, and sends their data to a
-host as records on an 8-bit valid/ready link. The chip is one flat level,
-``alnwick_demod``: a 52-pad ring around the core module ``demod_core``.
+Alnwick-DEMOD is a chirp spread-spectrum gateway demodulator for six to eight
+channels in IHP SG13G2. It receives channelized complex baseband from a
+down-converter on an 8-bit source-synchronous link, searches every channel at
+spreading factors 7 to 10 at once, decodes the packets that it finds, and
+sends their data to a host as records on an 8-bit valid/ready link. The chip
+is one flat level, ``alnwick_demod``: a 52-pad ring around the core module
+``demod_core``.
 
 The ports, the link formats, the records and the registers are specified in
 the interface specification. This document specifies the signal processing,
@@ -448,7 +449,10 @@ Outline
 With six channels the macros cover 1,300,800 um²: eight 512x64 at 150,102
 um², the 64x64 at 50,489 um² and the 256x32 at 49,489 um² (1,601,000 um² at
 eight channels). At 52% utilization the core area is
-(M + A) / 0.52 for a macro area M and a standard-cell area A. The outline is set from the measured cell area at RTL freeze.
+(M + A) / 0.52 for a macro area M and a standard-cell area A. The outline is set from the measured cell area at RTL freeze. Until then
+the flow sets it from the stitched netlist: the six-channel chip of run R10
+has a core of 2,026.08 um and a die of 2,570.40 um on a side, with a
+centre column of about 297 um.
 The die adds the pad ring, a TopMetal core ring and the seal ring, about 2,600
 um on a side.
 
