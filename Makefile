@@ -203,7 +203,7 @@ $(FLOW)/repair/placement.png: $(FLOW)/repair/$(TOP).def scripts/layout_image.tcl
 # CI
 # ----------------------------------------------------------------------------
 ci:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
 	$(MAKE) eqcheck
 	$(MAKE) early

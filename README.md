@@ -62,7 +62,7 @@ its SIGNOFF PASS counts as signed off. The main targets are:
 
 | Target | What it does |
 |---|---|
-| `make ci` | what CI runs: the sign-off command's lock, design, bench and mutant checks, the flow through global placement with its constraint and supply checks, the equivalence proof of the stitched netlist, the early sign-off and the floorplan checks |
+| `make ci` | what CI runs: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with its constraint and supply checks, the equivalence proof of the stitched netlist, the early sign-off and the floorplan checks |
 | `make synth`, `make place`, `make final` | synthesis, the layout stages through placement repair, and on to the final views and GDS |
 | `make signoff` | every stage to the final views, then the sign-off command and the project's own checks (`make checks`) |
 | `make cell-counts` | cells by unit |
