@@ -18,7 +18,7 @@ export PDK_ROOT  ?= /opt/pdk
 export FLOW_DIR  := $(FLOW)
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all synth floorplan place cts route final scan-chains signoff check-route-layers placement-picture ci-flow ci-flow-case eqcheck early check-floorplan \
+.PHONY: all synth floorplan place cts route final scan-chains signoff check-route-layers placement-picture ci-flow ci-flow-case equivalence early check-floorplan \
         check-floorplan-case cell-counts power-sources picture ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -155,7 +155,7 @@ ci-flow-case: $(FLOW)/stitch/$(TOP).def
 # ----------------------------------------------------------------------------
 # Equivalence of the stitched netlist with the RTL
 # ----------------------------------------------------------------------------
-eqcheck: $(FLOW)/stitch/$(TOP).v
+equivalence: $(FLOW)/stitch/$(TOP).v
 	$(EQUIV_RUN) $(FLOW)/equiv $(FLOW)/stitch/$(TOP).v $(FLOW)/synth/stages $(RTL)
 
 # ----------------------------------------------------------------------------
@@ -205,7 +205,7 @@ $(FLOW)/repair/placement.png: $(FLOW)/repair/$(TOP).def scripts/layout_image.tcl
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-case

@@ -16,7 +16,7 @@ What was run
 The RTL as it stood at 06:17 on 2026-12-20 (all twelve macros present, no
 undriven net left) went through ``make synth``, ``make place``,
 ``make cell-counts``, ``make ci-flow``, ``make check-floorplan`` and
-``make eqcheck``. The early sign-off ran on the stitched DEF in all four
+``make equivalence``. The early sign-off ran on the stitched DEF in all four
 modes, with a temporary design description listing the same RTL, since the
 project's own was not yet in place.
 

@@ -1,5 +1,5 @@
 # =============================================================================
-# conftest.py  Import path for the model checks
+# conftest.py  Import path for the reference model tests
 # =============================================================================
 import os
 import sys

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# harness.py  Plain runner for the model checks
+# harness.py  Plain runner for the reference model tests
 # =============================================================================
 import glob
 import importlib
