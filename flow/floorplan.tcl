@@ -25,8 +25,9 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Core size from utilization
 # ----------------------------------------------------------------------------
-# Cells are counted as they will be after the scan swap, so that the placed
-# design, macros included, fills the core to the target.
+# Cells are counted as they will be after the scan swap and grown by what the
+# clock tree, repairs and hold cells add, so that the routed design, macros
+# included, fills the core to the target.
 proc master_area {master} {
     set dbu [[ord::get_db_block] getDefUnits]
     expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
@@ -47,6 +48,7 @@ foreach inst [$block getInsts] {
     }
 }
 
+set cell_area [expr {$cell_area * $layout_growth}]
 set core_side [expr {round(sqrt(($cell_area + $macro_area) / $target_utilization) / $core_grid) * $core_grid}]
 set margin    [expr {ceil(($seal_margin + $pad_depth + $core_ring_space) / $core_grid) * $core_grid}]
 set die_side  [expr {$core_side + 2 * $margin}]

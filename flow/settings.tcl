@@ -11,6 +11,7 @@ set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/fl
 # Floorplan and pads
 # ----------------------------------------------------------------------------
 set target_utilization 0.52
+set layout_growth      1.12   ;# cell area that the tree, repairs and hold cells add (R10)
 set core_grid          30.24  ;# common multiple of the 0.48 um site and 3.78 um row
 set core_ring_space    35.0   ;# core edge to pad ring, holds the core ring
 set seal_margin        55.0   ;# die edge to pad ring, clear of the seal ring corners

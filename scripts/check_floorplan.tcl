@@ -42,8 +42,8 @@ result [expr {[$core dx] == [$core dy]}] \
     [format "core is square (%.2f x %.2f um)" [um [$core dx]] [um [$core dy]]]
 
 # Utilization counts cells and macros over the core, without fill. It may
-# lie up to 4 points over the target, which the scan swap and the placement
-# repair add to the synthesized cells that set the core.
+# lie up to 4 points off the target, since the core is sized for the cells
+# that the clock tree and the repairs add after this stage.
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

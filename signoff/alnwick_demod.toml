@@ -49,14 +49,14 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # Supply feed points
 # ----------------------------------------------------------------------------
 # Points on the core ring in front of the six VDD and six VSS core pads, and
-# on the rails of the I/O supply pads, for the 2,570.40 um die with the pad
-# ring 55 um in (R11). `make power-sources` prints them anew for the
+# on the rails of the I/O supply pads, for the 2,600.64 um die with the pad
+# ring 55 um in (R13). `make power-sources` prints them anew for the
 # floorplan in the build.
 [power]
-sources.VDD = [["TopMetal1", 2322.24, 1005.00], ["TopMetal2", 612.00, 2322.24], ["TopMetal2", 1617.00, 2322.24], ["TopMetal2", 460.00, 248.16], ["TopMetal2", 1660.00, 248.16], ["TopMetal1", 248.16, 1060.00]]
-sources.VSS = [["TopMetal1", 2307.24, 1565.00], ["TopMetal2", 1115.00, 2307.24], ["TopMetal2", 1868.00, 2307.24], ["TopMetal2", 1210.00, 263.16], ["TopMetal2", 2110.00, 263.16], ["TopMetal1", 263.16, 1510.00]]
-sources.IOVDD = [["TopMetal2", 2408.75, 305.00], ["TopMetal2", 361.00, 2408.75], ["TopMetal2", 310.00, 161.25], ["TopMetal2", 161.25, 310.00]]
-sources.IOVSS = [["TopMetal2", 2467.75, 2265.00], ["TopMetal2", 2120.00, 2467.75], ["TopMetal2", 2260.00, 102.25], ["TopMetal2", 102.25, 2260.00]]
+sources.VDD = [["TopMetal1", 2352.48, 1016.00], ["TopMetal2", 618.00, 2352.48], ["TopMetal2", 1638.00, 2352.48], ["TopMetal2", 463.00, 248.16], ["TopMetal2", 1681.00, 248.16], ["TopMetal1", 248.16, 1072.00]]
+sources.VSS = [["TopMetal1", 2337.48, 1584.00], ["TopMetal2", 1128.00, 2337.48], ["TopMetal2", 1893.00, 2337.48], ["TopMetal2", 1224.00, 263.16], ["TopMetal2", 2137.00, 263.16], ["TopMetal1", 263.16, 1529.00]]
+sources.IOVDD = [["TopMetal2", 2438.75, 306.00], ["TopMetal2", 363.00, 2438.75], ["TopMetal2", 311.00, 161.25], ["TopMetal2", 161.25, 311.00]]
+sources.IOVSS = [["TopMetal2", 2497.75, 2295.00], ["TopMetal2", 2148.00, 2497.75], ["TopMetal2", 2290.00, 102.25], ["TopMetal2", 102.25, 2290.00]]
 
 # ----------------------------------------------------------------------------
 # Modes
