@@ -225,8 +225,9 @@ proc driver_of {net} {
 }
 
 # A leaf buffer left with no load is removed, which frees its place on the
-# parent. Where the parent would pass the fanout limit, the leaf buffer is
-# made stronger instead, which gains less.
+# parent. Where the parent would pass the fanout limit, the pins go one level
+# higher still if that net has room, and otherwise the leaf buffer is made
+# stronger, which gains less.
 proc lift {terms} {
     global fanout_limit lift_buffer
     set leaf   [[lindex $terms 0] getNet]
@@ -238,6 +239,16 @@ proc lift {terms} {
     set loads  [expr {[llength [$leaf getITerms]] - 1}]
     set freed  [expr {$loads == [llength $terms] ? 1 : 0}]
     set after  [expr {[llength [$parent getITerms]] - 1 - $freed + [llength $terms]}]
+    if {$after > $fanout_limit} {
+        set upper [driver_of $parent]
+        if {$upper ne "" && ![$upper isDoNotTouch] && [$upper findITerm A] ne "NULL"} {
+            set grand [[$upper findITerm A] getNet]
+            if {[llength [$grand getITerms]] - 1 + [llength $terms] <= $fanout_limit} {
+                set parent $grand
+                set after  0
+            }
+        }
+    }
     if {$after > $fanout_limit} {
         if {[[$driver getMaster] getName] eq $lift_buffer} {
             return 0
@@ -331,6 +342,7 @@ foreach mux [$block getInsts] {
     foreach inst $spur {
         $inst setDoNotTouch 1
     }
+
     estimate_parasitics -placement
     set after [mean_arrival $branch capture_slow]
     puts $balance_report [format "%-40s %9.3f %9.3f %9.3f %6d" [$mux getName] $core_mean $before $after $count]
@@ -342,7 +354,7 @@ close $balance_report
 # ----------------------------------------------------------------------------
 # The macros' input hold is about 1 ns at the slow corner. Each macro's clock
 # pins are lifted until they run ahead of the registers that write and read
-# the macro by the planned lead.
+# the macro by the planned lead, plus the margin that extraction takes back.
 proc macro_registers {macro} {
     set pins {}
     foreach term [$macro getITerms] {
@@ -373,19 +385,49 @@ proc macro_lead {macro registers} {
     expr {$mean - $own}
 }
 
+# A lift of two levels can overshoot the lead. A small buffer in front of
+# the macro's clock pins then takes part of it back.
+proc trim {macro index} {
+    global trim_buffer
+    set block  [ord::get_db_block]
+    set pins   [list [$macro findITerm A_CLK] [$macro findITerm A_BIST_CLK]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trim_buffer] clk_lead_trim_$index]
+    set net    [odb::dbNet_create $block clk_lead_trim_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[lindex $pins 0] getNet]
+    [$buffer findITerm X] connect $net
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+    }
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    global_connect
+    estimate_parasitics -placement
+}
+
 set lead_report [open $flow_dir/cts/macro_lead.txt w]
-puts $lead_report [format "%-56s %8s %8s %6s" macro lead_ns before lifts]
+puts $lead_report [format "%-56s %8s %8s %6s %6s" macro lead_ns before lifts trims]
+set trim_count 0
 foreach macro $placed_macros {
     set registers  [macro_registers $macro]
     set clock_pins [list [$macro findITerm A_CLK] [$macro findITerm A_BIST_CLK]]
     set before [macro_lead $macro $registers]
     set lead   $before
     set lifts  0
-    while {$lead ne "" && $lead < $macro_lead_min && $lifts < $macro_lift_levels && [lift $clock_pins]} {
+    while {$lead ne "" && $lead < $macro_lead_min + $macro_lead_margin && $lifts < $macro_lift_levels
+           && [lift $clock_pins]} {
         set lead [macro_lead $macro $registers]
         incr lifts
     }
-    puts $lead_report [format "%-56s %8.3f %8.3f %6d" [$macro getName] $lead $before $lifts]
+    set trims 0
+    while {$lead ne "" && $lead > $macro_lead_max + $macro_lead_margin && $trims < 2} {
+        trim $macro [incr trim_count]
+        set lead [macro_lead $macro $registers]
+        incr trims
+    }
+    puts $lead_report [format "%-56s %8.3f %8.3f %6d %6d" [$macro getName] $lead $before $lifts $trims]
 }
 close $lead_report
 

@@ -419,6 +419,12 @@ if {$widest > $leaf_limit} {
 
         # Every register captures on the rising edge, so that section is
         # judged. The falling edge serves the latches and is only reported.
+        # For a generated clock the report's network latency already runs
+        # from the master clock's pin (hclk: 2.478 ns network latency at the
+        # host link flop, whose traced clock path is 2.478 ns long, R13), so
+        # its latency line counts the source twice. Its insertion delay is
+        # the largest network latency instead.
+        set generated [get_property $clock is_generated]
         set insertion ""
         set skew      ""
         set section   ""
@@ -430,7 +436,8 @@ if {$widest > $leaf_limit} {
                 set section $edge
             } elseif {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+source latency} $line -> low high]} {
                 dict set source $section $high
-            } elseif {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency\s*$} $line -> low high]} {
+            } elseif {$generated && [regexp {^\s{10,}(-?[\d.]+)\s+network latency} $line -> high]
+                      || !$generated && [regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency\s*$} $line -> low high]} {
                 dict set latency $section $high
                 if {$section eq "rise"} {
                     set insertion $high
@@ -461,6 +468,70 @@ if {$widest > $leaf_limit} {
         figure ${name}_insertion_ns $insertion [expr {$insertion < 3.5}] "rising edge, under 3.5 ns required"
         figure ${name}_skew_ns $skew [expr {$skew < 0.6}] "rising edge, under 0.6 ns required"
     }
+
+    # ------------------------------------------------------------------------
+    # Macro clock lead
+    # ------------------------------------------------------------------------
+    # Each macro's clock pin must run 0.3 to 0.5 ns ahead of the mean clock
+    # arrival at the registers that drive its inputs or take its read data.
+    proc clock_mean {pin} {
+        set pins [get_pins -quiet $pin]
+        if {![llength $pins]} {
+            return ""
+        }
+        set early [get_property $pins arrival_min_rise]
+        set late  [get_property $pins arrival_max_rise]
+        if {$early eq "" || $late eq ""} {
+            return ""
+        }
+        expr {($early + $late) / 2.0}
+    }
+
+    set macro_count 0
+    set lead_met    0
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} {
+            continue
+        }
+        incr macro_count
+        set registers {}
+        foreach term [$macro getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set inst [$other getInst]
+                if {$inst eq $macro || [$inst findITerm CLK] eq "NULL"} {
+                    continue
+                }
+                if {[string match A_DOUT* [[$term getMTerm] getName]] || [$other isOutputSignal]} {
+                    lappend registers "[$inst getName]/CLK"
+                }
+            }
+        }
+        set sum 0.0
+        set count 0
+        foreach pin [lsort -unique $registers] {
+            set arrival [clock_mean $pin]
+            if {$arrival ne ""} {
+                set sum [expr {$sum + $arrival}]
+                incr count
+            }
+        }
+        set own [clock_mean "[$macro getName]/A_CLK"]
+        if {!$count || $own eq ""} {
+            missing "macro [$macro getName]: no clock arrival at its clock pin or registers"
+            continue
+        }
+        set lead [expr {$sum / $count - $own}]
+        if {$lead >= 0.3 && $lead <= 0.5} {
+            incr lead_met
+        }
+        puts [format "macro %s: clock lead %.3f ns over %d registers" [$macro getName] $lead $count]
+    }
+    figure macro_lead "$lead_met/$macro_count" [expr {$macro_count > 0 && $lead_met == $macro_count}] \
+        "macros clocked 0.3 to 0.5 ns ahead of their registers"
 }
 
 puts "layout_figures: $faults missed or missing, [expr {$routed ? {routed} : {unrouted}}] database $def_file"
