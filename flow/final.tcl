@@ -21,13 +21,27 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Metal fill
 # ----------------------------------------------------------------------------
-# Metal1 to TopMetal2 are filled to the platform's rules, over the whole die
-# inside the seal ring. Activ and GatPoly get no fill.
+# Metal1 to TopMetal2 are filled over the whole die inside the seal ring,
+# by the rules of settings.tcl, which are written out in the fill command's
+# own format. Activ and GatPoly get no fill.
+file mkdir $flow_dir/final
+set rules [open $flow_dir/final/fill_rules.json w]
+set layers {}
+foreach {layer values} $metal_fill {
+    lassign $values number widths heights to_fill to_other
+    lappend layers [format {"%s": {"layer": %d, "datatype": 0, "name": "%s", "space_to_outline": 0,
+        "non-opc": {"datatype": %d, "width": [%s], "height": [%s],
+        "space_to_fill": %s, "space_to_non_fill": %s}}} \
+        $layer $number $layer $fill_datatype [join $widths ", "] [join $heights ", "] $to_fill $to_other]
+}
+puts $rules "{\"layers\": {[join $layers ",\n"]}}"
+close $rules
+
 set dbu  [$block getDefUnits]
 set die  [$block getDieArea]
 set fill_area [list $seal_margin $seal_margin \
     [expr {double([$die xMax]) / $dbu - $seal_margin}] [expr {double([$die yMax]) / $dbu - $seal_margin}]]
-density_fill -rules $platform/fill.json -area $fill_area
+density_fill -rules $flow_dir/final/fill_rules.json -area $fill_area
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -76,7 +90,6 @@ proc next_stage {net} {
     return ""
 }
 
-file mkdir $flow_dir/final
 set listing [open $flow_dir/final/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net   [[[$block findInst u_pad_smp_data_$chain] findITerm p2c] getNet]

@@ -13,6 +13,7 @@ set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/fl
 set target_utilization 0.52
 set layout_growth      1.12   ;# cell area that the tree, repairs and hold cells add (R10)
 set layout_growth      1.12   ;# cell area that the tree, repairs and hold cells add (R10)
+set layout_growth      1.12   ;# cell area that the tree, repairs and hold cells add (R10)
 set core_grid          30.24  ;# common multiple of the 0.48 um site and 3.78 um row
 set core_ring_space    35.0   ;# core edge to pad ring, holds the core ring
 set seal_margin        55.0   ;# die edge to pad ring, clear of the seal ring corners
@@ -114,8 +115,11 @@ set small_tree_buffer  sg13g2_buf_4
 set macro_lead_min     0.30   ;# macro clock pin ahead of its registers
 set macro_lead_max     0.50
 set macro_lead_margin  0.12   ;# lead that extracted wires take back from the tree stage's estimate (R13)
+set macro_lead_max     0.50
+set macro_lead_margin  0.12   ;# lead that extracted wires take back from the tree stage's estimate (R13)
 set macro_lift_levels  4
 set lift_buffer        sg13g2_buf_8
+set trim_buffer        sg13g2_buf_2   ;# takes back a lead that a lift overshot
 set trim_buffer        sg13g2_buf_2   ;# takes back a lead that a lift overshot
 
 # ----------------------------------------------------------------------------
@@ -150,6 +154,22 @@ set route_seed         0
 # Fill and final views
 # ----------------------------------------------------------------------------
 set filler_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Metal fill by layer: GDS layer, fill widths and heights tried largest
+# first, space between fill shapes and space to other shapes (um). Fill
+# shapes are 1 to 5 um wide and at least 0.42 um from other metal. Metal2
+# to Metal5 also take the smaller shapes, and Metal2 is packed closest,
+# since a routed core leaves too little room on it for 35% over the die.
+set metal_fill {
+    Metal1    {8   {2.0}                     {5.0}                     1.2  1.0}
+    Metal2    {10  {5.0 5.0 2.0 3.0 2.0 1.0} {5.0 2.0 5.0 3.0 2.0 1.0} 0.42 0.42}
+    Metal3    {30  {2.0 2.0 1.0 1.0}         {5.0 3.0 2.0 1.0}         0.8  0.6}
+    Metal4    {50  {5.0 3.0 2.0 1.0}         {2.0 2.0 1.0 1.0}         0.8  0.6}
+    Metal5    {67  {2.0 2.0 1.0 1.0}         {5.0 3.0 2.0 1.0}         0.8  0.6}
+    TopMetal1 {126 {10.0}                    {5.0}                     3.0  4.9}
+    TopMetal2 {134 {5.0}                     {10.0}                    3.0  4.9}
+}
+set fill_datatype 22
 
 # ----------------------------------------------------------------------------
 # Tool hooks
