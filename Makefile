@@ -18,7 +18,7 @@ export PDK_ROOT  ?= /opt/pdk
 export FLOW_DIR  := $(FLOW)
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all synth floorplan place cts route final scan-chains signoff check-route-layers placement-picture ci-flow ci-flow-case equivalence early check-floorplan \
+.PHONY: all synth floorplan place cts route final scan-chains handoff signoff check-route-layers placement-picture ci-flow ci-flow-case equivalence early check-floorplan \
         check-floorplan-case cell-counts power-sources picture ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -119,13 +119,79 @@ check-route-layers: $(FLOW)/final/$(TOP).def
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
-HANDOFF := $(FLOW)/handoff
+# Views for chip integration, from the final database. Each timing view is
+# written in a session that reads only its own corner's libraries.
+HANDOFF       := $(FLOW)/handoff
+HANDOFF_LOG   := $(FLOW)/handoff_logs
+FINAL         := $(FLOW)/final/$(TOP)
+CORNERS       := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+RC_CORNER     := nominal
+LIBERTY_VIEWS := $(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP).$(corner).lib)
+SPEF_VIEW     := $(HANDOFF)/$(TOP).$(RC_CORNER).spef
+SDC_VIEWS     := $(foreach mode,$(MODES),$(HANDOFF)/$(TOP).$(mode).sdc)
+SHARED_SDC    := $(filter-out $(MODES:%=constraints/%.sdc),$(SDC))
+HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef \
+                 $(LIBERTY_VIEWS) $(SPEF_VIEW) $(SDC_VIEWS) $(HANDOFF)/$(TOP).scan_chains.txt
+
+handoff: $(HANDOFF)/MANIFEST.txt
 
 scan-chains: $(HANDOFF)/$(TOP).scan_chains.txt
 
 $(HANDOFF)/$(TOP).scan_chains.txt: $(FLOW)/final/scan_chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(HANDOFF)/$(TOP).gds: $(FINAL).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).v: $(FINAL).v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).lef: $(FINAL).odb flow/handoff_lef.tcl flow/settings.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOG)
+	VIEW=$@ $(PNR_RUN) -log $(HANDOFF_LOG)/lef.txt flow/handoff_lef.tcl > /dev/null
+
+# The kit's extraction rules hold one RC model, so there is one SPEF, named
+# after that model, for every corner.
+$(SPEF_VIEW): $(FINAL).odb flow/handoff_spef.tcl flow/settings.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOG)
+	RC_CORNER=$(RC_CORNER) VIEW=$@ \
+	    $(PNR_RUN) -log $(HANDOFF_LOG)/spef.txt flow/handoff_spef.tcl > /dev/null
+
+$(LIBERTY_VIEWS): $(HANDOFF)/$(TOP).%.lib: $(SPEF_VIEW) $(FINAL).odb \
+                  flow/handoff_liberty.tcl flow/handoff_corner.tcl flow/settings.tcl \
+                  constraints/func.sdc $(SHARED_SDC)
+	@mkdir -p $(@D) $(HANDOFF_LOG)
+	CORNER=$* SPEF=$< VIEW=$@ \
+	    $(PNR_RUN) -log $(HANDOFF_LOG)/liberty_$*.txt flow/handoff_liberty.tcl > /dev/null
+
+# The constraints hold at every corner. The slow corner's libraries are read
+# for the cells that they name.
+$(SDC_VIEWS): $(HANDOFF)/$(TOP).%.sdc: constraints/%.sdc $(SHARED_SDC) $(FINAL).odb flow/handoff_sdc.tcl \
+              flow/handoff_corner.tcl flow/settings.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOG)
+	CORNER=$(firstword $(CORNERS)) MODE=$* VIEW=$@ \
+	    $(PNR_RUN) -log $(HANDOFF_LOG)/sdc_$*.txt flow/handoff_sdc.tcl > /dev/null
+
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS)
+	{ \
+	    echo "Hand-off views of $(TOP), written by make handoff from the final database"; \
+	    echo; \
+	    view() { printf '%-44s %s\n' "$$1" "$$2"; }; \
+	    view $(TOP).gds "layout with metal fill and seal ring (GDSII)"; \
+	    view $(TOP).v "netlist of the final layout, without filler cells"; \
+	    view $(TOP).lef "abstract: die outline, pad pins, obstructions"; \
+	    for corner in $(CORNERS); do \
+	        view $(TOP).$$corner.lib "timing model at $$corner, functional mode, extracted wires"; \
+	    done; \
+	    view $(TOP).$(RC_CORNER).spef "parasitics, the $(RC_CORNER) RC model of the kit's rules, for every corner"; \
+	    for mode in $(MODES); do \
+	        view $(TOP).$$mode.sdc "constraints of $$mode mode, flat, propagated clocks"; \
+	    done; \
+	    view $(TOP).scan_chains.txt "scan chains: scan-in and scan-out pins, length, cells in order"; \
+	} > $@
 
 # ----------------------------------------------------------------------------
 # CI flow
