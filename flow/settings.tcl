@@ -12,8 +12,6 @@ set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/fl
 # ----------------------------------------------------------------------------
 set target_utilization 0.52
 set layout_growth      1.12   ;# cell area that the tree, repairs and hold cells add (R10)
-set layout_growth      1.12   ;# cell area that the tree, repairs and hold cells add (R10)
-set layout_growth      1.12   ;# cell area that the tree, repairs and hold cells add (R10)
 set core_grid          30.24  ;# common multiple of the 0.48 um site and 3.78 um row
 set core_ring_space    35.0   ;# core edge to pad ring, holds the core ring
 set seal_margin        55.0   ;# die edge to pad ring, clear of the seal ring corners
@@ -115,11 +113,8 @@ set small_tree_buffer  sg13g2_buf_4
 set macro_lead_min     0.30   ;# macro clock pin ahead of its registers
 set macro_lead_max     0.50
 set macro_lead_margin  0.12   ;# lead that extracted wires take back from the tree stage's estimate (R13)
-set macro_lead_max     0.50
-set macro_lead_margin  0.12   ;# lead that extracted wires take back from the tree stage's estimate (R13)
 set macro_lift_levels  4
 set lift_buffer        sg13g2_buf_8
-set trim_buffer        sg13g2_buf_2   ;# takes back a lead that a lift overshot
 set trim_buffer        sg13g2_buf_2   ;# takes back a lead that a lift overshot
 
 # ----------------------------------------------------------------------------
