@@ -387,6 +387,44 @@ module alnwick_demod_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Core clock stops
+  // --------------------------------------------------------------------------
+
+  // clk stops after a rising edge and starts again with a whole low phase
+  task automatic stop_core_clock();
+    @(posedge clk);
+    #1 clk_enable = 0;
+  endtask
+
+  task automatic start_core_clock();
+    #(clk_high_ns);
+    clk_enable = 1;
+    -> clk_start;
+  endtask
+
+  // The link must be paused and clk stopped. The queue holds the frame two
+  // smp_clk edges after its end, so the core takes it at a fixed edge once
+  // clk runs again.
+  task automatic send_stopped(logic [7:0] frame_bytes[$]);
+    u_link.send_now(frame_bytes);
+    repeat (2) @(posedge smp_clk);
+    #1;
+  endtask
+
+  task automatic pause_link();
+    u_link.paused = 1;
+    while (!u_link.idle) #20;
+  endtask
+
+  // One clk edge, with clk stopped before and after it. irq has settled
+  // when this returns.
+  task automatic step_clock();
+    start_core_clock();
+    @(posedge clk);
+    #1 clk_enable = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Case traffic
   // --------------------------------------------------------------------------
 
@@ -568,6 +606,44 @@ module alnwick_demod_tb;
     run_whole_case(traffic);
   endtask
 
+  // clk stops for six sample frames at a time while the case plays. The
+  // frames queued meanwhile reach the sample buffer on consecutive cycles,
+  // some of them while a window is being read from it.
+  int clock_stops = 0;
+
+  task automatic stop_clock_while_playing(demod_case traffic);
+    realtime frame_ns;
+    frame_ns = 4.0 * traffic.sample_period_ns;
+    while (!u_link.playing) #100;
+    while (u_link.playing) begin
+      #(25.3 * frame_ns);
+      if (!u_link.playing) break;
+      stop_core_clock();
+      #(6.0 * frame_ns);
+      start_core_clock();
+      clock_stops++;
+    end
+  endtask
+
+  task automatic test_back_to_back();
+    demod_case traffic;
+    int channel;
+    traffic = load_case(pick_case("back_to_back"));
+    // off channel 0, which the other one-channel runs use
+    if (!$value$plusargs("channel=%d", channel)) channel = 4;
+    if (channel < 0 || channel > 5) error($sformatf("channel %0d is not built in every build", channel));
+    if (errors > 0 || !traffic.move_channel(channel)) finish_run();
+    set_watchdog(traffic, 1, 0);
+    pps_enable = 1;
+    u_host.ready_pattern = 1;
+    fork
+      stop_clock_while_playing(traffic);
+    join_none
+    run_whole_case(traffic);
+    note($sformatf("clk stopped %0d times while the case played", clock_stops));
+    if (clock_stops == 0) error("clk was never stopped while the case played");
+  endtask
+
   task automatic test_workload();
     demod_case traffic;
     bit [31:0] busy;
@@ -716,6 +792,201 @@ module alnwick_demod_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Aborted packets meeting readbacks
+  // --------------------------------------------------------------------------
+
+  task automatic wait_for_packet(demod_case traffic);
+    realtime deadline;
+    u_host.abort_allowed = 1;
+    deadline = $realtime + 3_000_000.0;
+    while (u_host.block_records == 0 && $realtime < deadline) #1000;
+    if (u_host.block_records == 0) error($sformatf("case %s: no block record came to mark a packet in progress",
+                                                   traffic.name));
+  endtask
+
+  // The aborted packet's status record is dropped at a full record FIFO in
+  // the same cycle as a readback. A read is sent before every clk edge after
+  // CONTROL.run, so one of them meets the status record whatever its
+  // latency. The step after the lost-sample interrupt at which a read meets
+  // it is returned: the edges from the lost-sample to the status-record
+  // interrupt, less those from a read to its dropped-record interrupt.
+  task automatic abort_at_full_fifo(output int meet_step);
+    demod_case traffic;
+    int first_ticket;
+    int fill_reads;
+    int sweep_reads;
+    int received;
+    int drop_edge;
+    int lost_edge;
+    int status_edge;
+    bit enable_sent;
+    bit irq_fell;
+
+    chip_reset(20);
+    traffic = load_case("back_to_back");
+    start_case(traffic);
+    wait_for_packet(traffic);
+    reg_write(CONTROL, 0);
+
+    // readbacks fill the record FIFO behind a stalled host
+    u_host.ready_hold_low = 1;
+    u_host.read_drops_allowed = 1;
+    first_ticket = u_host.reads_issued;
+    fill_reads = 12;
+    for (int i = 0; i < fill_reads; i++) begin
+      void'(u_host.expect_read(ID, 1, ID_VALUE, 32'hFFFF_FFFF));
+      u_link.read_frame(ID);
+    end
+    reg_write(IRQ_ENABLE, 32'h02);
+    reg_write(IRQ_STATUS, 32'h3F);
+    u_link.wait_sent();
+    #2000;
+    check_irq(0, "with the record FIFO full and IRQ_STATUS cleared");
+
+    // one read, dropped
+    void'(u_host.expect_read(ID, 1, ID_VALUE, 32'hFFFF_FFFF));
+    pause_link();
+    stop_core_clock();
+    send_stopped('{8'h40, ID});
+    drop_edge = -1;
+    for (int i = 0; i < 100 && drop_edge < 0; i++) begin
+      step_clock();
+      if (irq === 1'b1) drop_edge = i + 1;
+    end
+    start_core_clock();
+    u_link.paused = 0;
+    if (drop_edge < 0) error("no dropped-record interrupt for a readback at a full record FIFO");
+
+    // the window goes stale, and CONTROL.run returns under the sweep
+    reg_write(IRQ_ENABLE, 32'h04);
+    reg_write(IRQ_STATUS, 32'h3F);
+    #(2200 * traffic.sample_period_ns);
+    u_link.wait_sent();
+    #2000;
+    check_irq(0, "before the stale grant with only the lost-sample bit enabled");
+    pause_link();
+    stop_core_clock();
+    send_stopped('{8'h20, CONTROL, 8'h00, 8'h00, 8'h00, 8'h01});
+    sweep_reads = 0;
+    lost_edge = -1;
+    status_edge = -1;
+    enable_sent = 0;
+    irq_fell = 0;
+    for (int i = 0; i < 300 && status_edge < 0; i++) begin
+      if (i > 0) begin
+        void'(u_host.expect_read(SYNC_WORD, 0, 0, 0));
+        send_stopped('{8'h40, SYNC_WORD});
+        sweep_reads++;
+      end
+      if (lost_edge >= 0 && !enable_sent) begin
+        send_stopped('{8'h20, IRQ_ENABLE, 8'h00, 8'h00, 8'h00, 8'h01});
+        enable_sent = 1;
+      end
+      step_clock();
+      if (lost_edge < 0 && irq === 1'b1) lost_edge = i + 1;
+      else if (enable_sent && irq === 1'b0) irq_fell = 1;
+      else if (irq_fell && irq === 1'b1) status_edge = i + 1;
+    end
+    start_core_clock();
+    u_link.paused = 0;
+    u_link.stop_play();
+    if (lost_edge < 0 || status_edge < 0)
+      error($sformatf("interrupts after CONTROL.run: lost sample at edge %0d, status record at edge %0d",
+                      lost_edge, status_edge));
+    meet_step = status_edge - drop_edge - lost_edge;
+    note($sformatf("interrupts at edge %0d for a dropped readback, %0d for the lost sample and %0d for the status record",
+                   drop_edge, lost_edge, status_edge));
+
+    // The IRQ_ENABLE write takes the queue slot of the read sent with it
+    if (meet_step == 0)
+      error("bench: the status record met the IRQ_ENABLE write, not a readback");
+
+    // every readback past the FIFO's room is dropped, and so is the status record
+    #20_000;
+    u_host.ready_hold_low = 0;
+    #40_000;
+    received = u_host.reads_matched - first_ticket;
+    u_host.flush();
+    u_host.read_drops_allowed = 0;
+    u_host.abort_allowed = 0;
+    if (u_host.aborted_records != 0)
+      error("the aborted status record arrived although the record FIFO was full");
+    if (received == 0 || received >= fill_reads)
+      error($sformatf("%0d of %0d readbacks arrived after the host stall", received, fill_reads));
+    reg_write(IRQ_ENABLE, 0);
+    reg_check(RECORDS_DROPPED, fill_reads + 1 + sweep_reads - received + 1);
+    reg_check(IRQ_STATUS, 32'h07, 32'h07);
+    reg_check(PACKETS_DONE, 1);
+    note($sformatf("status record and %0d readbacks dropped at a full record FIFO",
+                   fill_reads + 1 + sweep_reads - received));
+  endtask
+
+  // CONTROL.run is set with clk stopped, and reads are sent so that the
+  // middle one meets the aborted packet's status record. The record FIFO has
+  // room for all of them, so none may be dropped. The lost-sample bit must be
+  // the only one enabled.
+  task automatic abort_with_readbacks(int meet_step);
+    int first_ticket;
+    int received;
+    int lost_edge;
+    int step;
+    if (meet_step < 1) error($sformatf("bench: meet step %0d comes before the lost-sample interrupt", meet_step));
+    check_irq(0, "before the stale grant with only the lost-sample bit enabled");
+    u_host.read_drops_allowed = 1;
+    first_ticket = u_host.reads_issued;
+    pause_link();
+    stop_core_clock();
+    send_stopped('{8'h20, CONTROL, 8'h00, 8'h00, 8'h00, 8'h01});
+    lost_edge = -1;
+    for (int i = 0; i < 300; i++) begin
+      if (lost_edge >= 0) begin
+        step = i - lost_edge;
+        if (step > meet_step + 8) break;
+        if (step >= meet_step - 1 && step <= meet_step + 1) begin
+          void'(u_host.expect_read(ID, 1, ID_VALUE, 32'hFFFF_FFFF));
+          send_stopped('{8'h40, ID});
+        end
+      end
+      step_clock();
+      if (lost_edge < 0 && irq === 1'b1) lost_edge = i + 1;
+    end
+    start_core_clock();
+    u_link.paused = 0;
+    if (lost_edge < 0) error("no lost-sample interrupt after CONTROL.run");
+    #20_000;
+    received = u_host.reads_matched - first_ticket;
+    u_host.flush();
+    u_host.read_drops_allowed = 0;
+    if (received != 3)
+      error($sformatf("%0d of 3 readbacks sent around the aborted packet's status record arrived", received));
+  endtask
+
+  // Reads held in the link queue while clk is stopped reach the register
+  // block on consecutive cycles. Eight readbacks fit the record FIFO.
+  task automatic test_read_burst();
+    int first_ticket;
+    int received;
+    u_host.read_drops_allowed = 1;
+    first_ticket = u_host.reads_issued;
+    pause_link();
+    stop_core_clock();
+    for (int i = 0; i < 8; i++) begin
+      void'(u_host.expect_read(ID, 1, ID_VALUE, 32'hFFFF_FFFF));
+      send_stopped('{8'h40, ID});
+    end
+    start_core_clock();
+    u_link.paused = 0;
+    #5000;
+    received = u_host.reads_matched - first_ticket;
+    u_host.flush();
+    u_host.read_drops_allowed = 0;
+    if (received != 8)
+      error($sformatf("%0d of 8 readbacks queued while clk was stopped arrived, with the record FIFO empty", received));
+    reg_check(RECORDS_DROPPED, 0);
+    reg_check(LINK_ERRORS, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Registers
   // --------------------------------------------------------------------------
 
@@ -747,6 +1018,7 @@ module alnwick_demod_tb;
     int first_ticket;
     int received;
     int dropped;
+    int meet_step;
 
     traffic = load_case(pick_case("back_to_back"));
     set_watchdog(traffic, 1, 20_000_000.0);
@@ -882,18 +1154,17 @@ module alnwick_demod_tb;
     reg_check(IRQ_STATUS, 0);
     check_irq(0, "after the dropped-record bit was cleared");
 
-    // a stale window inside a packet aborts it
+    // a stale window inside a packet aborts it, first with the record FIFO
+    // full and then with it empty
+    abort_at_full_fifo(meet_step);
     chip_reset(20);
     stale_case = load_case("back_to_back");
     reg_write(IRQ_ENABLE, 32'h04);
     start_case(stale_case);
-    u_host.abort_allowed = 1;
-    deadline = $realtime + 3_000_000.0;
-    while (u_host.block_records == 0 && $realtime < deadline) #1000;
-    if (u_host.block_records == 0) error("no block record came to mark a packet in progress");
+    wait_for_packet(stale_case);
     reg_write(CONTROL, 0);
     #(2200 * stale_case.sample_period_ns);
-    reg_write(CONTROL, 1);
+    abort_with_readbacks(meet_step);
     deadline = $realtime + 1_000_000.0;
     while (u_host.aborted_records == 0 && $realtime < deadline) #1000;
     u_link.stop_play();
@@ -902,6 +1173,7 @@ module alnwick_demod_tb;
       error($sformatf("%0d aborted status records after a stale window in a packet, expected 1",
                       u_host.aborted_records));
     #20_000;
+    reg_check(RECORDS_DROPPED, 0);
     reg_read(LOST_SAMPLES, value);
     if (value < 2200 - 1984 || value > 2200 + 1024)
       error($sformatf("LOST_SAMPLES %0d after a stale SF7 window", value));
@@ -1466,6 +1738,46 @@ module alnwick_demod_tb;
     // configured again, the chip decodes
     pps_enable = 1;
     run_whole_case(traffic);
+
+    bist_in_test_mode();
+  endtask
+
+  // In test mode the macros' BIST ports are held off, so a run started
+  // through the TAP reaches no macro and every built macro fails.
+  task automatic bist_in_test_mode();
+    logic [63:0] data_out;
+    logic [15:0] expected_status;
+    realtime deadline;
+
+    probe_channels();
+    pps_enable = 0;
+    u_host.enabled = 0;
+    rst_n = 0;
+    enter_reset();
+    #100 test_mode = 1;
+    #100 rst_n = 1;
+    #1000;
+
+    tap_instruction(IR_MBIST_CTRL);
+    tap_data(1, 1, data_out);
+    tap_instruction(IR_MBIST_STATUS);
+    deadline = $realtime + 2.0 * BIST_LIMIT * period_ns;
+    do begin
+      #20_000;
+      tap_data(16, 0, data_out);
+    end while (data_out[12] !== 1'b1 && $realtime < deadline);
+    expected_status = 16'h1F00 | 16'((1 << channels_built) - 1);
+    if (data_out[15:0] !== expected_status)
+      error($sformatf("MBIST_STATUS %04h after a run in test mode, expected %04h", data_out[15:0], expected_status));
+    else
+      note($sformatf("MBIST_STATUS %04h after a run in test mode", data_out[15:0]));
+
+    rst_n = 0;
+    #100 test_mode = 0;
+    #100;
+    u_host.enabled = 1;
+    chip_reset(20);
+    reg_check(ID, ID_VALUE);
   endtask
 
 
@@ -1502,7 +1814,8 @@ module alnwick_demod_tb;
       "workload":        test_workload();
       "decode_sf7_sf8":  test_decode("decode_sf7_sf8");
       "decode_sf9_sf10": test_decode("decode_sf9_sf10");
-      "back_to_back":    test_decode("back_to_back");
+      "back_to_back":    test_back_to_back();
+      "read_burst":      test_read_burst();
       "in_flight":       test_in_flight();
       "registers":       test_registers();
       "framing":         test_framing();

@@ -256,6 +256,42 @@ package demod_case_pkg;
     endfunction
 
     // --------------------------------------------------------------------------
+    // Channel move
+    // --------------------------------------------------------------------------
+
+    // Channels are alike, so a one-channel case may be played on any built
+    // channel. Its stream, CHANNEL_ENABLE, FREQ_CORR and record contexts move.
+    function automatic bit move_channel(int to);
+      int from;
+      if ($countones(channel_mask) != 1) begin
+        error($sformatf("case %s: only a one-channel case can be moved", name));
+        return 0;
+      end
+      from = 0;
+      for (int channel = 0; channel < 8; channel++)
+        if (channel_mask[channel]) from = channel;
+      if (from == to) return 1;
+
+      stream[to] = stream[from];
+      stream[from].delete();
+      channel_mask = 8'(1 << to);
+      foreach (setup_address[i]) begin
+        if (setup_address[i] == 8'h02)
+          setup_data[i] = 32'(channel_mask);
+        else if (setup_address[i] == 8'(8'h08 + from))
+          setup_address[i] = 8'(8'h08 + to);
+      end
+      for (int sf_index = 0; sf_index < 4; sf_index++) begin
+        expected[4 * to + sf_index] = expected[4 * from + sf_index];
+        expected[4 * from + sf_index].delete();
+        foreach (expected[4 * to + sf_index][k])
+          expected[4 * to + sf_index][k].context_byte = 8'(4 * to + sf_index);
+      end
+      note($sformatf("case %s moved from channel %0d to channel %0d", name, from, to));
+      return 1;
+    endfunction
+
+    // --------------------------------------------------------------------------
     // Queries
     // --------------------------------------------------------------------------
 
