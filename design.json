@@ -99,7 +99,8 @@
       "+test=resets",
       "+test=backpressure",
       "+test=bist",
-      "+test=queue_overflow"
+      "+test=queue_overflow",
+      "+test=read_burst"
     ],
     "timescale": "1ns/1ps"
   },

@@ -185,6 +185,11 @@ when both offer in the same cycle, the decoder's record is written first and
 the readback record follows it. Block records of one packet are written in
 block order, and its status record follows the last block record.
 
+Register frames that waited in the sample FIFO, as after clk was stopped with
+the link running, reach the register block on consecutive cycles. Up to eight
+readbacks, as many as the sample FIFO holds frames, wait in order for the
+record FIFO, so a readback is still dropped only for lack of space.
+
 Packet format on air
 ====================
 

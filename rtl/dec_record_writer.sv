@@ -25,6 +25,7 @@ module dec_record_writer
 );
 
   localparam logic [6:0] READBACK_LENGTH = 7'd6;
+  localparam int         READBACK_DEPTH  = 8;
 
   // ---------------------------------------------------------------------------
   // Admission
@@ -33,7 +34,7 @@ module dec_record_writer
   // on rec_wr_en in this cycle, because rec_free only shows a write in the
   // cycle after it.
   logic        decoder_pending;
-  logic [1:0]  readback_count;
+  logic [3:0]  readback_count;
   logic        readback_room;
   logic [6:0]  outstanding;
   logic [7:0]  room;
@@ -47,10 +48,12 @@ module dec_record_writer
   logic        load_decoder;
   logic        load_readback;
 
-  // Register frames can arrive every seven core cycles, faster than one
-  // record leaves while a decoder record is being written, so two readbacks
-  // are queued.
-  assign readback_room   = (readback_count != 2'd2) || load_readback;
+  // Register frames come at least seven core cycles apart on the link, but
+  // frames that waited in the 8-entry sample FIFO, as after clk was stopped,
+  // leave it on consecutive cycles. The queue holds as many readbacks as the
+  // FIFO holds frames, so that a readback is dropped only for lack of record
+  // FIFO space.
+  assign readback_room   = (readback_count != 4'(READBACK_DEPTH)) || load_readback;
 
   // The three fits are formed side by side to keep the admission short
   assign room            = {1'b0, rec_free} - {1'b0, outstanding};
@@ -67,10 +70,10 @@ module dec_record_writer
   // ---------------------------------------------------------------------------
   logic [87:0] decoder_record;
   logic [3:0]  decoder_length;
-  logic [47:0] readback_queue [2];
-  logic        readback_slot;
+  logic [47:0] readback_queue [READBACK_DEPTH];
+  logic [2:0]  readback_slot;
 
-  assign readback_slot = (readback_count == 2'd2) || ((readback_count == 2'd1) && !load_readback);
+  assign readback_slot = 3'(readback_count - {3'd0, load_readback});
 
   // A free decoder slot loads every offer, and only an accepted one marks it
   // pending. This keeps the wide load enable off the admission path.
@@ -80,7 +83,9 @@ module dec_record_writer
       decoder_length <= record_length;
     end
     if (load_readback) begin
-      readback_queue[0] <= readback_queue[1];
+      for (int entry = 0; entry < READBACK_DEPTH - 1; entry++) begin
+        readback_queue[entry] <= readback_queue[entry + 1];
+      end
     end
     if (readback_accept) begin
       readback_queue[readback_slot] <= {RECORD_READBACK, rb_addr, rb_data};
@@ -90,7 +95,7 @@ module dec_record_writer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decoder_pending <= 1'b0;
-      readback_count  <= 2'd0;
+      readback_count  <= 4'd0;
     end else begin
       if (decoder_accept) begin
         decoder_pending <= 1'b1;
@@ -99,9 +104,9 @@ module dec_record_writer
       end
 
       if (readback_accept && !load_readback) begin
-        readback_count <= readback_count + 2'd1;
+        readback_count <= readback_count + 4'd1;
       end else if (load_readback && !readback_accept) begin
-        readback_count <= readback_count - 2'd1;
+        readback_count <= readback_count - 4'd1;
       end
     end
   end
@@ -116,7 +121,7 @@ module dec_record_writer
 
   assign output_free   = (output_left == 4'd0) || (output_left == 4'd1);
   assign load_decoder  = output_free && decoder_pending;
-  assign load_readback = output_free && !decoder_pending && (readback_count != 2'd0);
+  assign load_readback = output_free && !decoder_pending && (readback_count != 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
