@@ -13,6 +13,24 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDefUnits]
 
+# Each scan tail buffer moves beside the cell that it feeds on the way to its
+# scan-out pad, and every chain ends on a flop of the host tree, which lies by
+# the host link pads and is clocked ahead of the core leaves in test mode.
+# The scan-out path is timed in capture mode against the tester's strobe at
+# 90% of the period, and the 16 mA pad alone takes about 4 ns of it.
+foreach inst [$block getInsts] {
+    if {![regexp {scan_tail(?:_|\\?\[)(\d+)} [$inst getName]] || ![string match *.u_cell [$inst getName]]} {
+        continue
+    }
+    foreach term [[[$inst findITerm X] getNet] getITerms] {
+        if {![$term isOutputSignal]} {
+            $inst setLocation {*}[[$term getInst] getLocation]
+            $inst setPlacementStatus PLACED
+            break
+        }
+    }
+}
+
 # Legalize first, so that the links are priced on the final places.
 detailed_placement
 
@@ -73,7 +91,7 @@ foreach inst [$block getInsts] {
     lappend out_pins [concat $q_x $q_y [pins_of [$output getNet]]]
     lappend whole    [buffers_only [$output getNet]]
     lappend ranks    [expr {[string match *u_smp_clk_mux* $tree] ? 0 : [string match *u_hclk_mux* $tree] ? 2 : 1}]
-    lappend may_end  [expr {![string match *stage1 [[$output getNet] getName]]}]
+    lappend may_end  [expr {[string match *u_hclk_mux* $tree] && ![string match *stage1 [[$output getNet] getName]]}]
     lappend trees    $tree
 }
 set flop_count [llength $nodes]
@@ -129,7 +147,8 @@ set node_count [llength $nodes]
 # pin of the net. A net that feeds only buffers counts whole, as its half
 # perimeter. A change of tree costs the distance from the launching flop
 # plus the lockup latch. Links against the tree order, from a pad straight
-# to a tail, or into a tail from a synchronizer's first stage are barred.
+# to a tail, or into a tail from a flop off the host tree or from a
+# synchronizer's first stage are barred.
 set barred     1000000000
 set latch_cost [expr {10 * $dbu}]
 
@@ -759,7 +778,7 @@ puts [format "Scan order: %.0f um estimated after kicks, in %.0f s" \
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {[lindex $forward($chain) end] >= $barred} {
-        error "stitch: chain $chain breaks the tree order or ends on a synchronizer's first stage"
+        error "stitch: chain $chain breaks the tree order, or ends off the host tree or on a synchronizer's first stage"
     }
     set band    {}
     set changes 0
