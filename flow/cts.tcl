@@ -301,8 +301,11 @@ proc every_nth {items step} {
 # ----------------------------------------------------------------------------
 # In test mode the sample and host domains hang on the core tree behind their
 # multiplexers, which the tree builder does not balance. Each multiplexer's
-# clk input gets a spur of trunk buffers straight from the tap, so that its
-# branch starts about one tree depth ahead of the core leaves.
+# clk input gets a spur of trunk buffers from the point of the trunk, the tap
+# included, with the shortest path from the clk pad, so that its branch
+# starts about one tree depth ahead of the core leaves. The host link's
+# outputs, which the tester strobes at 90% of the capture period, need the
+# early start that this gives near the clk pad.
 set tap_driver [driver_of $tap_net]
 lassign [$tap_driver getLocation] tap_x tap_y
 set tap_x [expr {double($tap_x) / $dbu}]
@@ -312,7 +315,7 @@ set core_sinks [every_nth [sinks_below $tap_net] 25]
 set core_mean  [mean_arrival $core_sinks capture_slow]
 file mkdir $flow_dir/cts
 set balance_report [open $flow_dir/cts/branches.txt w]
-puts $balance_report [format "%-40s %9s %9s %9s %6s" multiplexer core_ns before_ns after_ns spur]
+puts $balance_report [format "%-40s %9s %9s %9s %6s %s" multiplexer core_ns before_ns after_ns spur from]
 foreach mux [$block getInsts] {
     if {![string match *clk_mux.u_cell [$mux getName]]} {
         continue
@@ -324,12 +327,28 @@ foreach mux [$block getInsts] {
     lassign [$mux getLocation] mux_x mux_y
     set mux_x  [expr {double($mux_x) / $dbu}]
     set mux_y  [expr {double($mux_y) / $dbu}]
-    set route  [list $mux_x $mux_y $mux_x $tap_y $tap_x $tap_y]
-    set length [expr {abs($mux_x - $tap_x) + abs($mux_y - $tap_y)}]
-    set count  [expr {max(1, int(ceil($length / $trunk_step)))}]
+    set best ""
+    for {set index 0} {$index < [llength $trunk]} {incr index} {
+        lassign [[lindex $trunk $index] getLocation] x y
+        set x [expr {double($x) / $dbu}]
+        set y [expr {double($y) / $dbu}]
+        set distance [expr {abs($mux_x - $x) + abs($mux_y - $y)}]
+        set path     [expr {$index * $trunk_step + $distance}]
+        if {$best eq "" || $path < $best} {
+            set best     $path
+            set from_net [output_net [lindex $trunk $index]]
+            set from_x   $x
+            set from_y   $y
+            set length   $distance
+        }
+    }
+    set route [list $mux_x $mux_y $mux_x $from_y $from_x $from_y]
+    set count [expr {max(1, int(ceil($length / $trunk_step)))}]
 
+    set held [$from_net isDoNotTouch]
+    $from_net setDoNotTouch 0
     $input disconnect
-    $input connect $tap_net
+    $input connect $from_net
     set load "[$mux getName]/A1"
     set spur {}
     for {set index 0} {$index < $count} {incr index} {
@@ -342,10 +361,11 @@ foreach mux [$block getInsts] {
     foreach inst $spur {
         $inst setDoNotTouch 1
     }
+    $from_net setDoNotTouch $held
 
     estimate_parasitics -placement
     set after [mean_arrival $branch capture_slow]
-    puts $balance_report [format "%-40s %9.3f %9.3f %9.3f %6d" [$mux getName] $core_mean $before $after $count]
+    puts $balance_report [format "%-40s %9.3f %9.3f %9.3f %6d %s" [$mux getName] $core_mean $before $after $count [$from_net getName]]
 }
 close $balance_report
 
