@@ -152,11 +152,12 @@ set filler_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Metal fill by layer: GDS layer, fill widths and heights tried largest
 # first, space between fill shapes and space to other shapes (um). Fill
-# shapes are 1 to 5 um wide and at least 0.42 um from other metal. Metal2
-# to Metal5 also take the smaller shapes, and Metal2 is packed closest,
-# since a routed core leaves too little room on it for 35% over the die.
+# shapes are 1 to 5 um wide and at least 0.42 um from other metal. Every
+# metal also takes the smaller shapes, which reach between the rails and the
+# routes of the core, and Metal2 is packed closest, since a routed core
+# leaves too little room on it for 35% over the die.
 set metal_fill {
-    Metal1    {8   {2.0}                     {5.0}                     1.2  1.0}
+    Metal1    {8   {2.0 2.0 1.0 1.0}         {5.0 3.0 2.0 1.0}         0.8  0.6}
     Metal2    {10  {5.0 5.0 2.0 3.0 2.0 1.0} {5.0 2.0 5.0 3.0 2.0 1.0} 0.42 0.42}
     Metal3    {30  {2.0 2.0 1.0 1.0}         {5.0 3.0 2.0 1.0}         0.8  0.6}
     Metal4    {50  {5.0 3.0 2.0 1.0}         {2.0 2.0 1.0 1.0}         0.8  0.6}
