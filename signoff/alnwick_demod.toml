@@ -49,14 +49,14 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # Supply feed points
 # ----------------------------------------------------------------------------
 # Points on the core ring in front of the six VDD and six VSS core pads, and
-# on the rails of the I/O supply pads, for the 2,600.64 um die with the pad
-# ring 55 um in (R13). `make power-sources` prints them anew for the
+# on the rails of the I/O supply pads, for the 2,630.88 um die with the pad
+# ring 55 um in (R17). `make power-sources` prints them anew for the
 # floorplan in the build.
 [power]
-sources.VDD = [["TopMetal1", 2352.48, 1016.00], ["TopMetal2", 618.00, 2352.48], ["TopMetal2", 1638.00, 2352.48], ["TopMetal2", 463.00, 248.16], ["TopMetal2", 1681.00, 248.16], ["TopMetal1", 248.16, 1072.00]]
-sources.VSS = [["TopMetal1", 2337.48, 1584.00], ["TopMetal2", 1128.00, 2337.48], ["TopMetal2", 1893.00, 2337.48], ["TopMetal2", 1224.00, 263.16], ["TopMetal2", 2137.00, 263.16], ["TopMetal1", 263.16, 1529.00]]
-sources.IOVDD = [["TopMetal2", 2438.75, 306.00], ["TopMetal2", 363.00, 2438.75], ["TopMetal2", 311.00, 161.25], ["TopMetal2", 161.25, 311.00]]
-sources.IOVSS = [["TopMetal2", 2497.75, 2295.00], ["TopMetal2", 2148.00, 2497.75], ["TopMetal2", 2290.00, 102.25], ["TopMetal2", 102.25, 2290.00]]
+sources.VDD = [["TopMetal1", 2382.72, 1027.00], ["TopMetal2", 623.00, 2382.72], ["TopMetal2", 1659.00, 2382.72], ["TopMetal2", 467.00, 248.16], ["TopMetal2", 1701.00, 248.16], ["TopMetal1", 248.16, 1084.00]]
+sources.VSS = [["TopMetal1", 2367.72, 1604.00], ["TopMetal2", 1141.00, 2367.72], ["TopMetal2", 1918.00, 2367.72], ["TopMetal2", 1238.00, 263.16], ["TopMetal2", 2164.00, 263.16], ["TopMetal1", 263.16, 1547.00]]
+sources.IOVDD = [["TopMetal2", 2468.75, 307.00], ["TopMetal2", 364.00, 2468.75], ["TopMetal2", 312.00, 161.25], ["TopMetal2", 161.25, 312.00]]
+sources.IOVSS = [["TopMetal2", 2527.75, 2324.00], ["TopMetal2", 2176.00, 2527.75], ["TopMetal2", 2319.00, 102.25], ["TopMetal2", 102.25, 2319.00]]
 
 # ----------------------------------------------------------------------------
 # Modes
