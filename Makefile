@@ -191,6 +191,9 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS)
 	        view $(TOP).$$mode.sdc "constraints of $$mode mode, flat, propagated clocks"; \
 	    done; \
 	    view $(TOP).scan_chains.txt "scan chains: scan-in and scan-out pins, length, cells in order"; \
+	    echo; \
+	    echo "The TAP's instructions and registers are given in the interface specification,"; \
+	    echo "section Test access port."; \
 	} > $@
 
 # ----------------------------------------------------------------------------
