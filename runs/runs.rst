@@ -35,7 +35,11 @@ take the six-channel RTL of 07:43 (44,338 cells after synthesis), R10 the
 RTL of 08:08 (44,498 cells), built by ``make final`` from synthesis on.
 R11 takes the work tree's RTL of 09:19 (44,806 cells), which holds an
 uncommitted change to ``smp_rx_event.sv``, with the pad ring moved 55 um in
-from the die edge. The routed layout of R10 is the one in
+from the die edge. R12 takes the RTL of commit bc7e7ab through the flow of
+that commit. R13 to R17 are ``make final`` runs of this session's flow
+changes: R13 and R14 on the RTL of R12, R15 to R17 on the RTL with the
+eight-place readback queue (commit 1dc83e8), which is the RTL at freeze. R15
+stopped at post-tree repair. The routed layout of R17 is the one in
 ``doc/layout.png``, drawn by ``make picture`` (``scripts/routed_image.tcl``).
 
 ====== ================== ========= ========= ========= ========= ===== ============
@@ -52,6 +56,12 @@ R08    post-tree repair   -0.574    -3.012    +0.024    0.100     n/a   915,408
 R09    final views        +0.003    0.000     +0.053    1,348     0     925,919
 R10    sign-off           +0.023    0.000     +0.028    52        0     921,686
 R11    final views        +0.007    0.000     +0.035    441       0     927,734
+R12    final views        +0.007    0.000     +0.035    441       0     927,734
+R13    final views        0.000     0.000     -0.265    148       0     921,637
+R14    sign-off           +0.066    0.000     +0.041    134       0     916,368
+R15    post-tree repair   -0.301    n/a       -0.348    n/a       n/a   n/a
+R16    final views        +0.529    0.000     +0.059    197       0     949,748
+R17    sign-off           +0.529    0.000     +0.059    197       0     949,748
 ====== ================== ========= ========= ========= ========= ===== ============
 
 Records
@@ -81,4 +91,8 @@ R09    ``r09_first_route.rst``             layer cuts eased, repair on global
 R10    ``r10_signoff.rst``                 full sign-off run of the routed
                                            chip, pad ring clear of the seal
                                            ring corners (R11)
+R17    ``r17_freeze_signoff.rst``          outline for 52%, fill for the
+                                           density rules, macro lead, scan
+                                           order, chain ends on the host
+                                           tree, readback queue, RTL freeze
 ====== =================================== =======================================
