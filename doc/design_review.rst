@@ -12,7 +12,7 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each finding below showed a failing case. The table gives the case,
 its severity, the fix taken into the plan, and the test or run that covers it.
-A run marked planned is named now and arrives with routing. The testbench
+Runs R14 and R17 are full sign-off runs of the routed chip. The testbench
 runs named below (workload, back_to_back, in_flight, backpressure, resets,
 bist) all pass on the RTL; the unit testbenches are under tests/unit.
 
@@ -25,8 +25,8 @@ bist) all pass on the RTL; the unit testbenches are under tests/unit.
                     core (2,209 um before the east strip).                        strips; the centre column takes the rest, about 360 um.      width); placed density per column.
    DR-2   high      A 200 um transform band held 136% of the engine's area,       Transform band of about 420 um at about 65% density.         Placed density in the band; placed timing of the read to
                     pushing the butterfly away from the read registers.                                                                        write-back loop; window cycles in the workload run.
-   DR-3   high      Hold into the macros (1.05 ns on A_DIN at the slow corner)    Macros clocked 0.3 to 0.5 ns ahead of their registers        Hold at slow and fast in every mode (planned with routing);
-                    would need delay cells on 1,680 pins, the whole 8% hold       within the skew limit; A_BM and A_BIST_BM tied high;         the hold-buffer area script; the skew and insertion script.
+   DR-3   high      Hold into the macros (1.05 ns on A_DIN at the slow corner)    Macros clocked 0.3 to 0.5 ns ahead of their registers        Hold at slow and fast in every mode (sign-off, R17);
+                    would need delay cells on 1,680 pins, the whole 8% hold       within the skew limit; A_BM and A_BIST_BM tied high;         hold cells 2.40%, macro lead at 5 of 10 macros and clk skew 0.602 ns (layout figures, R17; both listed as open).
                     buffer budget.                                                BIST backgrounds from two shared bits a group.
    DR-4   high      The context memory is random after power-up and BIST, so      The 64 words are cleared after every core reset release      Gate-level bench runs from random and all-ones starts;
                     the first window read a live packet from garbage.             and every BIST run; valid, active and slot bits in flops;    the bist run with traffic before and after.
@@ -39,12 +39,12 @@ bist) all pass on the RTL; the unit testbenches are under tests/unit.
                     FIFO, losing samples on every channel.                        the register block never wait; drops are counted.
    DR-8   medium    With clk stopped, smp_rx left reset and accepted frames       The core clock domain's reset holds the sample-link          resets run: each reset alone in mid-traffic, with an
                     while the logic behind it was in reset.                       domain; the parser resumes at the next frame start.          access in the first cycle after release.
-   DR-9   medium    A_BIST_EN switches the macro clock select with no timing      A_BIST_CLK on the A_CLK net; A_BIST_EN changes only with     bist run between traffic on RTL and the final netlist; a
-                    arc, and a gated branch could glitch.                         both MEN pins low a cycle before and after.                  netlist check that both clock pins share a net (planned).
-   DR-10  medium    In capture mode the sample-link FIFO paths missed hold,       Timing repair in every mode; smp_rx and host_tx              Sign-off timing in capture at the fast corner (planned with
-                    and smp_rx and host_tx were built for slower clocks.          synthesized at 8.695 ns.                                     routing).
-   DR-11  medium    TDO launched on the falling edge and strobed on the next      Falling-edge launch kept; the 22 ns are taken against the    Sign-off timing on tdo in every mode; the rising-edge figure
-                    rising edge left 3 ns against about 3.7 ns of pad and flop.   next falling edge, where the tester strobes.                 in the run records (planned with routing).
+   DR-9   medium    A_BIST_EN switches the macro clock select with no timing      A_BIST_CLK on the A_CLK net; A_BIST_EN changes only with     bist run between traffic on RTL and the final netlist; the
+                    arc, and a gated branch could glitch.                         both MEN pins low a cycle before and after.                  netlist check that both clock pins share a net is not written.
+   DR-10  medium    In capture mode the sample-link FIFO paths missed hold,       Timing repair in every mode; smp_rx and host_tx              Sign-off timing in capture at the fast corner (R17).
+                    and smp_rx and host_tx were built for slower clocks.          synthesized at 8.695 ns.
+   DR-11  medium    TDO launched on the falling edge and strobed on the next      Falling-edge launch kept; the 22 ns are taken against the    Sign-off timing on tdo in every mode (R17); the rising-edge figure
+                    rising edge left 3 ns against about 3.7 ns of pad and flop.   next falling edge, where the tester strobes.                 from scripts/tdo_rising.tcl in make checks.
    DR-12  low       The plan's overheads gave 20.6 engine cycles a sample.        The next window loads during the last pass.                  workload run: window cycles and engine occupancy.
    DR-13  low       The 64x64 and 256x32 had no orientation that kept their pin   The 64x64 (R0) and 256x32 (MX) face one shared channel       Floorplan check in CI (orientation and pin-edge facing).
                     edge off a core edge or a macro's back.                       above the upper transform buffer.

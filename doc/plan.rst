@@ -448,13 +448,29 @@ Outline
 
 With six channels the macros cover 1,300,800 um²: eight 512x64 at 150,102
 um², the 64x64 at 50,489 um² and the 256x32 at 49,489 um² (1,601,000 um² at
-eight channels). At 52% utilization the core area is
-(M + A) / 0.52 for a macro area M and a standard-cell area A. The outline is set from the measured cell area at RTL freeze. Until then
-the flow sets it from the stitched netlist: the six-channel chip of run R10
-has a core of 2,026.08 um and a die of 2,570.40 um on a side, with a
-centre column of about 297 um.
-The die adds the pad ring, a TopMetal core ring and the seal ring, about 2,600
-um on a side.
+eight channels). At 52% utilization the core area is (M + A) / 0.52 for a
+macro area M and a routed standard-cell area A. The floorplan takes A as the
+stitched cell area grown by 12%, which is what the clock tree, the repairs
+and the hold cells added in run R10 (824,786 um² stitched, 921,686 um²
+routed). The core side is rounded to 30.24 um, a common multiple of the
+0.48 um site and the 3.78 um row. The die adds 272.16 um on each side for
+the seal ring margin (55 um), the pad ring (180 um) and the core ring.
+
+The outline at RTL freeze is given in the next table, from run R17.
+
+.. table:: Outline at RTL freeze
+
+   ============================== ====================================
+   Figure                         Value
+   ============================== ====================================
+   cells after synthesis          46,230 (7,897 registers)
+   stitched cell area             854,907 um²
+   routed cell area               949,748 um²
+   macro area                     1,300,797 um²
+   core                           2,086.56 um square
+   die                            2,630.88 um square
+   routed utilization             51.69%
+   ============================== ====================================
 
 Clock tree
 ----------
@@ -464,6 +480,19 @@ buffers runs to a tap point at the centre of the core, from which the tree
 reaches the west and east columns. The insertion delay must stay under 3.5 ns
 and the skew under 0.6 ns at the slow corner. The lockup latches are placed
 after the tree, where the chains change trees.
+
+In test mode the sample and host trees hang behind their clock multiplexers.
+Each multiplexer's clk input is fed by a spur of strong buffers from the
+trunk buffer with the shortest path from the clk pad, so that its branch
+arrives about as early as the core leaves. The host branch must arrive early,
+because the scan-out path from a host-tree flop through the 16 mA pad into
+the 5 pF board load leaves little of the capture period.
+
+Each macro's clock pins are lifted up the tree until they run 0.3 to 0.5 ns
+ahead of the registers that write and read the macro (DR-3). The lead and
+the skew are measured on extracted wires. For the generated clock hclk the
+insertion delay is its clock arrival at the latest host register, counted
+from the clk pad.
 
 Power
 =====
@@ -491,7 +520,15 @@ floorplan and stitched by location after the first global placement. There are
 eight chains within one flop of each other in length, from smp_data[i] to
 host_data[i]. A lockup latch (sg13g2_dllrq_1) stands wherever a chain changes
 clock tree. The TAP is not scanned, and no chain ends on a synchronizer's first
-stage.
+stage. Every chain ends on a flop of the host tree next to its scan-out pad,
+because the scan-out path is timed in capture mode against the tester's
+strobe at 90% of the period.
+
+The chains are ordered to keep the scan wiring short. A link from a flop to
+the next one costs the distance from the next flop's scan input to the
+nearest pin of the first flop's output net, so links along functional nets
+are nearly free. Each chain is built greedily and then improved by moving
+flops and reversing stretches.
 
 Memory BIST
 -----------
@@ -524,6 +561,16 @@ global placement, scan stitch, placement repair, clock tree, post-tree repair,
 global route, detailed route, ECO, fill, seal ring and GDS. Every stage saves
 its database, and a rebuild restarts at the stage whose inputs' content
 changed. The tools that run each step are listed in the tools folder's README.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 1dc83e8, which run R17 lays out, with the
+outline of the table above. A later RTL change needs a reason from a report, a review or
+a failing test.
+
+Sign-off
+--------
 
 The level's sign-off configuration includes the locked limits. The project's
 own scripts measure what the sign-off command does not: utilization, skew and
