@@ -11,18 +11,18 @@ around `demod_core`, with scan, memory BIST and an IEEE 1149.1 TAP. This build
 has six channels (the sizing parameter `CHANNELS`, set from trial synthesis)
 and ten SRAM macros.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
 ## Status
 
 The design is **not signed off**. RTL freeze is declared at commit
 1dc83e8, with a 2,086.56 um core and a 2,630.88 um die (doc/plan.rst,
 Outline and RTL freeze). The full sign-off run of that RTL's layout (R17)
-ended SIGNOFF OPEN: 28 checks passed, DRC and LVS among them, and only
-the routing check's top-layer item is open, which is a fault of the check. The project's own figures miss three targets: the scan
-wirelength share, the clk skew and the macro clock lead at five of ten
-macros. The open items stand in `signoff/pending` with their figures, and
-`runs/` has the records.
+ended SIGNOFF OPEN: 28 checks passed, DRC and LVS among them, and only the
+routing check's top-layer item is open, which is a fault of the check. The
+project's own figures miss three targets: the scan wirelength share, the clk
+skew and the macro clock lead at five of ten macros. The open items stand in
+`signoff/pending` with their figures, and `runs/` has the records.
 
 ## Targets and results
 
