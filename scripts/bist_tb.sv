@@ -12,10 +12,25 @@ module bist_tb;
   localparam realtime TCK_HALF_NS   = 25.0;
   localparam int      CYCLE_LIMIT   = 50000;
   localparam int      GIVE_UP       = 2 * CYCLE_LIMIT;
-  localparam logic [3:0] IR_MBIST_CTRL   = 4'b1000;
-  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
-  localparam int      DONE_BIT      = 12;
-  localparam int      RUNNING_BIT   = 13;
+
+  // ---------------------------------------------------------------------------
+  // TAP register map
+  // ---------------------------------------------------------------------------
+  localparam logic [3:0]  IR_MBIST_CTRL   = 4'b1000;
+  localparam logic [3:0]  IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0]  IR_CAPTURE      = 4'b0001;
+  localparam logic [31:0] IDCODE          = 32'h0A1D_0001;
+  localparam int          IDCODE_LENGTH   = 32;
+  localparam int          CTRL_LENGTH     = 1;
+  localparam int          STATUS_LENGTH   = 16;
+
+  // MBIST_STATUS: sample buffer slots, then the four shared macros, then
+  // done and running. Slots of channels that are not built read 0.
+  localparam int SAMPLE_SLOTS  = 8;
+  localparam int SHARED_MACROS = 4;
+  localparam int FAIL_BITS     = SAMPLE_SLOTS + SHARED_MACROS;
+  localparam int DONE_BIT      = FAIL_BITS;
+  localparam int RUNNING_BIT   = FAIL_BITS + 1;
 
   // ---------------------------------------------------------------------------
   // Chip
@@ -82,22 +97,22 @@ module bist_tb;
     tdo_value = tdo;
   endtask
 
-  task automatic ir_scan(input logic [3:0] instruction);
+  task automatic ir_scan(input logic [3:0] instruction, output logic [3:0] captured);
     logic unused;
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     for (int i = 0; i < 4; i++) begin
-      tap_step(i == 3, instruction[i], unused);
+      tap_step(i == 3, instruction[i], captured[i]);
     end
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
   endtask
 
-  // Returns the core clock cycle of the Capture-DR edge and of the
-  // Update-DR edge.
-  task automatic dr_scan(input int length, input logic [15:0] data_in, output logic [15:0] data_out,
+  // Returns the core clock cycle of the edge that leaves Capture-DR and of
+  // the edge that leaves Update-DR, where an update takes effect.
+  task automatic dr_scan(input int length, input logic [31:0] data_in, output logic [31:0] data_out,
                          output int captured_at, output int updated_at);
     logic unused;
     data_out = '0;
@@ -109,8 +124,8 @@ module bist_tb;
       tap_step(i == length - 1, data_in[i], data_out[i]);
     end
     tap_step(1'b1, 1'b0, unused);
-    updated_at = cycle;
     tap_step(1'b0, 1'b0, unused);
+    updated_at = cycle;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -146,6 +161,7 @@ module bist_tb;
   // ---------------------------------------------------------------------------
   initial begin
     int          channels;
+    int          macros;
     int          started_at;
     int          captured_at;
     int          updated_at;
@@ -154,21 +170,35 @@ module bist_tb;
     int          faults;
     int          passed;
     bit          running_seen;
+    logic [31:0] word;
     logic [15:0] status;
-    logic [15:0] unused;
+    logic [15:0] final_status;
+    logic [3:0]  ir_captured;
     logic        dummy;
-    string       names [12];
+    bit          built [FAIL_BITS];
+    string       names [FAIL_BITS];
 
-    if (!$value$plusargs("channels=%d", channels) || channels < 1 || channels > 8) begin
+    if (!$value$plusargs("channels=%d", channels) || channels < 1 || channels > SAMPLE_SLOTS) begin
       $fatal(1, "bist: no valid channel count given (+channels=N)");
     end
-    for (int i = 0; i < 8; i++) begin
+    macros = channels + SHARED_MACROS;
+    for (int i = 0; i < SAMPLE_SLOTS; i++) begin
       names[i] = $sformatf("sample_buffer_%0d", i);
+      built[i] = (i < channels);
     end
-    names[8]  = "transform_ping";
-    names[9]  = "transform_pong";
-    names[10] = "context_memory";
-    names[11] = "soft_value_memory";
+    names[SAMPLE_SLOTS]     = "transform_ping";
+    names[SAMPLE_SLOTS + 1] = "transform_pong";
+    names[SAMPLE_SLOTS + 2] = "context_memory";
+    names[SAMPLE_SLOTS + 3] = "soft_value_memory";
+    for (int i = SAMPLE_SLOTS; i < FAIL_BITS; i++) begin
+      built[i] = 1'b1;
+    end
+    foreach (names[i]) begin
+      while (names[i].len() < 18) begin
+        names[i] = {names[i], " "};
+      end
+    end
+    faults = 0;
 
     repeat (16) @(negedge clk);
     rst_n  = 1'b1;
@@ -179,32 +209,61 @@ module bist_tb;
     repeat (5) tap_step(1'b1, 1'b0, dummy);
     tap_step(1'b0, 1'b0, dummy);
 
-    // Start
-    ir_scan(IR_MBIST_CTRL);
-    dr_scan(1, 16'h0001, unused, captured_at, started_at);
-    started = started_at;
-    ir_scan(IR_MBIST_STATUS);
+    // IDCODE, selected by the reset
+    dr_scan(IDCODE_LENGTH, '0, word, captured_at, updated_at);
+    if (word !== IDCODE) begin
+      $display("bist idcode %h, expected %h", word, IDCODE);
+      faults++;
+    end
 
-    // Poll until done. The count runs from the Update-DR edge of the start
-    // to the Capture-DR edge that first sees done, so it includes the
-    // handshake and up to one poll, and bounds the run from above.
+    // Start
+    ir_scan(IR_MBIST_CTRL, ir_captured);
+    if (ir_captured !== IR_CAPTURE) begin
+      $display("bist instruction register captured %b, expected %b", ir_captured, IR_CAPTURE);
+      faults++;
+    end
+    dr_scan(CTRL_LENGTH, 32'h1, word, captured_at, started_at);
+    started = started_at;
+    if (word[0] !== 1'b0) begin
+      $display("bist running captured before the start: %b", word[0]);
+      faults++;
+    end
+    ir_scan(IR_MBIST_STATUS, ir_captured);
+    if (ir_captured !== IR_CAPTURE) begin
+      $display("bist instruction register captured %b, expected %b", ir_captured, IR_CAPTURE);
+      faults++;
+    end
+
+    // Poll until done. The count runs from the edge that leaves Update-DR
+    // with the start to the Capture-DR edge that first sees done, so it
+    // includes the handshake and up to one poll, and bounds the run from
+    // above.
     done_at      = -1;
     polls        = 0;
     running_seen = 1'b0;
+    status       = '0;
     while (done_at < 0 && cycle - started_at < GIVE_UP) begin
-      dr_scan(16, 16'h0000, status, captured_at, updated_at);
+      dr_scan(STATUS_LENGTH, '0, word, captured_at, updated_at);
+      status = word[15:0];
       polls++;
       if ($isunknown(status)) begin
         $display("bist status unknown: %b", status);
+        faults++;
         break;
       end
       running_seen |= status[RUNNING_BIT];
       if (status[DONE_BIT]) begin
         done_at = captured_at;
+      end else if (status[FAIL_BITS-1:0] !== '0) begin
+        $display("bist fail bits %b before done", status[FAIL_BITS-1:0]);
+        faults++;
+      end
+      if (status[15:RUNNING_BIT+1] !== '0) begin
+        $display("bist unused status bits %b", status[15:RUNNING_BIT+1]);
+        faults++;
       end
     end
 
-    faults = 0;
     if (done_at < 0) begin
       $display("bist never reported done: status %b after %0d polls, %0d cycles", status, polls,
                cycle - started_at);
@@ -214,13 +273,23 @@ module bist_tb;
         $display("bist running bit never seen before done");
         faults++;
       end
+
+      // One more read: done holds, running has fallen, the fail bits stay
+      dr_scan(STATUS_LENGTH, '0, word, captured_at, updated_at);
+      final_status = word[15:0];
+      if (final_status[RUNNING_BIT] !== 1'b0 || final_status[DONE_BIT] !== 1'b1
+          || final_status[FAIL_BITS-1:0] !== status[FAIL_BITS-1:0]) begin
+        $display("bist status after done %b, first seen %b", final_status, status);
+        faults++;
+      end
+
       passed = 0;
-      for (int i = 0; i < 12; i++) begin
-        if (i < 8 && i >= channels) begin
-          $display("macro %-18s not built  fail %b", names[i], status[i]);
-        end else begin
-          $display("macro %-18s built      fail %b", names[i], status[i]);
+      for (int i = 0; i < FAIL_BITS; i++) begin
+        if (built[i]) begin
+          $display("macro %s built      fail %b", names[i], status[i]);
           passed += (status[i] === 1'b0);
+        end else begin
+          $display("macro %s not built  fail %b", names[i], status[i]);
         end
         if (status[i] !== 1'b0) begin
           faults++;
@@ -228,6 +297,7 @@ module bist_tb;
       end
       $display("FIGURE bist_cycles %0d", done_at - started_at);
       $display("FIGURE bist_macros_passed %0d", passed);
+      $display("FIGURE bist_macros_built %0d", macros);
       if (done_at - started_at >= CYCLE_LIMIT) begin
         $display("bist took %0d cycles, limit %0d", done_at - started_at, CYCLE_LIMIT);
         faults++;
@@ -236,8 +306,8 @@ module bist_tb;
     if (faults != 0) begin
       $fatal(1, "bist: %0d faults", faults);
     end
-    $display("bist: %0d macros pass in %0d core clock cycles (%0d polls)", channels + 4, done_at - started_at,
-             polls);
+    $display("bist: %0d of %0d macros pass in %0d core clock cycles (%0d polls)", passed, macros,
+             done_at - started_at, polls);
     $finish;
   end
 

@@ -1,0 +1,319 @@
+===============================
+Alnwick-DEMOD integration notes
+===============================
+
+.. sectnum::
+
+Design
+======
+
+Alnwick-DEMOD is a chirp spread-spectrum gateway demodulator in IHP SG13G2. It
+takes up to eight channels of complex baseband from a down-converter on a
+50 MHz source-synchronous byte link and sends decoded packet records to a host
+on a valid/ready byte link. The chip is one flat level, ``alnwick_demod``,
+with a core clock of 115 MHz and a ring of 52 pads. Scan, memory BIST and an
+IEEE 1149.1 TAP are built in.
+
+The sizing parameter ``CHANNELS`` is 8, which gives twelve SRAM macros. The
+layout figures in this document come from run R17, the last complete layout,
+which was built with six channels and ten macros. They are collected in the
+layout figures table (section on figures and open items) and marked
+"R17, six channels". The floorplan of that run is shown below.
+
+.. figure:: floorplan.png
+   :width: 800px
+
+   Floorplan of run R17, six channels, drawn by ``make floorplan-picture``.
+   It shows the pad ring with its supply pads, the SRAM macros, the standard
+   cells and the core clock trunk from the clk pad to the tap at the centre of
+   the core.
+
+Pins
+====
+
+Pad ring
+--------
+
+The chip has 32 signal pads, 12 core supply pads and 8 I/O supply pads. The
+next table gives the pads of each side in order, from south to north on the
+west and east sides and from west to east on the south and north sides. The
+clk pad stands next to the northeast corner, and the gaps between pads are
+filled with the kit's pad fillers.
+
+.. table:: Pad order by side
+
+   ======  ======  =============================================================================
+   Side    Pads    Order
+   ======  ======  =============================================================================
+   west    14      IOVDD, smp_data[0] to smp_data[3], VDD, smp_clk, smp_frame, VSS,
+                   smp_data[4] to smp_data[7], IOVSS
+   east    15      IOVDD, host_data[0] to host_data[3], VDD, host_clk, host_valid, host_ready,
+                   VSS, host_data[4] to host_data[7], IOVSS
+   south   14      IOVDD, VDD, tck, tms, tdi, tdo, VSS, trst_n, rst_n, VDD, test_mode, scan_en,
+                   VSS, IOVSS
+   north   9       IOVDD, VDD, pps, VSS, irq, VDD, VSS, IOVSS, clk
+   ======  ======  =============================================================================
+
+The pad cells are those of the kit's I/O library, as the next table gives. The
+four corners hold the kit's corner cell.
+
+.. table:: Pad cells
+
+   =======================  =====  ==========================================================
+   Cell                     Count  Pads
+   =======================  =====  ==========================================================
+   sg13g2_IOPadIn           20     clk, smp_clk, smp_frame, smp_data[7:0], host_ready, tck,
+                                   tms, tdi, trst_n, rst_n, test_mode, scan_en, pps
+   sg13g2_IOPadOut16mA      11     host_clk, host_valid, host_data[7:0], irq
+   sg13g2_IOPadTriOut16mA   1      tdo, enabled only in Shift-IR and Shift-DR
+   sg13g2_IOPadVdd          6      core supply, one on the west and east sides, two on the
+                                   south and north sides
+   sg13g2_IOPadVss          6      core ground, placed as the VDD pads
+   sg13g2_IOPadIOVdd        4      I/O supply, one a side
+   sg13g2_IOPadIOVss        4      I/O ground, one a side
+   =======================  =====  ==========================================================
+
+The function of each signal pin is given in the interface specification,
+section Pins. In test mode smp_data[7:0] carries scan-in and host_data[7:0]
+scan-out of chains 0 to 7.
+
+Clocks and board timing
+=======================
+
+Clocks
+------
+
+The chip takes three clocks and drives one, as the next table gives.
+
+.. table:: Clocks at the pins
+
+   ==========  =========  =========  ===========================================================
+   Clock       Direction  Frequency  Use
+   ==========  =========  =========  ===========================================================
+   clk         in         115 MHz    core clock, 25 MHz in scan shift
+   smp_clk     in         50 MHz     sample link, from the down-converter, asynchronous to clk
+   host_clk    out        28.75 MHz  host link, clk divided by 4, held low while rst_n holds the
+                                     core in reset
+   tck         in         20 MHz     TAP, asynchronous to every other clock
+   ==========  =========  =========  ===========================================================
+
+Board timing
+------------
+
+The port budgets are held at the pins, at the slow corner (1.08 V, 125 C) for
+setup and at the fast corner for hold, with an input transition of 1.0 ns and
+a load of 5 pF on every output. The next table gives what the board must
+meet in functional mode.
+
+.. table:: Board timing, functional mode
+
+   =========================  ==================  ============================================================
+   Pins                       Reference           Board requirement
+   =========================  ==================  ============================================================
+   smp_frame, smp_data[7:0]   smp_clk rising      change 0 to 9 ns after the edge that launches them
+   host_valid, host_data      host_clk rising     the host may take up to 15 ns of setup and 0 ns of hold
+   host_ready                 host_clk rising     change 0 to 16 ns after the edge that launches it
+   tdi, tms                   tck rising          change 0 to 20 ns after the edge that launches them
+   tdo                        tck falling         sampled at the next falling edge, up to 22 ns of setup
+   rst_n, trst_n              none                asynchronous, asserted at once and released through
+                                                  synchronizers
+   pps                        none                asynchronous, the rising edge is taken through two flops
+   irq                        none                level output, sampled by the host without a clock
+   =========================  ==================  ============================================================
+
+tdo leaves the chip on the falling edge of tck, as IEEE 1149.1 requires, and
+is valid after that edge within the delay given in the layout figures table.
+A following device in a board chain that samples on the rising edge has half
+a tck period less that delay and the board delay.
+
+In scan shift and capture the tester drives smp_frame, smp_data and host_ready
+between 10% and 30% of the clk period after the rising edge of clk, and
+strobes host_clk, host_valid, host_data and irq at 90% of the period.
+
+Resets
+======
+
+Reset sequence
+--------------
+
+At power-up, rst_n and trst_n are held low while clk and smp_clk start. When
+rst_n rises, the core clock domain leaves reset on the second rising edge of
+clk, the sample-link domain on the second rising edge of smp_clk after that,
+and the host-link domain on the second rising edge of the divided clock. The
+context memory is then cleared in 64 clk cycles, which delays only window
+scheduling. Register frames on the sample link are applied as soon as they
+reach the core, so the host can configure the chip and then set CONTROL.run.
+A frame that was already in progress when the sample-link domain left reset is
+ignored whole.
+
+A domain whose clock is stopped stays in reset until its clock runs. In
+functional use test_mode and scan_en must be held low. Holding trst_n low
+keeps the TAP in Test-Logic-Reset.
+
+Each reset alone
+----------------
+
+The next table gives what each reset does when it acts alone. The full rules
+are in the interface specification, section Resets.
+
+.. table:: Resets
+
+   ==============  ====================================================================
+   Reset           Outcome
+   ==============  ====================================================================
+   rst_n           resets the core clock, sample-link and host-link domains and stops
+                   any BIST run, while the TAP keeps its state
+   trst_n          resets the TAP to Test-Logic-Reset with IDCODE selected, while the
+                   functional logic and a BIST run go on and the BIST result is kept
+   BIST run        acts as rst_n on every functional unit from its start to its end,
+                   but resets neither the TAP nor the BIST sequencer
+   ==============  ====================================================================
+
+Configuration after BIST
+========================
+
+A BIST run resets every functional unit. When it ends, every register holds
+its reset value, the counters and IRQ_STATUS read 0, TIMESTAMP counts again
+from 0, and the contexts hold no packet and number their records from 0 again.
+The host must wait until MBIST_STATUS reads done, then write the configuration
+again on the sample link: FREQ_CORR of each channel, CHANNEL_ENABLE,
+SF_ENABLE, DETECT, SYNC_WORD and IRQ_ENABLE, and CONTROL.run last. The
+sample-link domain leaves reset within two smp_clk cycles of the end of the
+run, before done reaches the TAP, so a frame started after done has been read
+is accepted. Link frames sent during the run are ignored and not counted, and
+host_valid stays low.
+
+Power
+=====
+
+The core runs from 1.2 V (1.08 V at the slow corner) and the pads from 3.3 V.
+Six VDD and six VSS pads feed a TopMetal1 and TopMetal2 core ring and grid.
+The specification holds the static IR drop under 2% per rail at 1.25 times the
+heavier of the functional power at full load and the BIST power. The
+sign-off measures the drop at the functional power, against 2% / 1.25 = 1.6%,
+and the project's BIST IR check measures it at 1.25 times the BIST power,
+against 2%. BIST draws more than the functional workload, although it runs
+the macros in three groups of four, so the BIST power is the heavier load of
+the two. The power and drop figures are given in the layout figures table.
+R17 has no clock gates, so the figures of the eight-channel layout with clock
+gating will differ.
+
+Test
+====
+
+Test modes
+----------
+
+The chip has four modes, set by test_mode and scan_en as the next table gives.
+In test mode every scanned flop is clocked from the clk pad, and rst_n drives
+every asynchronous reset directly, so rst_n must be high during shift and
+capture. The TAP is not scanned.
+
+.. table:: Test modes
+
+   =========  =========  =======  ========  ==========================================
+   Mode       test_mode  scan_en  clk       Use
+   =========  =========  =======  ========  ==========================================
+   func       0          0        115 MHz   functional operation
+   shift      1          1        25 MHz    scan load and unload
+   capture    1          0        115 MHz   at-speed capture
+   bist       0          0        115 MHz   memory BIST through the TAP
+   =========  =========  =======  ========  ==========================================
+
+Scan
+----
+
+Eight chains run from smp_data[i] to host_data[i], within one flop of each
+other in length. A lockup latch stands wherever a chain changes clock tree,
+and every chain ends on a flop of the host tree next to its scan-out pad. A
+load at 25 MHz takes 40 ns for each flop of the longest chain. The chain
+lengths and the number of lockup latches are given in the layout figures
+table, and the hand-off views include the scan chain definition.
+
+Memory ports
+------------
+
+BIST reaches the macros through their BIST ports only. The nets into the
+functional ports are covered by scan patterns that write and read back every
+macro through its functional port in capture mode. The registers in front of
+the macro pins are scan flops. Both MEN pins of a macro are held low while
+scan_en is high, so shift never writes a macro, and the BIST port is held off
+in test mode. A read takes two capture cycles, one for the macro and one for
+its read register.
+
+Memory BIST
+-----------
+
+The BIST is started and read through the TAP, as the interface specification
+gives in its section Test access port, with the register map and the
+sequence. It tests all twelve macros in 30,748 core clock cycles from start
+to done, against the specification's 50,000, and reports one fail bit for
+each macro. The BIST testbench on the eight-channel RTL reads done 30,865
+clk cycles after its start, polls included, with all twelve macros passing.
+
+Figures and open items
+======================
+
+Layout figures
+--------------
+
+The figures of the layout are given in the next table. Each one names the run
+that made it. Timing is the worst over the four modes, at the slow corner for
+setup and the fast corner for hold.
+
+.. table:: Layout figures
+
+   ================================================  ==========================================  ==================
+   Figure                                            Value                                       Run
+   ================================================  ==========================================  ==================
+   die, core                                         2,630.88 um, 2,086.56 um square             R17, six channels
+   utilization                                       51.69%                                      R17, six channels
+   setup slack, hold slack                           +0.375 ns, +0.037 ns                        R17, six channels
+   clk insertion delay, skew                         1.767 ns, 0.602 ns                          R17, six channels
+   macro clock lead                                  0.30 to 0.41 ns at five macros,             R17, six channels
+                                                     0.27 to 0.29 ns at five
+   tdo valid after the falling edge of tck           6.47 ns (slack +21.532 ns at the next       R17, six channels
+                                                     falling edge, −3.468 ns at the rising)
+   scan chains                                       eight, 980 and 981 flops                    R17, six channels
+   lockup latches                                    12                                          R17, six channels
+   scan nets' share of signal wire                   7.67%                                       R17, six channels
+   power at the functional workload (slow corner)    49.8 mW                                     R17, six channels
+   BIST power                                        69.2 mW                                     R17, six channels
+   static IR drop at the functional power            0.22% VDD, 0.22% VSS                        R17, six channels
+   static IR drop at 1.25 times the BIST power       0.378% VDD, 0.357% VSS                      R17, six channels
+   BIST on the final netlist                         10 of 10 macros pass, 30,871 cycles         R17, six channels
+   ================================================  ==========================================  ==================
+
+Open items
+----------
+
+The design is not signed off. The known limitations and open items are given
+in the next table with their figures.
+
+.. table:: Limitations and open items
+
+   =====================================  ======================================================================
+   Item                                   Status
+   =====================================  ======================================================================
+   eight-channel layout                   every layout figure above is of the six-channel R17 layout
+   sign-off                               R17 ended SIGNOFF OPEN with one open item, the routing check's top
+                                          layer, which counts the 32 ports on the pads' TopMetal2 bond pins as
+                                          nets above Metal5, while no routed wire lies above Metal5 (R17)
+   clk skew                               0.602 ns against under 0.6 ns (R17)
+   macro clock lead                       0.27 to 0.29 ns at five of ten macros, below the 0.3 ns that the
+                                          R17 flow aimed for (R17)
+   scan wirelength                        7.67% against under 5%, with the scan enable alone at 3.9% (R17)
+   memory-port patterns                   R17 has none, and none has yet run on a final netlist
+   capture-mode skew                      not measured, but the sample branch reached its flops about 0.46 ns
+                                          after the core at the tree stage of R16
+   extra DRC rules                        the kit's extra DRC rules were not run on R17
+   clock gating                           R17 has none, and its power figures are without clock gates
+   boundary scan                          none, so the chip cannot take part in a board interconnect test
+   IDCODE                                 the manufacturer field is 0, not an assigned JEDEC code
+   cell count                             46,230 cells after synthesis at six channels, against the 33,000
+                                          estimated
+   testbench                              two mutants survive, judged equivalent by reasoning and not proved,
+                                          a burst of held sample frames during a window read is made on
+                                          channel 4 only, and a readback meets a decoder record only for an
+                                          aborted packet's status record
+   =====================================  ======================================================================
