@@ -97,7 +97,7 @@ PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
 GDS_LEFS    := $(PLATFORM)/lef/sg13g2_tech.lef,$(PLATFORM)/lef/sg13g2_stdcell.lef,$(PLATFORM)/lef/sg13g2_io.lef,$(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef,$(PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef,$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 GDS_LAYOUTS := $(PLATFORM)/gds/sg13g2_stdcell.gds,$(PLATFORM)/gds/sg13g2_io.gds,$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds,$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds,$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 
-$(FLOW)/final/$(TOP).v $(FLOW)/final/$(TOP).odb $(FLOW)/final/scan_chains.txt: $(FLOW)/final/$(TOP).def
+$(FLOW)/final/$(TOP).v $(FLOW)/final/$(TOP).odb: $(FLOW)/final/$(TOP).def
 
 $(FLOW)/final/seal_ring.gds: $(FLOW)/final/$(TOP).def
 	side=$$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit; exit}' $<); \
@@ -119,82 +119,10 @@ check-route-layers: $(FLOW)/final/$(TOP).def
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
-# Views for chip integration, from the final database. Each timing view is
-# written in a session that reads only its own corner's libraries.
-HANDOFF       := $(FLOW)/handoff
-HANDOFF_LOG   := $(FLOW)/handoff_logs
-FINAL         := $(FLOW)/final/$(TOP)
-CORNERS       := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-RC_CORNER     := nominal
-LIBERTY_VIEWS := $(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP).$(corner).lib)
-SPEF_VIEW     := $(HANDOFF)/$(TOP).$(RC_CORNER).spef
-SDC_VIEWS     := $(foreach mode,$(MODES),$(HANDOFF)/$(TOP).$(mode).sdc)
-SHARED_SDC    := $(filter-out $(MODES:%=constraints/%.sdc),$(SDC))
-HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef \
-                 $(LIBERTY_VIEWS) $(SPEF_VIEW) $(SDC_VIEWS) $(HANDOFF)/$(TOP).scan_chains.txt
+.PHONY: handoff scan-chains handoff-check handoff-check-lef handoff-check-liberty handoff-check-sdc \
+        handoff-check-case
 
-handoff: $(HANDOFF)/MANIFEST.txt
-
-scan-chains: $(HANDOFF)/$(TOP).scan_chains.txt
-
-$(HANDOFF)/$(TOP).scan_chains.txt: $(FLOW)/final/scan_chains.txt
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/$(TOP).gds: $(FINAL).gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/$(TOP).v: $(FINAL).v
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/$(TOP).lef: $(FINAL).odb flow/handoff_lef.tcl flow/settings.tcl
-	@mkdir -p $(@D) $(HANDOFF_LOG)
-	VIEW=$@ $(PNR_RUN) -log $(HANDOFF_LOG)/lef.txt flow/handoff_lef.tcl > /dev/null
-
-# The kit's extraction rules hold one RC model, so there is one SPEF, named
-# after that model, for every corner.
-$(SPEF_VIEW): $(FINAL).odb flow/handoff_spef.tcl flow/settings.tcl
-	@mkdir -p $(@D) $(HANDOFF_LOG)
-	RC_CORNER=$(RC_CORNER) VIEW=$@ \
-	    $(PNR_RUN) -log $(HANDOFF_LOG)/spef.txt flow/handoff_spef.tcl > /dev/null
-
-$(LIBERTY_VIEWS): $(HANDOFF)/$(TOP).%.lib: $(SPEF_VIEW) $(FINAL).odb \
-                  flow/handoff_liberty.tcl flow/handoff_corner.tcl flow/settings.tcl \
-                  constraints/func.sdc $(SHARED_SDC)
-	@mkdir -p $(@D) $(HANDOFF_LOG)
-	CORNER=$* SPEF=$< VIEW=$@ \
-	    $(PNR_RUN) -log $(HANDOFF_LOG)/liberty_$*.txt flow/handoff_liberty.tcl > /dev/null
-
-# The constraints hold at every corner. The slow corner's libraries are read
-# for the cells that they name.
-$(SDC_VIEWS): $(HANDOFF)/$(TOP).%.sdc: constraints/%.sdc $(SHARED_SDC) $(FINAL).odb flow/handoff_sdc.tcl \
-              flow/handoff_corner.tcl flow/settings.tcl
-	@mkdir -p $(@D) $(HANDOFF_LOG)
-	CORNER=$(firstword $(CORNERS)) MODE=$* VIEW=$@ \
-	    $(PNR_RUN) -log $(HANDOFF_LOG)/sdc_$*.txt flow/handoff_sdc.tcl > /dev/null
-
-$(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS)
-	{ \
-	    echo "Hand-off views of $(TOP), written by make handoff from the final database"; \
-	    echo; \
-	    view() { printf '%-44s %s\n' "$$1" "$$2"; }; \
-	    view $(TOP).gds "layout with metal fill and seal ring (GDSII)"; \
-	    view $(TOP).v "netlist of the final layout, without filler cells"; \
-	    view $(TOP).lef "abstract: die outline, pad pins, obstructions"; \
-	    for corner in $(CORNERS); do \
-	        view $(TOP).$$corner.lib "timing model at $$corner, functional mode, extracted wires"; \
-	    done; \
-	    view $(TOP).$(RC_CORNER).spef "parasitics, the $(RC_CORNER) RC model of the kit's rules, for every corner"; \
-	    for mode in $(MODES); do \
-	        view $(TOP).$$mode.sdc "constraints of $$mode mode, flat, propagated clocks"; \
-	    done; \
-	    view $(TOP).scan_chains.txt "scan chains: scan-in and scan-out pins, length, cells in order"; \
-	    echo; \
-	    echo "The TAP's instructions and registers are given in the interface specification,"; \
-	    echo "section Test access port."; \
-	} > $@
+include scripts/handoff.mk
 
 # ----------------------------------------------------------------------------
 # CI flow
@@ -296,3 +224,4 @@ clean:
 	rm -rf $(FLOW)
 
 include scripts/checks.mk
+include scripts/pictures.mk

@@ -343,45 +343,222 @@ Test access port
 ================
 
 The TAP follows IEEE 1149.1 for its state machine, BYPASS and IDCODE. It has no
-boundary-scan register. The instruction register is 4 bits wide, captures
-0b0001, and is IDCODE after a TAP reset. trst_n resets the TAP alone, and the
-TAP also resets after five tck cycles with tms high. tdo is enabled only in
-Shift-IR and Shift-DR and changes on the falling edge of tck.
+boundary-scan register. trst_n resets the TAP alone, and the TAP also resets
+after five tck cycles with tms high. tdi and tms are sampled on the rising edge
+of tck. tdo is enabled only in Shift-IR and Shift-DR and changes on the falling
+edge of tck. Every register shifts out least significant bit first.
+
+Instruction register
+--------------------
+
+The instruction register is 4 bits wide. Capture-IR loads 0b0001, so Shift-IR
+puts out 1, 0, 0, 0. A new instruction takes effect on Update-IR, and a TAP
+reset sets IDCODE. The instructions are given in the next table.
 
 .. table:: Instructions
 
-   ======  =============  ===========  =================================================
-   Code    Name           DR length    Function
-   ======  =============  ===========  =================================================
-   0001    IDCODE         32           captures 0x0A1D0001
-   1000    MBIST_CTRL     1            Update-DR with 1 starts a BIST run; captures running
-   1001    MBIST_STATUS   16           captures the BIST status below; updates nothing
-   1111    BYPASS         1            captures 0
-   other   BYPASS         1            as BYPASS
-   ======  =============  ===========  =================================================
+   ======  =============  =============  ======  =================================================
+   Code    Name           Data register  Length  Function
+   ======  =============  =============  ======  =================================================
+   0001    IDCODE         IDCODE         32      reads the identification code
+   1000    MBIST_CTRL     MBIST_CTRL     1       starts a BIST run on Update-DR
+   1001    MBIST_STATUS   MBIST_STATUS   16      reads the BIST status
+   1111    BYPASS         BYPASS         1       bypass
+   other   BYPASS         BYPASS         1       as 1111
+   ======  =============  =============  ======  =================================================
+
+Data registers
+--------------
+
+Capture-DR loads the selected register's value, and Shift-DR moves it towards
+tdo while tdi enters at its most significant bit. Only MBIST_CTRL acts on
+Update-DR. The reset column gives the value captured after rst_n and trst_n
+have both been released and before any BIST run.
+
+The identification code is 0x0A1D0001, with the fields of the next table. The
+manufacturer field is 0, which is not an assigned JEDEC code, so a board tool
+must identify the part by its part number.
+
+.. table:: IDCODE
+
+   ========  ====================  ========
+   Bits      Field                 Value
+   ========  ====================  ========
+   [31:28]   version               0x0
+   [27:12]   part number           0xA1D0
+   [11:1]    manufacturer          0x000
+   [0]       fixed                 1
+   ========  ====================  ========
+
+MBIST_CTRL is one bit wide, as the next table gives. A start takes effect on
+the rising edge of tck that leaves Update-DR, called the Update-DR edge below.
+
+.. table:: MBIST_CTRL
+
+   ======  ===========  ======  =========================================================
+   Bit     Name         Reset   Meaning
+   ======  ===========  ======  =========================================================
+   [0]     start        0       captures running, and 1 at Update-DR starts a run
+   ======  ===========  ======  =========================================================
+
+MBIST_STATUS is 16 bits wide, with the fields of the next table. A fail bit of
+0 means that the macro passed, and the fail bits read 0 unless done is 1.
+Sample buffer c is the buffer of channel c, and the bits of channels at or above
+CHANNELS read 0. At eight channels all twelve fail bits are in use.
 
 .. table:: MBIST_STATUS
 
-   ========  ============================================================
-   Bits      Meaning
-   ========  ============================================================
-   [7:0]     fail of sample buffers 0 to 7 (0 for channels not built)
-   [8]       fail of transform buffer ping
-   [9]       fail of transform buffer pong
-   [10]      fail of the context memory
-   [11]      fail of the soft-value memory
-   [12]      done: the last run has ended; the fail bits belong to it
-   [13]      running
-   [15:14]   0
-   ========  ============================================================
+   ========  ============  ======  ===================================================
+   Bits      Name          Reset   Meaning
+   ========  ============  ======  ===================================================
+   [7:0]     fail_sample   0       fail of sample buffers 7 to 0
+   [8]       fail_ping     0       fail of transform buffer ping
+   [9]       fail_pong     0       fail of transform buffer pong
+   [10]      fail_context  0       fail of the context memory
+   [11]      fail_soft     0       fail of the soft-value memory
+   [12]      done          0       the last run has ended, and the fail bits belong to it
+   [13]      running       0       a run is in progress
+   [15:14]   reserved      0       read 0
+   ========  ============  ======  ===================================================
 
-A BIST run takes at most 50,000 core clock cycles. It holds every functional
-unit of the core clock, sample-link and host-link domains in reset from start
-to end, so link frames are ignored, host_valid is low, and registers return to
-their reset values. The context memory is cleared again after the run. The
-fail bits are 0 and done is 0 from the start of a run until its end. Every
-instruction keeps working while a run is in progress, and an MBIST_CTRL start
-during a run is ignored. A TAP reset does not stop a run.
+BYPASS is one bit wide and captures 0.
+
+running and done pass into tck through two-flop synchronizers, so they follow
+the core clock domain by two to three tck cycles. The fail bits are read
+straight from the core clock domain, where they are loaded one cycle before
+done rises and then held. The BIST result is kept in the core clock domain,
+so a TAP reset does not clear it.
+
+BIST run
+--------
+
+The BIST runs March C- (⇕w0, ⇑r0w1, ⇑r1w0, ⇓r0w1, ⇓r1w0, ⇕r0) with two data
+backgrounds, all zeros and 0x5555 repeated across the word. The macros run in
+three groups, one group after the other, as the next table gives. Each group
+steps through 512 addresses, and a smaller macro sits out the addresses above
+its own depth.
+
+.. table:: BIST groups
+
+   ======  ========================================================
+   Group   Macros
+   ======  ========================================================
+   0       sample buffers 0 to 3
+   1       sample buffers 4 to 7
+   2       transform ping and pong, context memory, soft-value memory
+   ======  ========================================================
+
+A run takes the core clock cycles of the next table, 30,748 in all from
+running to done, against the specification's 50,000.
+
+.. table:: BIST run cycles
+
+   =============================================  =====================
+   Step                                           Core clock cycles
+   =============================================  =====================
+   request synchronized, running set              3 clk edges after the Update-DR edge
+   settle, functional units into reset            8
+   clear of the fail bits                         1
+   per group: enable, March, drain, disable       2 + 10,240 + 2 + 2
+   three groups                                   30,738
+   result loaded, done set, running cleared       1
+   running to done                                30,748
+   =============================================  =====================
+
+The run holds every functional unit of the core clock, sample-link and
+host-link domains in reset from start to end, so link frames are ignored,
+host_valid is low, and the registers return to their reset values. The
+context memory is cleared again after the run. Every TAP instruction keeps
+working during a run.
+
+BIST sequence
+-------------
+
+A tester runs the BIST as the next table gives. test_mode and scan_en must be
+low, rst_n high and clk running at 115 MHz throughout, because test mode holds
+every macro's BIST port off.
+
+.. table:: BIST sequence
+
+   ====  ==========================================================  ==========================================
+   Step  TAP action                                                  Expected
+   ====  ==========================================================  ==========================================
+   1     trst_n low, or five tck cycles with tms high, then          IR holds IDCODE
+         Run-Test/Idle
+   2     scan 32 bits of DR                                          0x0A1D0001
+   3     scan 1000 into IR                                           captured IR 0001
+   4     scan 1 bit of DR with 1, through Update-DR to               captured 0 (no run in progress)
+         Run-Test/Idle
+   5     scan 1001 into IR                                           captured IR 0001
+   6     poll with 16-bit DR scans until done is 1, or wait in       running 1 and fail bits 0 until done is 1
+         Run-Test/Idle and scan once
+   7     scan 16 bits of DR once more                                done 1, running 0, fail bits [11:0] as in
+                                                                     step 6, all 0 when every macro passes
+   8     write the configuration registers on the sample link        the registers hold their reset values until then
+   ====  ==========================================================  ==========================================
+
+From the Update-DR edge of step 4, done reaches MBIST_STATUS
+after 30,751 core clock cycles and two to three tck cycles, which is 5,350 tck
+cycles at 115 MHz and 20 MHz. A fixed wait in step 6 must add the margin that
+the tester's clock tolerances need.
+
+The outcome where a BIST start meets another event is given in the next table.
+
+.. table:: BIST start against other events
+
+   =============================================  ==============================================================
+   Event                                          Outcome
+   =============================================  ==============================================================
+   start during a run                             ignored, and the run goes on
+   start while rst_n is low                       the request is held, and the run starts when the core clock
+                                                  domain leaves reset
+   rst_n low during a run                         the run stops and done, running and the fail bits read 0,
+                                                  while the macros' contents are random
+   trst_n low or a TAP reset during a run         the run goes on and its result is kept
+   trst_n low just after the start                the start is lost if trst_n falls within two core clock
+                                                  cycles of the Update-DR edge, and MBIST_CTRL captures running,
+                                                  so the start can be checked
+   =============================================  ==============================================================
+
+Scan chains
+===========
+
+Scan test shifts eight chains on the core clock. Each chain enters on one
+sample-link data pin and leaves on one host data pin, and a lockup latch stands
+wherever a chain passes from one clock tree to another. The hand-off includes
+the chains' definition, ``alnwick_demod.scan_chains.txt``, which is traced from
+the final layout in shift mode. The scan shift simulation of the final netlist
+reads the same file.
+
+Definition file
+---------------
+
+The file is plain text with one record a line, and a line that begins with
+``#`` is a comment. Its records stand in the order of the next table.
+
+.. table:: Scan chain definition records
+
+   ===============================================================  =====================================================
+   Record                                                           Meaning
+   ===============================================================  =====================================================
+   ``design NAME``                                                  top-level module
+   ``shift_clock PORT PERIOD``                                      shift clock port and its period in ns
+   ``hold PORT VALUE``                                              an input held at VALUE throughout shift, one line each
+   ``chains N``                                                     number of chains
+   ``chain K in IN out OUT length L clock PORT EDGE lockups M``     chain K from port IN to port OUT, with L flops and
+                                                                    M lockup latches, shifted on EDGE of PORT
+   ``KIND EDGE INSTANCE``                                           one element of the chain above, in shift order from IN
+   ===============================================================  =====================================================
+
+KIND is ``flop`` for a scan flop, which takes its scan input on EDGE, or
+``lockup`` for a lockup latch, which opens on EDGE (``fall``: transparent while
+the clock is low). Instance names are those of the netlist, without Verilog's
+escape character. Chains are numbered in the order of their scan-in ports.
+
+A bit set up on IN before a rising edge of the shift clock appears on OUT after
+exactly L rising edges, since a lockup latch adds no cycle. Shift mode holds
+test_mode and scan_en at 1, and the shift clock is clk at 40 ns, as the file
+states.
 
 Resets
 ======

@@ -1,6 +1,6 @@
 # ============================================================================
 # final.tcl
-# Filler cells, final views and the scan chain listing
+# Filler cells, metal fill and final views
 # ============================================================================
 
 source flow/settings.tcl
@@ -42,87 +42,6 @@ set die  [$block getDieArea]
 set fill_area [list $seal_margin $seal_margin \
     [expr {double([$die xMax]) / $dbu - $seal_margin}] [expr {double([$die yMax]) / $dbu - $seal_margin}]]
 density_fill -rules $flow_dir/final/fill_rules.json -area $fill_area
-
-# ----------------------------------------------------------------------------
-# Scan chains
-# ----------------------------------------------------------------------------
-# Each chain is traced from its scan-in pad through scan data pins and
-# lockup latches to its tail buffer, across the buffers and inverter pairs
-# that repair put on the way. The search goes breadth first, since a scan
-# net can be part of a functional buffer tree. The listing has the form of
-# the stitch's own, lockup latches among the flops.
-proc next_stage {net} {
-    set todo [list [list $net 0]]
-    set seen {}
-    while {[llength $todo]} {
-        lassign [lindex $todo 0] net parity
-        set todo [lrange $todo 1 end]
-        if {[dict exists $seen [$net getName]]} {
-            continue
-        }
-        dict set seen [$net getName] 1
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} {
-                continue
-            }
-            set inst [$term getInst]
-            set pin  [[$term getMTerm] getName]
-            if {$pin eq "SCD" || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])
-                || ($pin eq "A" && [string match *scan_tail*.u_cell [$inst getName]])} {
-                return [list $inst $parity]
-            }
-        }
-        foreach term [$net getITerms] {
-            set inst   [$term getInst]
-            set master [[$inst getMaster] getName]
-            if {[$term isOutputSignal] || [[$term getMTerm] getName] ne "A"
-                || ![regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
-                continue
-            }
-            set flip [expr {[string match sg13g2_inv* $master] ? 1 - $parity : $parity}]
-            foreach out [$inst getITerms] {
-                if {[$out isOutputSignal]} {
-                    lappend todo [list [$out getNet] $flip]
-                }
-            }
-        }
-    }
-    return ""
-}
-
-set listing [open $flow_dir/final/scan_chains.txt w]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set net   [[[$block findInst u_pad_smp_data_$chain] findITerm p2c] getNet]
-    set order {}
-    set flops 0
-    set ended 0
-    while {1} {
-        lassign [next_stage $net] inst parity
-        if {$inst eq ""} {
-            break
-        }
-        if {$parity} {
-            error "scan chain $chain reaches [$inst getName] inverted"
-        }
-        if {[string match *scan_tail* [$inst getName]]} {
-            set ended 1
-            break
-        }
-        lappend order [$inst getName]
-        if {![string match scan_lockup_* [$inst getName]]} {
-            incr flops
-        }
-        set net [[$inst findITerm Q] getNet]
-    }
-    if {!$ended} {
-        error "scan chain $chain ends after $flops flops without reaching its tail buffer"
-    }
-    puts $listing "chain $chain in smp_data\[$chain\] out host_data\[$chain\] length $flops"
-    foreach name $order {
-        puts $listing "  $name"
-    }
-}
-close $listing
 
 # ----------------------------------------------------------------------------
 # Save

@@ -7,7 +7,7 @@ CHECKS        := build/checks
 CHECK_STAGE   ?= final
 CHECK_NETLIST ?= $(FLOW)/$(CHECK_STAGE)/$(TOP).v
 CHECK_DEF     ?= $(FLOW)/$(CHECK_STAGE)/$(TOP).def
-CHECK_CHAINS  ?= $(FLOW)/stitch/chains.txt
+CHECK_CHAINS  ?= $(FLOW)/handoff/$(TOP).scan_chains.txt
 CHECK_SPEF    ?=
 CHECK_SOURCES ?= $(SIGNOFF)
 SIM_RUN       ?= tools/simulate.sh
@@ -31,6 +31,8 @@ checks-cases: scan-shift-case reset-known-case bist-case layout-figures-case tdo
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
 # ----------------------------------------------------------------------------
+# The chain definition is the hand-off one, traced from the final database,
+# so the shift is run on the final netlist.
 scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	$(SIM_RUN) $(CHECKS)/scan_shift/$(CHECK_STAGE).log scan_shift_tb \
 	    $(CHECK_NETLIST) scripts/scan_shift_tb.sv +chains=$(CHECK_CHAINS)

@@ -7,18 +7,17 @@
 
 module scan_shift_tb;
 
-  localparam int     CHAINS       = 8;
-  localparam int     PATTERN_BITS = 256;
-  localparam int     MAX_LENGTH   = 4096;
-  localparam realtime HALF_NS     = 20.0;
+  localparam int CHAINS       = 8;
+  localparam int PATTERN_BITS = 256;
+  localparam int MAX_LENGTH   = 4096;
 
   // ---------------------------------------------------------------------------
   // Chip
   // ---------------------------------------------------------------------------
   logic       clk = 1'b0;
   logic       rst_n = 1'b1;
-  logic       test_mode = 1'b1;
-  logic       scan_en = 1'b1;
+  logic       test_mode = 1'bx;
+  logic       scan_en = 1'bx;
   logic       smp_clk = 1'b0;
   logic       smp_frame = 1'b0;
   logic [7:0] smp_data = 'x;
@@ -58,46 +57,108 @@ module scan_shift_tb;
   // ---------------------------------------------------------------------------
   // Chain definition
   // ---------------------------------------------------------------------------
-  int lengths [CHAINS];
-  int longest;
+  // The definition sets the held test inputs, the shift clock's period, and
+  // for each chain its scan-in and scan-out bits and its length.
+  int      lengths   [CHAINS];
+  int      in_bit    [CHAINS];
+  int      out_bit   [CHAINS];
+  int      longest;
+  realtime half_period;
+  bit      clock_ready = 1'b0;
 
   task automatic read_chains(input string path);
     int    file;
     int    chain;
     int    length;
+    int    lockups;
+    int    value;
+    int    count;
     int    found;
+    real   period;
     string line;
+    string key;
+    string name;
     string scan_in;
     string scan_out;
+    string clock;
+    string clock_edge;
+    bit    [CHAINS-1:0] inputs_used;
+    bit    [CHAINS-1:0] outputs_used;
 
     foreach (lengths[i]) begin
       lengths[i] = -1;
     end
+    period       = 0.0;
+    count        = -1;
+    found        = 0;
+    inputs_used  = '0;
+    outputs_used = '0;
     file = $fopen(path, "r");
     if (file == 0) begin
       $fatal(1, "scan_shift: cannot read the chain definition %s", path);
     end
-    found = 0;
     while ($fgets(line, file) > 0) begin
-      if (line.substr(0, 5) != "chain ") begin
+      if ($sscanf(line, "%s", key) != 1 || key.substr(0, 0) == "#") begin
         continue;
       end
-      if ($sscanf(line, "chain %d in %s out %s length %d", chain, scan_in, scan_out, length) != 4
-          || chain < 0 || chain >= CHAINS || length < 1 || length > MAX_LENGTH) begin
-        $fatal(1, "scan_shift: cannot parse the chain line: %s", line);
-      end
-      if (scan_in != $sformatf("smp_data[%0d]", chain) || scan_out != $sformatf("host_data[%0d]", chain)) begin
-        $fatal(1, "scan_shift: chain %0d runs from %s to %s", chain, scan_in, scan_out);
-      end
-      lengths[chain] = length;
-      found++;
+      case (key)
+        "shift_clock": begin
+          if ($sscanf(line, "shift_clock %s %f", name, period) != 2 || name != "clk" || period <= 0.0) begin
+            $fatal(1, "scan_shift: the testbench shifts on clk only: %s", line);
+          end
+        end
+        "hold": begin
+          if ($sscanf(line, "hold %s %d", name, value) != 2 || !(value inside {0, 1})) begin
+            $fatal(1, "scan_shift: cannot parse the held input: %s", line);
+          end
+          if (name == "test_mode") begin
+            test_mode = value[0];
+          end else if (name == "scan_en") begin
+            scan_en = value[0];
+          end else begin
+            $fatal(1, "scan_shift: the testbench cannot hold %s", name);
+          end
+        end
+        "chains": begin
+          if ($sscanf(line, "chains %d", count) != 1) begin
+            $fatal(1, "scan_shift: cannot parse the chain count: %s", line);
+          end
+        end
+        "chain": begin
+          if ($sscanf(line, "chain %d in %s out %s length %d clock %s %s lockups %d",
+                      chain, scan_in, scan_out, length, clock, clock_edge, lockups) != 7
+              || chain < 0 || chain >= CHAINS || length < 1 || length > MAX_LENGTH) begin
+            $fatal(1, "scan_shift: cannot parse the chain line: %s", line);
+          end
+          if (clock != "clk" || clock_edge != "rise") begin
+            $fatal(1, "scan_shift: chain %0d shifts on the %s edge of %s", chain, clock_edge, clock);
+          end
+          if ($sscanf(scan_in, "smp_data[%d]", in_bit[chain]) != 1
+              || $sscanf(scan_out, "host_data[%d]", out_bit[chain]) != 1
+              || in_bit[chain] >= CHAINS || out_bit[chain] >= CHAINS
+              || inputs_used[in_bit[chain]] || outputs_used[out_bit[chain]]) begin
+            $fatal(1, "scan_shift: chain %0d runs from %s to %s", chain, scan_in, scan_out);
+          end
+          inputs_used[in_bit[chain]]   = 1'b1;
+          outputs_used[out_bit[chain]] = 1'b1;
+          lengths[chain] = length;
+          found++;
+        end
+        default: begin
+          // The chain's flops and lockup latches, in order
+        end
+      endcase
     end
     $fclose(file);
+    if (period == 0.0 || $isunknown({test_mode, scan_en}) || count != CHAINS) begin
+      $fatal(1, "scan_shift: %s lacks the shift clock, a held input or the chain count", path);
+    end
     foreach (lengths[i]) begin
       if (lengths[i] < 0) begin
         $fatal(1, "scan_shift: chain %0d is missing from %s (%0d chains found)", i, path, found);
       end
     end
+    half_period = period / 2.0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -109,7 +170,10 @@ module scan_shift_tb;
   logic [CHAINS-1:0] received [MAX_LENGTH + PATTERN_BITS];
   logic [31:0]       lfsr [CHAINS];
 
-  always #(HALF_NS) clk = ~clk;
+  initial begin
+    wait (clock_ready);
+    forever #(half_period) clk = ~clk;
+  end
 
   initial begin
     string path;
@@ -122,6 +186,7 @@ module scan_shift_tb;
       $fatal(1, "scan_shift: no chain definition given (+chains=FILE)");
     end
     read_chains(path);
+    clock_ready = 1'b1;
     longest = 0;
     foreach (lengths[i]) begin
       longest = (lengths[i] > longest) ? lengths[i] : longest;
@@ -136,12 +201,12 @@ module scan_shift_tb;
     // period away from the shifting edge.
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
-      received[cycle] = host_data;
       for (int chain = 0; chain < CHAINS; chain++) begin
-        lfsr[chain]       = {lfsr[chain][30:0], lfsr[chain][31] ^ lfsr[chain][21] ^ lfsr[chain][1] ^ lfsr[chain][0]};
+        received[cycle][chain] = host_data[out_bit[chain]];
+        lfsr[chain]        = {lfsr[chain][30:0], lfsr[chain][31] ^ lfsr[chain][21] ^ lfsr[chain][1] ^ lfsr[chain][0]};
         sent[cycle][chain] = lfsr[chain][0];
+        smp_data[in_bit[chain]] = sent[cycle][chain];
       end
-      smp_data = sent[cycle];
     end
 
     // Result by chain
