@@ -225,3 +225,4 @@ clean:
 
 include scripts/checks.mk
 include scripts/pictures.mk
+include scripts/figures.mk

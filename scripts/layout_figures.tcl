@@ -7,7 +7,8 @@ source flow/settings.tcl
 source flow/libraries.tcl
 set_thread_count 4
 
-set def_file $::env(FIGURES_DEF)
+set def_file   $::env(FIGURES_DEF)
+set output_dir [expr {[info exists ::env(FIGURES_DIR)] ? $::env(FIGURES_DIR) : "build/checks/figures"}]
 if {![file readable $def_file]} {
     puts "MISSING database $def_file"
     exit 1
@@ -277,12 +278,12 @@ set routed [expr {$wired > $signal_nets / 2}]
 # differently from the database, and lists them by their database names.
 set wire_lengths {}
 if {$routed} {
-    file mkdir build/checks/figures
+    file mkdir $output_dir
     set names {}
     foreach net [get_nets *] {
         lappend names [get_full_name $net]
     }
-    set listing build/checks/figures/wire_lengths.txt
+    set listing $output_dir/wire_lengths.txt
     report_wire_length -net $names -detailed_route -file $listing
     set channel [open $listing]
     while {[gets $channel line] >= 0} {
@@ -391,11 +392,119 @@ foreach net [$block getNets] {
     set widest [expr {max($widest, $sinks)}]
 }
 
+# Role of a pin in a clock network: a sink, a cell input that passes the
+# clock to an output (with its inversion), a multiplexer input, or nothing.
+# Clock gates, buffers, inverters, delay cells and input pads pass it on.
+proc clock_role {term} {
+    set master [[$term getInst] getMaster]
+    set pin    [[$term getMTerm] getName]
+    if {[$master isBlock]} {
+        return [expr {$pin eq "A_CLK" ? "sink" : ""}]
+    }
+    switch -regexp -matchvar match -- "[$master getName]/$pin" {
+        {^sg13g2_s?lgcp_\d+/CLK$}      { return {pass GCLK 0} }
+        {^sg13g2_(buf|dlygate)\w*/A$}  { return {pass X 0} }
+        {^sg13g2_inv_\d+/A$}           { return {pass Y 1} }
+        {^sg13g2_mux2_\d+/(A[01])$}    { return [list select X 0 [lindex $match 1]] }
+        {^sg13g2_IOPad\w*/pad$}        { return {pass p2c 0} }
+        {^sg13g2_dl[lh]\w*/GATE(_N)?$} { return sink }
+        {^sg13g2_\w+/CLK$}             { return sink }
+    }
+    return ""
+}
+
+# Sinks reached from the source nets, each with its inversion and the number
+# of clock gates in front of it. A multiplexer is passed only from the input
+# that its select takes in the current mode.
+proc clock_sinks {starts} {
+    set pending {}
+    foreach net $starts {
+        lappend pending [list $net 0 0]
+    }
+    set seen    {}
+    set sinks   {}
+    for {set index 0} {$index < [llength $pending]} {incr index} {
+        lassign [lindex $pending $index] net inverted gates
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach term [$net getITerms] {
+            set role [clock_role $term]
+            if {$role eq "sink"} {
+                lappend sinks [list $term $inverted $gates]
+                continue
+            }
+            if {$role eq ""} {
+                continue
+            }
+            lassign $role kind output flip input
+            set inst [$term getInst]
+            if {$kind eq "select"} {
+                set select [sta::pin_sim_logic_value [sta::find_pin "[$inst getName]/S"]]
+                if {$input eq "A0" && $select eq "1" || $input eq "A1" && $select eq "0"} {
+                    continue
+                }
+            }
+            set next    [[$inst findITerm $output] getNet]
+            set through [expr {[string match *gcp* [[$inst getMaster] getName]] ? $gates + 1 : $gates}]
+            lappend pending [list $next [expr {$inverted ^ $flip}] $through]
+        }
+    }
+    return $sinks
+}
+
+# Early and late arrival of the rising edge at a pin, measured from the
+# clock's own edge, or nothing. A sink behind an odd number of inverters
+# rises on the falling edge, which every clock of the constraints has at
+# half its period.
+proc sink_arrival {pin clock scene inverted} {
+    set object [sta::find_pin $pin]
+    if {$object eq "" || $object eq "NULL"} {
+        return ""
+    }
+    set label [format "(%s %s) r " [get_name $clock] [expr {$inverted ? "v" : "^"}]]
+    set start [expr {$inverted ? [get_property $clock period] / 2.0 : 0.0}]
+    sta::redirect_string_begin
+    report_arrival -scene $scene -digits 3 $object
+    foreach line [split [sta::redirect_string_end] \n] {
+        if {[string first $label $line] == 0
+            && [regexp {\) r (-?[\d.]+):(-?[\d.]+)} $line -> early late]} {
+            return [list [expr {$early - $start}] [expr {$late - $start}]]
+        }
+    }
+    return ""
+}
+
 if {$widest > $leaf_limit} {
     missing "clock tree: the widest clock net drives $widest clock pins, so no tree is built"
 } else {
-    read_sdc constraints/func.sdc
-    set_propagated_clock [all_clocks]
+    # ------------------------------------------------------------------------
+    # Modes
+    # ------------------------------------------------------------------------
+    # Each mode is read into its own scene at the slow corner. set_mode
+    # leaves the command mode where the last read_sdc put it, so each scene
+    # is selected directly before its clocks are set or measured.
+    set slow_libraries {}
+    foreach library [get_libs *] {
+        lappend slow_libraries [get_name $library]
+    }
+    set modes {}
+    foreach mode $all_modes {
+        if {[catch {read_sdc -mode $mode constraints/$mode.sdc} message]} {
+            missing "mode $mode: constraints/$mode.sdc does not load: $message"
+        } else {
+            lappend modes $mode
+        }
+    }
+    foreach mode $modes {
+        define_scene ${mode}_slow -mode $mode -liberty $slow_libraries
+    }
+    foreach mode $modes {
+        sta::set_cmd_scene [sta::find_scene ${mode}_slow]
+        set_propagated_clock [all_clocks]
+    }
+
     if {[info exists ::env(FIGURES_SPEF)] && $::env(FIGURES_SPEF) ne ""} {
         read_spef $::env(FIGURES_SPEF)
         set parasitics "parasitics from $::env(FIGURES_SPEF)"
@@ -407,84 +516,194 @@ if {$widest > $leaf_limit} {
         estimate_parasitics -placement
         set parasitics "parasitics estimated from placement"
     }
-    puts "clock trees: $parasitics, slow corner, func constraints"
+    puts "clock trees: $parasitics, slow corner, modes [join $modes {, }]"
 
-    file mkdir build/checks/figures
-    foreach clock [all_clocks] {
-        set name   [get_name $clock]
-        set report build/checks/figures/latency_$name.txt
-        report_clock_latency -clock $clock -digits 3 > $report
-        set text [read [set channel [open $report]]]
-        close $channel
-
-        # Every register captures on the rising edge, so that section is
-        # judged. The falling edge serves the latches and is only reported.
-        # For a generated clock the report's network latency already runs
-        # from the master clock's pin (hclk: 2.478 ns network latency at the
-        # host link flop, whose traced clock path is 2.478 ns long, R13), so
-        # its latency line counts the source twice. Its insertion delay is
-        # the largest network latency instead.
-        set generated [get_property $clock is_generated]
-        set insertion ""
-        set skew      ""
-        set section   ""
-        set source    {}
-        set latency   {}
-        set spread    {}
-        foreach line [split $text \n] {
-            if {[regexp {^(rise|fall) -> } $line -> edge]} {
-                set section $edge
-            } elseif {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+source latency} $line -> low high]} {
-                dict set source $section $high
-            } elseif {$generated && [regexp {^\s{10,}(-?[\d.]+)\s+network latency} $line -> high]
-                      || !$generated && [regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency\s*$} $line -> low high]} {
-                dict set latency $section $high
-                if {$section eq "rise"} {
-                    set insertion $high
-                }
-            } elseif {[regexp {^\s*(-?[\d.]+)\s+skew\s*$} $line -> value]} {
-                dict set spread $section $value
-                if {$section eq "rise"} {
-                    set skew $value
+    # Every clock pin of a register, latch or macro in the design
+    set clock_pins {}
+    set scan_pins  {}
+    foreach inst [$block getInsts] {
+        foreach term [$inst getITerms] {
+            if {[[$term getMTerm] getSigType] eq "SIGNAL" && [clock_role $term] eq "sink"} {
+                set pin "[$inst getName]/[[$term getMTerm] getName]"
+                dict set clock_pins $pin 1
+                if {[string match $scan_flops [[$inst getMaster] getName]]} {
+                    dict set scan_pins $pin 1
                 }
             }
         }
-        if {$insertion eq "" && $skew eq ""
-            && [get_property $clock is_generated] && [llength [get_ports -quiet $name]]} {
-            puts "clock $name is forwarded to its pin and clocks no register"
-            continue
-        }
-        if {$insertion eq "" || $skew eq ""} {
-            missing "clock $name: no rising-edge latency or skew in $report"
-            continue
-        }
-        foreach edge {rise fall} {
-            if {[dict exists $latency $edge] && [dict exists $spread $edge]} {
-                puts [format "clock %s %s edge: source latency %s ns, latency %s ns, skew %s ns" $name $edge \
-                    [expr {[dict exists $source $edge] ? [dict get $source $edge] : 0}] \
-                    [dict get $latency $edge] [dict get $spread $edge]]
-            }
-        }
-        figure ${name}_insertion_ns $insertion [expr {$insertion < 3.5}] "rising edge, under 3.5 ns required"
-        figure ${name}_skew_ns $skew [expr {$skew < 0.6}] "rising edge, under 0.6 ns required"
     }
+    puts "clock pins: [dict size $clock_pins] of registers, latches and macros, [dict size $scan_pins] of scan flops"
+
+    # ------------------------------------------------------------------------
+    # Insertion delay and skew by mode
+    # ------------------------------------------------------------------------
+    # Insertion delay is the latest late-derated arrival of the rising edge
+    # at a sink, skew the latest late arrival less the earliest early one,
+    # over every sink of the clock: registers, latches and macro clock pins,
+    # gated branches included. A generated clock's arrival runs from its
+    # master's pin, so it already holds the source latency once.
+    set test_modes {shift capture}
+    set measured   {}
+    foreach mode $modes {
+        set scene ${mode}_slow
+        sta::set_cmd_scene [sta::find_scene $scene]
+        set clocks [all_clocks]
+        if {![llength $clocks]} {
+            missing "mode $mode: no clock is defined"
+            continue
+        }
+        set timed {}
+        foreach clock $clocks {
+            set name      [get_name $clock]
+            set starts    {}
+            set forwarded 0
+            foreach source [get_property $clock sources] {
+                set source_name [get_full_name $source]
+                set split [string last / $source_name]
+                if {$split < 0} {
+                    set port [$block findBTerm $source_name]
+                    if {$port ne "NULL" && [$port getIoType] eq "OUTPUT"} {
+                        set forwarded 1
+                    } elseif {$port ne "NULL"} {
+                        lappend starts [$port getNet]
+                    }
+                } else {
+                    set inst [$block findInst [string range $source_name 0 [expr {$split - 1}]]]
+                    if {$inst ne "NULL"} {
+                        set term [$inst findITerm [string range $source_name [expr {$split + 1}] end]]
+                        if {$term ne "NULL"} {
+                            lappend starts [$term getNet]
+                        }
+                    }
+                }
+            }
+            if {$forwarded && [get_property $clock is_generated]} {
+                puts "clock $mode $name is forwarded to its pin and clocks no register"
+                continue
+            }
+            set sinks [clock_sinks $starts]
+            if {![llength $sinks]} {
+                missing "clock $mode $name: no sink is reached from its source"
+                continue
+            }
+
+            set edges      {}
+            set unreached  {}
+            set gated      0
+            set macro_pins 0
+            foreach sink $sinks {
+                lassign $sink term inverted gates
+                set pin "[[$term getInst] getName]/[[$term getMTerm] getName]"
+                set arrival [sink_arrival $pin $clock $scene $inverted]
+                if {$arrival eq ""} {
+                    lappend unreached $pin
+                    continue
+                }
+                lassign $arrival early late
+                if {![dict exists $edges $inverted]} {
+                    dict set edges $inverted [list 0 $early $pin $late $pin]
+                }
+                lassign [dict get $edges $inverted] count earliest first latest last
+                if {$early < $earliest} {
+                    set earliest $early
+                    set first    $pin
+                }
+                if {$late > $latest} {
+                    set latest $late
+                    set last   $pin
+                }
+                dict set edges $inverted [list [incr count] $earliest $first $latest $last]
+                dict lappend timed $pin $name
+                incr gated      [expr {$gates > 0}]
+                incr macro_pins [[[$term getInst] getMaster] isBlock]
+            }
+            if {[llength $unreached]} {
+                missing "clock $mode $name: no arrival at [llength $unreached] of [llength $sinks] sinks, first [lindex $unreached 0]"
+                continue
+            }
+
+            # Sinks behind an inverter take the falling edge, which leaves the
+            # pad later than the rising one. They are held to the limits
+            # among themselves, since their offset from the rising-edge
+            # sinks is a half-cycle relation that the timing paths carry.
+            set insertion 0.0
+            set skew      0.0
+            foreach inverted [lsort [dict keys $edges]] {
+                lassign [dict get $edges $inverted] count earliest first latest last
+                puts [format "clock %s %s %s edge: %d sinks, earliest %.3f ns at %s, latest %.3f ns at %s" \
+                    $mode $name [expr {$inverted ? "falling" : "rising"}] $count $earliest $first $latest $last]
+                set insertion [expr {max($insertion, $latest)}]
+                set skew      [expr {max($skew, $latest - $earliest)}]
+            }
+            figure clock_${mode}_$name [format "%.3f/%.3f" $insertion $skew] \
+                [expr {$insertion < 3.5 && $skew < 0.6}] \
+                "insertion/skew ns, [llength $sinks] sinks, $gated gated, $macro_pins macros, under 3.5/0.6 required"
+            lappend measured [list $mode $name $insertion $skew]
+        }
+
+        # Every clock pin must be timed by a clock of the mode, and in test
+        # mode every scan flop by clk.
+        set untimed {}
+        foreach pin [dict keys $clock_pins] {
+            if {![dict exists $timed $pin]} {
+                lappend untimed $pin
+            }
+        }
+        if {[llength $untimed]} {
+            missing "mode $mode: [llength $untimed] clock pins timed by no clock, first [lindex $untimed 0]"
+        }
+        if {$mode in $test_modes} {
+            set missed {}
+            foreach pin [dict keys $scan_pins] {
+                if {![dict exists $timed $pin] || "clk" ni [dict get $timed $pin]} {
+                    lappend missed $pin
+                }
+            }
+            if {[llength $missed]} {
+                missing "mode $mode: [llength $missed] scan flops not clocked by clk, first [lindex $missed 0]"
+            }
+        }
+    }
+
+    set worst_insertion {0 none none}
+    set worst_skew      {0 none none}
+    foreach entry $measured {
+        lassign $entry mode name insertion skew
+        if {$insertion > [lindex $worst_insertion 0]} {
+            set worst_insertion [list $insertion $mode $name]
+        }
+        if {$skew > [lindex $worst_skew 0]} {
+            set worst_skew [list $skew $mode $name]
+        }
+    }
+    puts [format "clock summary: %d clocks measured in %d modes, worst insertion %.3f ns (%s %s), worst skew %.3f ns (%s %s)" \
+        [llength $measured] [llength $modes] {*}$worst_insertion {*}$worst_skew]
 
     # ------------------------------------------------------------------------
     # Macro clock lead
     # ------------------------------------------------------------------------
-    # Each macro's clock pin must run 0.3 to 0.5 ns ahead of the mean clock
-    # arrival at the registers that drive its inputs or take its read data.
+    # Each macro's clock pin must run ahead of the mean clock arrival at the
+    # registers that drive its inputs or take its read data, by the tree
+    # stage's lead window, in functional mode.
+    set lead_scene func_slow
+    if {"func" ni $modes} {
+        missing "macro lead: functional mode is not loaded"
+        set lead_scene ""
+    } else {
+        sta::set_cmd_scene [sta::find_scene $lead_scene]
+        set core_clock [get_clocks clk]
+    }
+
     proc clock_mean {pin} {
-        set pins [get_pins -quiet $pin]
-        if {![llength $pins]} {
+        global core_clock lead_scene
+        if {$lead_scene eq ""} {
             return ""
         }
-        set early [get_property $pins arrival_min_rise]
-        set late  [get_property $pins arrival_max_rise]
-        if {$early eq "" || $late eq ""} {
+        set arrival [sink_arrival $pin $core_clock $lead_scene 0]
+        if {$arrival eq ""} {
             return ""
         }
-        expr {($early + $late) / 2.0}
+        expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}
     }
 
     set macro_count 0
@@ -525,13 +744,13 @@ if {$widest > $leaf_limit} {
             continue
         }
         set lead [expr {$sum / $count - $own}]
-        if {$lead >= 0.3 && $lead <= 0.5} {
+        if {$lead >= $macro_lead_min && $lead <= $macro_lead_max} {
             incr lead_met
         }
         puts [format "macro %s: clock lead %.3f ns over %d registers" [$macro getName] $lead $count]
     }
     figure macro_lead "$lead_met/$macro_count" [expr {$macro_count > 0 && $lead_met == $macro_count}] \
-        "macros clocked 0.3 to 0.5 ns ahead of their registers"
+        [format "macros clocked %.2f to %.2f ns ahead of their registers" $macro_lead_min $macro_lead_max]
 }
 
 puts "layout_figures: $faults missed or missing, [expr {$routed ? {routed} : {unrouted}}] database $def_file"
