@@ -226,3 +226,4 @@ clean:
 include scripts/checks.mk
 include scripts/pictures.mk
 include scripts/figures.mk
+include scripts/memport.mk

@@ -5,6 +5,8 @@
 
 .PHONY: layout-figures-clock-case
 
+checks-cases: layout-figures-clock-case
+
 # A database whose sample clock multiplexer has lost its test input must
 # fail in capture mode.
 layout-figures-clock-case: $(CHECK_DEF)
