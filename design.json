@@ -4,6 +4,7 @@
     "rtl/demod_pkg.sv",
     "rtl/alnwick_demod.sv",
     "rtl/clock_buf.sv",
+    "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/cordic.sv",
     "rtl/ctrl.sv",

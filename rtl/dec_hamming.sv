@@ -8,6 +8,7 @@ module dec_hamming
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [2:0]  code_rate,
   input  logic [47:0] llr,
@@ -97,10 +98,30 @@ module dec_hamming
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic score_clk;
+  logic best_clk;
+
+  clock_gate u_score_gate (
+    .clk         (clk),
+    .enable      (running),
+    .test_enable (scan_en),
+    .gated_clk   (score_clk)
+  );
+
+  always_ff @(posedge score_clk) begin
     score_nibble <= candidate;
     score_value  <= score;
-    if (score_valid && (score_first || (score_value > best))) begin
+  end
+
+  clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (score_valid),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    if (score_first || (score_value > best)) begin
       best   <= score_value;
       nibble <= score_nibble;
     end

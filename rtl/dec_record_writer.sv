@@ -8,6 +8,7 @@ module dec_record_writer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        record_offer,
   input  logic [87:0] record_bytes,
@@ -77,18 +78,47 @@ module dec_record_writer
 
   // A free decoder slot loads every offer, and only an accepted one marks it
   // pending. This keeps the wide load enable off the admission path.
-  always_ff @(posedge clk) begin
-    if (record_offer && !decoder_pending) begin
-      decoder_record <= record_bytes;
-      decoder_length <= record_length;
+  logic decoder_clk;
+
+  clock_gate u_decoder_gate (
+    .clk         (clk),
+    .enable      (record_offer && !decoder_pending),
+    .test_enable (scan_en),
+    .gated_clk   (decoder_clk)
+  );
+
+  always_ff @(posedge decoder_clk) begin
+    decoder_record <= record_bytes;
+    decoder_length <= record_length;
+  end
+
+  // Readback queue, one gate an entry
+  for (genvar entry = 0; entry < READBACK_DEPTH; entry++) begin : g_readback
+    logic        entry_load;
+    logic        entry_shift;
+    logic [47:0] entry_next;
+    logic        entry_clk;
+
+    assign entry_load = readback_accept && (readback_slot == 3'(entry));
+
+    // The last entry keeps its word when the queue moves up.
+    if (entry < READBACK_DEPTH - 1) begin : g_shift
+      assign entry_shift = load_readback;
+      assign entry_next  = readback_queue[entry + 1];
+    end else begin : g_last
+      assign entry_shift = 1'b0;
+      assign entry_next  = readback_queue[entry];
     end
-    if (load_readback) begin
-      for (int entry = 0; entry < READBACK_DEPTH - 1; entry++) begin
-        readback_queue[entry] <= readback_queue[entry + 1];
-      end
-    end
-    if (readback_accept) begin
-      readback_queue[readback_slot] <= {RECORD_READBACK, rb_addr, rb_data};
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_shift || entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      readback_queue[entry] <= entry_load ? {RECORD_READBACK, rb_addr, rb_data} : entry_next;
     end
   end
 
@@ -123,14 +153,29 @@ module dec_record_writer
   assign load_decoder  = output_free && decoder_pending;
   assign load_readback = output_free && !decoder_pending && (readback_count != 4'd0);
 
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (load_decoder || load_readback || (output_left != 4'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_wr_en <= 1'b0;
+    end else begin
+      rec_wr_en <= (output_left != 4'd0);
+    end
+  end
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       output_bytes <= 88'd0;
       output_left  <= 4'd0;
-      rec_wr_en    <= 1'b0;
       rec_wr_data  <= 8'd0;
     end else begin
-      rec_wr_en <= (output_left != 4'd0);
       if (output_left != 4'd0) begin
         rec_wr_data <= output_bytes[87:80];
       end
@@ -141,7 +186,7 @@ module dec_record_writer
       end else if (load_readback) begin
         output_bytes <= {readback_queue[0], 40'd0};
         output_left  <= 4'(READBACK_LENGTH);
-      end else if (output_left != 4'd0) begin
+      end else begin
         output_bytes <= {output_bytes[79:0], 8'd0};
         output_left  <= output_left - 4'd1;
       end

@@ -8,6 +8,7 @@ module dechirp
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   input  logic                       win_start,
   input  logic [2:0]                 win_channel,
@@ -46,14 +47,21 @@ module dechirp
   logic [2:0]  start_delay;
   logic [3:0]  start_taps;
 
+  logic        window_clk;
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (win_start),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
   // win_sf 7 to 10 maps to 0 to 3 as its low bits plus one.
-  always_ff @(posedge clk) begin
-    if (win_start) begin
-      channel  <= win_channel;
-      sf_index <= win_sf[1:0] + 2'd1;
-      first    <= win_first[10:0];
-      freq     <= win_freq;
-    end
+  always_ff @(posedge window_clk) begin
+    channel  <= win_channel;
+    sf_index <= win_sf[1:0] + 2'd1;
+    first    <= win_first[10:0];
+    freq     <= win_freq;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -184,6 +192,7 @@ module dechirp
   logic [LOAD_DELAY-2:0] run_delay;
   logic [LOAD_DELAY-2:0] last_delay;
   logic                  pick_run;
+  logic                  lanes_active;
   logic [1:0]            pick_position_a;
   logic [1:0]            pick_position_b;
 
@@ -214,6 +223,9 @@ module dechirp
 
   assign pick_run = run_delay[PICK_DELAY-1];
 
+  // The lanes' pipelines run from the first phase to the last load word.
+  assign lanes_active = phase_run | (|run_delay);
+
   // The pick position starts at the first sample's place in its word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -241,6 +253,8 @@ module dechirp
     .EARLY_PICK (1'b1)
   ) u_lane_a (
     .clk             (clk),
+    .scan_en         (scan_en),
+    .active          (lanes_active),
     .capture         (fetch_valid[2] & ~fetch_stream[2]),
     .word            (fetched_word),
     .pick_position   (pick_position_a),
@@ -257,6 +271,8 @@ module dechirp
     .EARLY_PICK (1'b0)
   ) u_lane_b (
     .clk             (clk),
+    .scan_en         (scan_en),
+    .active          (lanes_active),
     .capture         (fetch_valid[2] & fetch_stream[2]),
     .word            (fetched_word),
     .pick_position   (pick_position_b),

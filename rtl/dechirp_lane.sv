@@ -9,6 +9,8 @@ module dechirp_lane
   parameter bit EARLY_PICK = 1'b0
 ) (
   input  logic        clk,
+  input  logic        scan_en,
+  input  logic        active,
 
   input  logic        capture,
   input  logic [63:0] word,
@@ -33,18 +35,36 @@ module dechirp_lane
   logic signed [12:0] cosine;
   logic signed [12:0] sine;
 
+  logic               word_clk;
+  logic               phase_clk;
+  logic               pipe_clk;
+
   // ---------------------------------------------------------------------------
   // Word register and sample pick
   // ---------------------------------------------------------------------------
   // A word is taken in the cycle before its first sample is picked and held
   // for exactly four picks, so the reads are timed to the window's offset.
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      held_word <= word;
-    end
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    held_word <= word;
   end
 
-  always_ff @(posedge clk) begin
+  // The pick, the CORDIC and the mixer are clocked only while a window's
+  // points pass through them.
+  clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk) begin
     for (int k = 0; k < 4; k++) begin
       if (pick_position == 2'(k)) begin
         picked <= held_word[16*k +: 16];
@@ -54,7 +74,7 @@ module dechirp_lane
 
   // Lane A picks one cycle ahead of lane B, because its word arrives first.
   if (EARLY_PICK) begin : g_align
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipe_clk) begin
       sample <= picked;
     end
   end else begin : g_direct
@@ -66,11 +86,18 @@ module dechirp_lane
   // ---------------------------------------------------------------------------
   // The second difference of the phase is constant, so two adders step it
   // exactly, modulo 2^20.
-  always_ff @(posedge clk) begin
+  clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (phase_load | phase_step),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
     if (phase_load) begin
       theta <= theta_init;
       delta <= delta_init;
-    end else if (phase_step) begin
+    end else begin
       theta <= theta + delta;
       delta <= delta + delta_increment;
     end
@@ -80,7 +107,7 @@ module dechirp_lane
   // Cosine and sine
   // ---------------------------------------------------------------------------
   cordic u_cordic (
-    .clk    (clk),
+    .clk    (pipe_clk),
     .angle  (theta[19:6]),
     .cosine (cosine),
     .sine   (sine)
@@ -90,7 +117,7 @@ module dechirp_lane
   // Complex multiply
   // ---------------------------------------------------------------------------
   dechirp_mixer u_mixer (
-    .clk      (clk),
+    .clk      (pipe_clk),
     .sample_i (sample[7:0]),
     .sample_q (sample[15:8]),
     .cosine   (cosine),

@@ -11,6 +11,7 @@ module decoder
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic        scan_en,
 
   input  logic [31:0] rb_data,
   input  logic [7:0]  rb_addr,
@@ -301,20 +302,56 @@ module decoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic job_start;
+  logic score_step;
+  logic llr_clk;
+  logic score_clk;
+  logic metric_clk;
+
+  assign job_start  = (state == IDLE) && dec_req;
+  assign score_step = (state == SCORE) && hamming_done;
+
+  clock_gate u_llr_gate (
+    .clk         (clk),
+    .enable      (return_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (llr_clk)
+  );
+
+  always_ff @(posedge llr_clk) begin
     for (int j = 0; j < 8; j++) begin
-      if (return_valid[1] && (return_symbol[1] == 3'(j))) begin
+      if (return_symbol[1] == 3'(j)) begin
         llr[6*j +: 6] <= returned_llr;
       end
     end
+  end
+
+  clock_gate u_score_gate (
+    .clk         (clk),
+    .enable      (score_step),
+    .test_enable (scan_en),
+    .gated_clk   (score_clk)
+  );
+
+  always_ff @(posedge score_clk) begin
     for (int c = 0; c < 10; c++) begin
-      if ((state == SCORE) && hamming_done && (codeword == 4'(c))) begin
+      if (codeword == 4'(c)) begin
         nibbles[4*c +: 4] <= decoded;
       end
     end
-    if ((state == IDLE) && dec_req) begin
+  end
+
+  clock_gate u_metric_gate (
+    .clk         (clk),
+    .enable      (job_start || score_step),
+    .test_enable (scan_en),
+    .gated_clk   (metric_clk)
+  );
+
+  always_ff @(posedge metric_clk) begin
+    if (job_start) begin
       block_metric <= 16'sd0;
-    end else if ((state == SCORE) && hamming_done) begin
+    end else begin
       block_metric <= block_metric + 16'(decoded_metric);
     end
   end
@@ -322,6 +359,7 @@ module decoder
   dec_hamming u_hamming (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .start     ((state == GATHER_WAIT) && !returns_pending),
     .code_rate (code_rate),
     .llr       (llr),
@@ -395,6 +433,7 @@ module decoder
   dec_record_writer u_writer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .record_offer  (record_offer),
     .record_bytes  (record_bytes),
     .record_length (record_length),
@@ -411,23 +450,36 @@ module decoder
   // ---------------------------------------------------------------------------
   // Job fields, updated in place and returned
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (state == IDLE) begin
-      if (dec_req) begin
-        job_header      <= dec_header;
-        job_context     <= dec_context;
-        job_slot        <= dec_slot;
-        job_sequence    <= dec_sequence;
-        job_timestamp   <= dec_timestamp;
-        job_header_good <= dec_header_good;
-        job_cr          <= dec_cr;
-        job_crc_on      <= dec_crc_on;
-        job_length      <= dec_length;
-        job_nibble_pos  <= dec_nibble_pos;
-        job_crc         <= dec_crc;
-        job_crc_bad     <= dec_crc_bad;
-        job_split       <= dec_split_nibble;
-      end
+  logic job_update;
+  logic job_clk;
+
+  assign job_update = job_start
+                   || ((state == HEADER_CHECK) && header_ok)
+                   || (state == CRC_WALK)
+                   || (((state == BLOCK_OFFER) || (state == STATUS_OFFER)) && record_idle);
+
+  clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (job_update),
+    .test_enable (scan_en),
+    .gated_clk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    if (job_start) begin
+      job_header      <= dec_header;
+      job_context     <= dec_context;
+      job_slot        <= dec_slot;
+      job_sequence    <= dec_sequence;
+      job_timestamp   <= dec_timestamp;
+      job_header_good <= dec_header_good;
+      job_cr          <= dec_cr;
+      job_crc_on      <= dec_crc_on;
+      job_length      <= dec_length;
+      job_nibble_pos  <= dec_nibble_pos;
+      job_crc         <= dec_crc;
+      job_crc_bad     <= dec_crc_bad;
+      job_split       <= dec_split_nibble;
     end
 
     if ((state == HEADER_CHECK) && header_ok) begin

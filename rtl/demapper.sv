@@ -117,13 +117,34 @@ module demapper
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic select_clk;
+  logic diff_clk;
+  logic llr_clk;
+
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (running),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     select_bit  <= bit_index;
     select_used <= ({1'b0, bit_index} < {1'b0, sf});
     select_max0 <= bit_max0;
     select_max1 <= bit_max1;
-    diff_bit    <= select_bit;
-    difference  <= select_used ? (signed'({1'b0, select_max0}) - signed'({1'b0, select_max1})) : 18'sd0;
+  end
+
+  clock_gate u_diff_gate (
+    .clk         (clk),
+    .enable      (select_valid),
+    .test_enable (scan_en),
+    .gated_clk   (diff_clk)
+  );
+
+  always_ff @(posedge diff_clk) begin
+    diff_bit   <= select_bit;
+    difference <= select_used ? (signed'({1'b0, select_max0}) - signed'({1'b0, select_max1})) : 18'sd0;
   end
 
   assign scaled = difference >>> shift;
@@ -138,9 +159,16 @@ module demapper
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_llr_gate (
+    .clk         (clk),
+    .enable      (diff_valid),
+    .test_enable (scan_en),
+    .gated_clk   (llr_clk)
+  );
+
+  always_ff @(posedge llr_clk) begin
     for (int b = 0; b < BITS; b++) begin
-      if (diff_valid && (diff_bit == 4'(b))) begin
+      if (diff_bit == 4'(b)) begin
         llr_word[6*b +: 6] <= llr;
       end
     end

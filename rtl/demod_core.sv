@@ -186,6 +186,7 @@ module demod_core
   dechirp u_dechirp (
     .clk         (clk),
     .rst_n       (func_rst_n),
+    .scan_en     (scan_en),
     .win_start   (win_start),
     .win_channel (win_channel),
     .win_sf      (win_sf),
@@ -381,6 +382,7 @@ module demod_core
   decoder u_decoder (
     .clk                   (clk),
     .rst_n                 (func_rst_n),
+    .scan_en               (scan_en),
     .rb_data               (rb_data),
     .rb_addr               (rb_addr),
     .rb_valid              (rb_valid),
@@ -431,6 +433,7 @@ module demod_core
   host_tx u_host_tx (
     .clk         (clk),
     .rst_n       (func_rst_n),
+    .scan_en     (scan_en),
     .rec_wr_en   (rec_wr_en),
     .rec_wr_data (rec_wr_data),
     .rec_free    (rec_free),

@@ -8,7 +8,7 @@ package demod_pkg;
   // ---------------------------------------------------------------------------
   // Sizing
   // ---------------------------------------------------------------------------
-  localparam int CHANNELS      = 6;
+  localparam int CHANNELS      = 8;
   localparam int SF_COUNT      = 4;
   localparam int SF_MIN        = 7;
   localparam int SF_MAX        = 10;

@@ -203,21 +203,34 @@ module det_track
   // ---------------------------------------------------------------------------
   logic stale_grant;
 
+  logic grant_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_start   <= 1'b0;
       stale_grant <= 1'b0;
+    end else begin
+      win_start   <= grant_valid && !stale;
+      stale_grant <= grant_valid && stale;
+    end
+  end
+
+  clock_gate u_grant_gate (
+    .clk         (clk),
+    .enable      (grant_valid),
+    .test_enable (scan_en),
+    .gated_clk   (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk or negedge rst_n) begin
+    if (!rst_n) begin
       win_context <= 5'd0;
       win_first   <= 16'd0;
       win_freq    <= 20'd0;
     end else begin
-      win_start   <= grant_valid && !stale;
-      stale_grant <= grant_valid && stale;
-      if (grant_valid) begin
-        win_context <= grant_context;
-        win_first   <= port_start;
-        win_freq    <= channel_freq[grant_context[4:2]];
-      end
+      win_context <= grant_context;
+      win_first   <= port_start;
+      win_freq    <= channel_freq[grant_context[4:2]];
     end
   end
 
@@ -260,13 +273,23 @@ module det_track
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 32; c++) begin
+  // One gate for each context's start
+  for (genvar c = 0; c < 32; c++) begin : g_start
+    logic start_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (start_enable && (start_index == 5'(c))),
+      .test_enable (scan_en),
+      .gated_clk   (start_clk)
+    );
+
+    always_ff @(posedge start_clk or negedge rst_n) begin
+      if (!rst_n) begin
         window_start[c] <= 16'd0;
+      end else begin
+        window_start[c] <= start_value;
       end
-    end else if (start_enable) begin
-      window_start[start_index] <= start_value;
     end
   end
 
@@ -389,11 +412,20 @@ module det_track
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic product_clk;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (take_result || (product_steps != 5'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     if (take_result) begin
       product      <= {8'd0, res_mag_sum};
       multiplicand <= cfg_threshold;
-    end else if (product_steps != 5'd0) begin
+    end else begin
       product <= {partial, product[26:1]};
     end
   end
@@ -424,14 +456,30 @@ module det_track
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_result) begin
-      job_peak_bin <= res_peak_bin;
-      job_peak_mag <= res_peak_mag;
-    end
-    if (port_for_job) begin
-      job_start <= port_start;
-    end
+  logic peak_clk;
+  logic job_start_clk;
+
+  clock_gate u_peak_gate (
+    .clk         (clk),
+    .enable      (take_result),
+    .test_enable (scan_en),
+    .gated_clk   (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk) begin
+    job_peak_bin <= res_peak_bin;
+    job_peak_mag <= res_peak_mag;
+  end
+
+  clock_gate u_job_start_gate (
+    .clk         (clk),
+    .enable      (port_for_job),
+    .test_enable (scan_en),
+    .gated_clk   (job_start_clk)
+  );
+
+  always_ff @(posedge job_start_clk) begin
+    job_start <= port_start;
   end
 
   // ---------------------------------------------------------------------------
@@ -530,17 +578,24 @@ module det_track
   logic [3:0] slot_choice;
   logic [9:0] correction;
 
-  always_ff @(posedge clk) begin
-    if (state == EVALUATE) begin
-      detected    <= (job_peak_mag >= 17'd16) && (peak_scaled >= product);
-      near_last   <= near_bin(job_peak_bin, track.last_bin, job_mask);
-      near_zero   <= near_bin(job_peak_bin, 10'd0, job_mask);
-      near_sync1  <= near_bin(job_peak_bin, sync_first, job_mask);
-      near_sync2  <= near_bin(job_peak_bin, sync_second, job_mask);
-      slot_found  <= free_found;
-      slot_choice <= free_slot;
-      correction  <= (10'd0 - job_peak_bin) & job_mask;
-    end
+  logic evaluate_clk;
+
+  clock_gate u_evaluate_gate (
+    .clk         (clk),
+    .enable      (state == EVALUATE),
+    .test_enable (scan_en),
+    .gated_clk   (evaluate_clk)
+  );
+
+  always_ff @(posedge evaluate_clk) begin
+    detected    <= (job_peak_mag >= 17'd16) && (peak_scaled >= product);
+    near_last   <= near_bin(job_peak_bin, track.last_bin, job_mask);
+    near_zero   <= near_bin(job_peak_bin, 10'd0, job_mask);
+    near_sync1  <= near_bin(job_peak_bin, sync_first, job_mask);
+    near_sync2  <= near_bin(job_peak_bin, sync_second, job_mask);
+    slot_found  <= free_found;
+    slot_choice <= free_slot;
+    correction  <= (10'd0 - job_peak_bin) & job_mask;
   end
 
   // ---------------------------------------------------------------------------
@@ -780,45 +835,46 @@ module det_track
   // ---------------------------------------------------------------------------
   // Context word registers
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    case (state)
-      CAPTURE0: begin
-        track <= track_word_t'(ram_dout[$bits(track_word_t)-1:0]);
-      end
+  logic context_load;
+  logic context_clk;
 
-      CAPTURE1: begin
-        packet <= packet_word_t'(ram_dout[$bits(packet_word_t)-1:0]);
-      end
+  assign context_load = (state == CAPTURE0)
+                     || (state == CAPTURE1)
+                     || ((state == DECIDE) && decide_step)
+                     || ((state == DECODE) && dec_done);
 
-      DECIDE: begin
-        if (decide_step) begin
-          track  <= track_rule;
-          packet <= packet_rule;
-        end
-      end
+  clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (context_load),
+    .test_enable (scan_en),
+    .gated_clk   (context_clk)
+  );
 
-      DECODE: begin
-        if (dec_done) begin
-          track.record_number      <= dec_next_sequence;
-          track.header_good   <= dec_next_header_good;
-          track.cr            <= dec_next_cr;
-          track.crc_on        <= dec_next_crc_on;
-          track.length        <= dec_next_length;
-          track.nibble_pos    <= dec_next_nibble_pos;
-          packet.crc          <= dec_next_crc;
-          packet.crc_bad      <= dec_next_crc_bad;
-          packet.split_nibble <= dec_next_split_nibble;
-          if (dec_end) begin
-            track.mode           <= MODE_SEARCH;
-            track.preamble_count <= 4'd0;
-            track.sync_count     <= 4'd0;
-          end
-        end
+  always_ff @(posedge context_clk) begin
+    if (state == CAPTURE0) begin
+      track <= track_word_t'(ram_dout[$bits(track_word_t)-1:0]);
+    end else if (state == CAPTURE1) begin
+      packet <= packet_word_t'(ram_dout[$bits(packet_word_t)-1:0]);
+    end else if (state == DECIDE) begin
+      track  <= track_rule;
+      packet <= packet_rule;
+    end else begin
+      // Decoder return
+      track.record_number <= dec_next_sequence;
+      track.header_good   <= dec_next_header_good;
+      track.cr            <= dec_next_cr;
+      track.crc_on        <= dec_next_crc_on;
+      track.length        <= dec_next_length;
+      track.nibble_pos    <= dec_next_nibble_pos;
+      packet.crc          <= dec_next_crc;
+      packet.crc_bad      <= dec_next_crc_bad;
+      packet.split_nibble <= dec_next_split_nibble;
+      if (dec_end) begin
+        track.mode           <= MODE_SEARCH;
+        track.preamble_count <= 4'd0;
+        track.sync_count     <= 4'd0;
       end
-
-      default: begin
-      end
-    endcase
+    end
   end
 
   // ---------------------------------------------------------------------------

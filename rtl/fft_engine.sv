@@ -89,6 +89,8 @@ module fft_engine
   logic [8:0]   tag_count [TAG_STAGES];
   logic [3:0]   tag_sf    [TAG_STAGES];
   logic [8:0]   tag_twiddle [2];
+  logic         pipe_active;
+  logic         pipe_clk;
 
   logic         write_request;
   logic         write_buffer;
@@ -283,7 +285,18 @@ module fft_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The tags, the twiddles, the butterfly and the magnitude inputs are
+  // clocked only while a read is on its way through them.
+  assign pipe_active = read_request || (tag_valid != '0);
+
+  clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (pipe_active),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk) begin
     tag_last       <= {tag_last[TAG_STAGES-2:0], run_last_pass};
     tag_first      <= {tag_first[TAG_STAGES-2:0], (run_count == 9'd0)};
     tag_final      <= {tag_final[TAG_STAGES-2:0], pass_end};
@@ -302,12 +315,12 @@ module fft_engine
   // Butterfly datapath
   // ---------------------------------------------------------------------------
   // Read data select
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     butterfly_word <= tag_source[2] ? ram_dout[1] : ram_dout[0];
   end
 
   fft_twiddle u_twiddle (
-    .clk        (clk),
+    .clk        (pipe_clk),
     .index      (tag_twiddle[1]),
     .odd        (tag_count[1][0]),
     .last_pass  (tag_last[1]),
@@ -316,7 +329,7 @@ module fft_engine
   );
 
   fft_butterfly u_butterfly (
-    .clk        (clk),
+    .clk        (pipe_clk),
     .word       (butterfly_word),
     .twiddle_re (twiddle_re),
     .twiddle_im (twiddle_im),
@@ -344,6 +357,7 @@ module fft_engine
     logic read_hit;
     logic write_hit;
     logic load_hit;
+    logic port_clk;
 
     assign read_hit  = read_request && (read_buffer == 1'(b));
     assign write_hit = write_request && (write_buffer == 1'(b));
@@ -359,14 +373,21 @@ module fft_engine
       end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_port_gate (
+      .clk         (clk),
+      .enable      (read_hit || write_hit || load_hit),
+      .test_enable (scan_en),
+      .gated_clk   (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
       if (write_hit) begin
         ram_addr[b] <= write_addr;
         ram_din[b]  <= write_data;
       end else if (load_hit) begin
         ram_addr[b] <= load_addr;
         ram_din[b]  <= load_data;
-      end else if (read_hit) begin
+      end else begin
         ram_addr[b] <= read_addr;
       end
     end
@@ -459,7 +480,7 @@ module fft_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     mag_bin_even <= 9'(reverse_bins(mag_position, tag_sf[5]));
     mag_bin_odd  <= reverse_bins(mag_position, tag_sf[5]) | (10'd1 << (tag_sf[5] - 4'd1));
     mag_gray     <= 9'(reverse_bins(prefix_xor(mag_position), tag_sf[5]));
@@ -469,6 +490,7 @@ module fft_engine
   fft_maxima u_maxima (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .in_valid    (mag_valid),
     .in_first    (mag_first),
     .in_final    (mag_final),
@@ -492,9 +514,25 @@ module fft_engine
     assign field_mask[17*b +: 17] = {17{(4'(b) < drain_sf)}};
   end
 
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (maxima_done),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      res_valid    <= 1'b0;
+      res_valid <= 1'b0;
+    end else begin
+      res_valid <= maxima_done;
+    end
+  end
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
       res_context  <= '0;
       res_sf       <= '0;
       res_peak_bin <= '0;
@@ -504,17 +542,14 @@ module fft_engine
       res_max1     <= '0;
       res_cycles   <= '0;
     end else begin
-      res_valid <= maxima_done;
-      if (maxima_done) begin
-        res_context  <= drain_context;
-        res_sf       <= drain_sf;
-        res_peak_bin <= peak_bin;
-        res_peak_mag <= peak_mag;
-        res_mag_sum  <= mag_sum;
-        res_max0     <= max0 & field_mask;
-        res_max1     <= max1 & field_mask;
-        res_cycles   <= count_up(drain_cycles);
-      end
+      res_context  <= drain_context;
+      res_sf       <= drain_sf;
+      res_peak_bin <= peak_bin;
+      res_peak_mag <= peak_mag;
+      res_mag_sum  <= mag_sum;
+      res_max0     <= max0 & field_mask;
+      res_max1     <= max1 & field_mask;
+      res_cycles   <= count_up(drain_cycles);
     end
   end
 

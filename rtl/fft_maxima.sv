@@ -6,6 +6,7 @@
 module fft_maxima (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         in_valid,
   input  logic         in_first,
@@ -71,17 +72,35 @@ module fft_maxima (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Stage clocks, each opened by the valid flag of its input
+  logic [3:0] stage_open;
+  logic [3:0] stage_clk;
+
+  assign stage_open = {stage_valid, in_valid};
+
+  for (genvar s = 0; s < 4; s++) begin : g_stage_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_open[s]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[s])
+    );
+  end
+
+  always_ff @(posedge stage_clk[0]) begin
     bin_even[0] <= in_bin_even;
-    bin_even[1] <= bin_even[0];
     bin_odd[0]  <= in_bin_odd;
-    bin_odd[1]  <= bin_odd[0];
     gray[0]     <= in_gray;
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
+    bin_even[1] <= bin_even[0];
+    bin_odd[1]  <= bin_odd[0];
     gray[1]     <= gray[0];
   end
 
   // Absolute values
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     abs_even_re <= absolute(in_even[15:0]);
     abs_even_im <= absolute(in_even[31:16]);
     abs_odd_re  <= absolute(in_odd[15:0]);
@@ -89,7 +108,7 @@ module fft_maxima (
   end
 
   // Magnitudes
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     mag_even <= fold(abs_even_re, abs_even_im);
     mag_odd  <= fold(abs_odd_re, abs_odd_im);
   end
@@ -107,14 +126,12 @@ module fft_maxima (
     assign candidate0 = odd_side[b] ? mag_odd : mag_even;
     assign candidate1 = odd_side[b] ? mag_even : mag_odd;
 
-    always_ff @(posedge clk) begin
-      if (stage_valid[1]) begin
-        if (stage_first[1] || (candidate0 > max0[17*b +: 17])) begin
-          max0[17*b +: 17] <= candidate0;
-        end
-        if (stage_first[1] || (candidate1 > max1[17*b +: 17])) begin
-          max1[17*b +: 17] <= candidate1;
-        end
+    always_ff @(posedge stage_clk[2]) begin
+      if (stage_first[1] || (candidate0 > max0[17*b +: 17])) begin
+        max0[17*b +: 17] <= candidate0;
+      end
+      if (stage_first[1] || (candidate1 > max1[17*b +: 17])) begin
+        max1[17*b +: 17] <= candidate1;
       end
     end
   end
@@ -123,21 +140,19 @@ module fft_maxima (
   // The odd point has the higher bin, so it wins only when strictly larger.
   assign pair_wins = (mag_odd > mag_even);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     pair_mag <= pair_wins ? mag_odd : mag_even;
     pair_bin <= pair_wins ? bin_odd[1] : {1'b0, bin_even[1]};
     pair_sum <= {1'b0, mag_even} + {1'b0, mag_odd};
   end
 
   // Peak and sum
-  always_ff @(posedge clk) begin
-    if (stage_valid[2]) begin
-      if (stage_first[2] || (pair_mag > peak_mag) || ((pair_mag == peak_mag) && (pair_bin < peak_bin))) begin
-        peak_mag <= pair_mag;
-        peak_bin <= pair_bin;
-      end
-      mag_sum <= (stage_first[2] ? 27'd0 : mag_sum) + {9'd0, pair_sum};
+  always_ff @(posedge stage_clk[3]) begin
+    if (stage_first[2] || (pair_mag > peak_mag) || ((pair_mag == peak_mag) && (pair_bin < peak_bin))) begin
+      peak_mag <= pair_mag;
+      peak_bin <= pair_bin;
     end
+    mag_sum <= (stage_first[2] ? 27'd0 : mag_sum) + {9'd0, pair_sum};
   end
 
 endmodule

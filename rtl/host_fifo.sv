@@ -8,6 +8,7 @@ module host_fifo
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       link_up,
   input  logic       wr_en,
   input  logic [7:0] wr_data,
@@ -43,9 +44,19 @@ module host_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      bytes[write_count[5:0]] <= wr_data;
+  // One gate for each entry, since a write loads exactly one of them
+  for (genvar entry = 0; entry < 64; entry++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (accept && (write_count[5:0] == 6'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      bytes[entry] <= wr_data;
     end
   end
 

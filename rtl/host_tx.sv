@@ -8,6 +8,7 @@ module host_tx
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       rec_wr_en,
   input  logic [7:0] rec_wr_data,
   output logic [6:0] rec_free,
@@ -27,6 +28,7 @@ module host_tx
   host_fifo u_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .link_up    (link_up),
     .wr_en      (rec_wr_en),
     .wr_data    (rec_wr_data),

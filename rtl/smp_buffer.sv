@@ -67,10 +67,17 @@ module smp_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      held_word <= wr_data;
-    end
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_word <= wr_data;
   end
 
   // Write pointer
