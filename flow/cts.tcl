@@ -78,7 +78,13 @@ puts [format "Clock trunk: %d buffers over %.0f um to the tap at (%.0f, %.0f)" \
 # Registers, latches and macros are sinks. Through a test multiplexer or an
 # inverter the walk goes on to the cell's output net, which gets a tree of
 # its own when it reaches sinks.
+# A clock gate is a sink of the net in front of it, and its gated clock
+# gets a tree of its own, which the tree builder balances against the rest.
 set sink_pins {CLK GATE GATE_N A_CLK A_BIST_CLK}
+
+proc is_clock_gate {inst} {
+    string match $::clock_gate_cells [[$inst getMaster] getName]
+}
 
 proc tree_nets {net} {
     global sink_pins
@@ -86,6 +92,11 @@ proc tree_nets {net} {
     set sinks 0
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} {
+            continue
+        }
+        if {[is_clock_gate [$term getInst]]} {
+            incr sinks
+            lappend found {*}[tree_nets [output_net [$term getInst]]]
             continue
         }
         if {[[$term getMTerm] getName] in $sink_pins} {
@@ -279,7 +290,9 @@ proc sinks_below {net} {
             continue
         }
         set inst [$term getInst]
-        if {[[$term getMTerm] getName] in $sink_pins} {
+        if {[is_clock_gate $inst]} {
+            lappend found {*}[sinks_below [output_net $inst]]
+        } elseif {[[$term getMTerm] getName] in $sink_pins} {
             lappend found "[$inst getName]/[[$term getMTerm] getName]"
         } elseif {![string match *_mux* [$inst getName]] && [output_net $inst] ne "NULL"} {
             lappend found {*}[sinks_below [output_net $inst]]
@@ -301,11 +314,12 @@ proc every_nth {items step} {
 # ----------------------------------------------------------------------------
 # In test mode the sample and host domains hang on the core tree behind their
 # multiplexers, which the tree builder does not balance. Each multiplexer's
-# clk input gets a spur of trunk buffers from the point of the trunk, the tap
-# included, with the shortest path from the clk pad, so that its branch
-# starts about one tree depth ahead of the core leaves. The host link's
-# outputs, which the tester strobes at 90% of the capture period, need the
-# early start that this gives near the clk pad.
+# clk input gets a spur of trunk buffers from the trunk point, the tap
+# included, and with the number of spur buffers, at which its branch is
+# predicted to arrive nearest the core leaves: the arrival at that point, one
+# trunk stage a spur buffer, and the branch's own delay below the
+# multiplexer. Buffers beyond those that the distance needs delay a branch
+# that would arrive early even from the tap.
 set tap_driver [driver_of $tap_net]
 lassign [$tap_driver getLocation] tap_x tap_y
 set tap_x [expr {double($tap_x) / $dbu}]
@@ -313,9 +327,15 @@ set tap_y [expr {double($tap_y) / $dbu}]
 
 set core_sinks [every_nth [sinks_below $tap_net] 25]
 set core_mean  [mean_arrival $core_sinks capture_slow]
+set trunk_arrivals {}
+foreach inst $trunk {
+    lappend trunk_arrivals [clock_arrival "[$inst getName]/X" capture_slow]
+}
+set stage_delay [expr {([lindex $trunk_arrivals end] - [lindex $trunk_arrivals 0]) / ([llength $trunk] - 1)}]
+
 file mkdir $flow_dir/cts
 set balance_report [open $flow_dir/cts/branches.txt w]
-puts $balance_report [format "%-40s %9s %9s %9s %6s %s" multiplexer core_ns before_ns after_ns spur from]
+puts $balance_report [format "%-40s %9s %9s %9s %9s %6s %s" multiplexer core_ns before_ns aim_ns after_ns spur from]
 foreach mux [$block getInsts] {
     if {![string match *clk_mux.u_cell [$mux getName]]} {
         continue
@@ -323,6 +343,7 @@ foreach mux [$block getInsts] {
     set branch [every_nth [sinks_below [output_net $mux]] 5]
     set input  [$mux findITerm A1]
     set before [mean_arrival $branch capture_slow]
+    set below  [expr {$before - [clock_arrival "[$mux getName]/A1" capture_slow]}]
 
     lassign [$mux getLocation] mux_x mux_y
     set mux_x  [expr {double($mux_x) / $dbu}]
@@ -333,17 +354,20 @@ foreach mux [$block getInsts] {
         set x [expr {double($x) / $dbu}]
         set y [expr {double($y) / $dbu}]
         set distance [expr {abs($mux_x - $x) + abs($mux_y - $y)}]
-        set path     [expr {$index * $trunk_step + $distance}]
-        if {$best eq "" || $path < $best} {
-            set best     $path
-            set from_net [output_net [lindex $trunk $index]]
-            set from_x   $x
-            set from_y   $y
-            set length   $distance
+        set shortest [expr {max(1, int(ceil($distance / $trunk_step)))}]
+        for {set stages $shortest} {$stages <= $shortest + $spur_extra_stages} {incr stages} {
+            set aim [expr {[lindex $trunk_arrivals $index] + $stages * $stage_delay + $below}]
+            if {$best eq "" || abs($aim - $core_mean) < abs($best - $core_mean)} {
+                set best     $aim
+                set from_net [output_net [lindex $trunk $index]]
+                set from_x   $x
+                set from_y   $y
+                set length   $distance
+                set count    $stages
+            }
         }
     }
     set route [list $mux_x $mux_y $mux_x $from_y $from_x $from_y]
-    set count [expr {max(1, int(ceil($length / $trunk_step)))}]
 
     set held [$from_net isDoNotTouch]
     $from_net setDoNotTouch 0
@@ -365,7 +389,7 @@ foreach mux [$block getInsts] {
 
     estimate_parasitics -placement
     set after [mean_arrival $branch capture_slow]
-    puts $balance_report [format "%-40s %9.3f %9.3f %9.3f %6d %s" [$mux getName] $core_mean $before $after $count [$from_net getName]]
+    puts $balance_report [format "%-40s %9.3f %9.3f %9.3f %9.3f %6d %s" [$mux getName] $core_mean $before $best $after $count [$from_net getName]]
 }
 close $balance_report
 

@@ -6,7 +6,7 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 
-read_db $flow_dir/cts/$top.odb
+read_db $flow_dir/rescan/$top.odb
 
 # Port budgets follow the tree once it is built, so the constraints are read
 # with the flag set.

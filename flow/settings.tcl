@@ -53,8 +53,8 @@ set io_fillers {
 # ----------------------------------------------------------------------------
 set edge_strip      40.0   ;# west and east strips for smp_rx and host_tx
 set macro_halo      20.0   ;# halo on the sides without pins
-set pin_channel     60.0   ;# channel between two macros facing each other
-set transform_band  420.0  ;# band between the two transform buffers
+set pin_channel     72.0   ;# channel between two macros facing each other
+set transform_band  510.0  ;# band between the two transform buffers, from the engine's measured area
 set row_clearance   2.0    ;# rows cut above and below each macro
 set sample_macro    RM_IHPSG13_1P_512x64_c2_bm_bist
 set context_macro   RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -99,6 +99,10 @@ set scan_flop       sg13g2_sdfrbpq_1
 set scan_flops      sg13g2_sdfrbpq_*  ;# any size that repair may give it
 set plain_flop      sg13g2_dfrbpq_1
 set lockup_latch    sg13g2_dllrq_1
+set scan_enable_buffer   sg13g2_buf_1
+set scan_enable_inverter sg13g2_inv_1
+set scan_enable_alpha    0.3    ;# path weight of the enable tree, 0 for the shortest spanning tree
+set scan_enable_reach    400.0  ;# wire that one enable buffer drives at most (um)
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -106,12 +110,14 @@ set lockup_latch    sg13g2_dllrq_1
 set trunk_buffer       sg13g2_buf_16
 set trunk_step         320.0  ;# between trunk buffers, pad to core centre
 set trunk_inset        90.0   ;# trunk runs this far below the core's top edge
+set spur_extra_stages  4      ;# spur buffers beyond the distance's need, to delay a branch
 set tree_max_skew      0.12   ;# leaves room for the macro lead within 0.6 ns
 set fanout_limit       8      ;# Liberty fanout limit of the kit, clocks too
 set tree_cluster_size  6      ;# leaves room on each net for lifted macro pins
 set small_tree_buffer  sg13g2_buf_4
-set macro_lead_min     0.30   ;# macro clock pin ahead of its registers
-set macro_lead_max     0.50
+set clock_gate_cells   sg13g2_slgcp_*
+set macro_lead_min     0.25   ;# macro clock pin ahead of its registers
+set macro_lead_max     0.35
 set macro_lead_margin  0.12   ;# lead that extracted wires take back from the tree stage's estimate (R13)
 set macro_lift_levels  4
 set lift_buffer        sg13g2_buf_8
