@@ -27,3 +27,11 @@ source constraints/board.sdc
 source constraints/test_ports.sdc
 source constraints/async_inputs.sdc
 source constraints/scan_data.sdc
+
+# ----------------------------------------------------------------------------
+# Outputs in the capture cycles
+# ----------------------------------------------------------------------------
+# The tester strobes scan-out in shift cycles only and masks every output in
+# the at-speed capture cycles, so no output is timed for setup at the capture
+# period; hold stays timed. The memory-port scan testbench asserts that rule.
+set_false_path -setup -to [get_ports {host_clk host_valid host_data[*] irq}]

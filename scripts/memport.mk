@@ -16,7 +16,8 @@ memory-ports: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	    $(CHECK_NETLIST) scripts/memport_tb.sv +chains=$(CHECK_CHAINS)
 
 # Every case ties one pin on each macro of MEMPORT_FAULTY. Exactly those
-# macros must fail.
+# macros must fail. A tester that strobes scan-out in a capture cycle must
+# fail too, since the capture-mode constraints mask the outputs there.
 memory-ports-case: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	mkdir -p $(CHECKS)/memory_ports
 	status=0; \
@@ -37,4 +38,13 @@ memory-ports-case: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	    fi; \
 	    rm -f $$netlist; \
 	done; \
+	log=$(CHECKS)/memory_ports/strobe_in_capture.log; \
+	if $(SIM_RUN) $$log memport_tb $(CHECK_NETLIST) scripts/memport_tb.sv \
+	    +chains=$(CHECK_CHAINS) +strobe_in_capture > /dev/null; then \
+	    echo "memory ports passed a tester that strobes scan-out in capture"; status=1; \
+	elif grep -q 'scan-out strobed outside a shift cycle' $$log; then \
+	    echo "memory ports failed a tester that strobes scan-out in capture, as they must"; \
+	else \
+	    echo "memory ports failed the capture strobe case on something else: see $$log"; status=1; \
+	fi; \
 	exit $$status

@@ -509,17 +509,26 @@ module memport_tb;
   // Shift and capture
   // ---------------------------------------------------------------------------
   int cycles;
+  bit strobe_in_capture;
 
   // Inputs change and outputs are read while the clock is low. After the
   // last shift, position p holds the bit sent in shift longest - 1 - p, so a
   // shorter chain drops its first bits.
+  // The tester strobes scan-out in shift cycles only and masks every output
+  // in the capture cycles, which the capture-mode constraints rely on.
+  function automatic logic strobe(input int chain);
+    assert (scan_en === 1'b1)
+      else $error("memport: scan-out strobed outside a shift cycle");
+    return host_data[chain];
+  endfunction
+
   task automatic shift_all();
     int position;
     for (int shift = 0; shift < longest; shift++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         position = lengths[chain] - 1 - shift;
         if (position >= 0) begin
-          unload[chain][position] = host_data[chain];
+          unload[chain][position] = strobe(chain);
         end
         position = longest - 1 - shift;
         smp_data[chain] = (position < lengths[chain]) ? load[chain][position] : 1'b0;
@@ -536,6 +545,9 @@ module memport_tb;
       #(CAPTURE_HALF) clk = 1'b1;
       #(CAPTURE_HALF) clk = 1'b0;
       cycles++;
+      if (strobe_in_capture) begin
+        void'(strobe(0));
+      end
     end
     #(CAPTURE_HALF) scan_en = 1'b1;
     #(SHIFT_HALF);
@@ -578,6 +590,7 @@ module memport_tb;
       $fatal(1, "memport: no chain definition given (+chains=FILE)");
     end
     read_chains(path);
+    strobe_in_capture = $test$plusargs("strobe_in_capture");
     longest = 0;
     foreach (lengths[i]) begin
       longest = (lengths[i] > longest) ? lengths[i] : longest;
