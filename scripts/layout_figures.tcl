@@ -99,10 +99,13 @@ proc passed_to {term} {
     return [$output getNet]
 }
 
+# The nets passed on the way, each with the pin by which the link left it,
+# come last, so that their scan branches are counted too.
 proc scan_load {net} {
     global scan_flops lockup_latch
     set pending [list $net]
     set seen {}
+    set came_by {}
     while {[llength $pending]} {
         set net     [lindex $pending 0]
         set pending [lrange $pending 1 end]
@@ -114,17 +117,27 @@ proc scan_load {net} {
             set inst   [$term getInst]
             set master [[$inst getMaster] getName]
             set pin    [[$term getMTerm] getName]
+            set kind   ""
             if {[string match $scan_flops $master] && $pin eq "SCD"} {
-                return [list flop $inst $term $net]
+                set kind flop
+            } elseif {$master eq $lockup_latch && $pin eq "D"} {
+                set kind latch
+            } elseif {[string match *scan_tail* [$inst getName]] && $pin eq "A"} {
+                set kind tail
             }
-            if {$master eq $lockup_latch && $pin eq "D"} {
-                return [list latch $inst $term $net]
-            }
-            if {[string match *scan_tail* [$inst getName]] && $pin eq "A"} {
-                return [list tail $inst $term $net]
+            if {$kind ne ""} {
+                set passed {}
+                set at [$net getName]
+                while {[dict exists $came_by $at]} {
+                    lassign [dict get $came_by $at] before by
+                    lappend passed [list $before $by]
+                    set at [$before getName]
+                }
+                return [list $kind $inst $term $net $passed]
             }
             set next [passed_to $term]
-            if {$next ne ""} {
+            if {$next ne "" && $next ne "NULL" && ![dict exists $came_by [$next getName]]} {
+                dict set came_by [$next getName] [list $net $term]
                 lappend pending $next
             }
         }
@@ -151,8 +164,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         if {$found eq ""} {
             break
         }
-        lassign $found kind inst term scan_net
-        lappend chain_nets [list $scan_net $term]
+        lassign $found kind inst term scan_net passed
+        lappend chain_nets [list $scan_net $term] {*}$passed
         if {$kind eq "tail"} {
             set ended [$inst getName]
             break
@@ -178,9 +191,10 @@ figure scan_chain_spread [expr {$longest - $shortest}] [expr {$longest - $shorte
 # Scan wirelength
 # ----------------------------------------------------------------------------
 # A routed net counts its wire, an unrouted one its half perimeter. A chain
-# net that serves only scan counts whole. A flop output that also feeds
-# logic counts only its scan branch, taken as the distance from the scan pin
-# to the nearest other pin of the net. The scan enable counts whole, through
+# net that serves only scan counts whole, once. A net that also feeds logic,
+# directly or through buffers, counts only its scan branch, taken as the
+# distance from the scan pin, or from the buffer that leads to it, to the
+# nearest other pin of the net. The scan enable counts whole, through
 # its buffer tree.
 proc pin_points {net} {
     set points {}
@@ -225,8 +239,13 @@ proc net_length {net} {
     return [half_perimeter $net]
 }
 
-proc scan_only {net} {
+# A buffer or inverter on a chain net serves only scan when all that it
+# drives does, so a repair buffer in front of logic makes the net functional.
+proc scan_only {net {depth 0}} {
     global scan_flops lockup_latch
+    if {$depth > 20} {
+        return 0
+    }
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} {
             continue
@@ -234,10 +253,13 @@ proc scan_only {net} {
         set inst   [$term getInst]
         set master [[$inst getMaster] getName]
         set pin    [[$term getMTerm] getName]
-        if {!([string match $scan_flops $master] && $pin eq "SCD")
-            && !($master eq $lockup_latch && $pin eq "D")
-            && !([string match *scan_tail* [$inst getName]] && $pin eq "A")
-            && [passed_to $term] eq ""} {
+        if {([string match $scan_flops $master] && $pin eq "SCD")
+            || ($master eq $lockup_latch && $pin eq "D")
+            || ([string match *scan_tail* [$inst getName]] && $pin eq "A")} {
+            continue
+        }
+        set next [passed_to $term]
+        if {$next eq "" || $next eq "NULL" || ![scan_only $next [expr {$depth + 1}]]} {
             return 0
         }
     }
@@ -312,9 +334,14 @@ foreach net [$block getNets] {
 }
 
 set chain_length 0
+set counted {}
 foreach entry $chain_nets {
     lassign $entry net term
     if {[scan_only $net]} {
+        if {[dict exists $counted [$net getName]]} {
+            continue
+        }
+        dict set counted [$net getName] 1
         set chain_length [expr {$chain_length + [net_length $net]}]
     } else {
         set chain_length [expr {$chain_length + [branch_length $net $term]}]
