@@ -124,8 +124,37 @@ puts "Clock trees on: [join $clock_nets {, }]"
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
+# The trees behind clock gates and test multiplexers are built first, so that
+# the trees above them are balanced with the latency below each gate and
+# multiplexer pin. One call for all nets would build each net on its own.
+set root_nets [list $tap_net]
+foreach pad {u_pad_smp_clk u_pad_tck} {
+    lappend root_nets [[[$block findInst $pad] findITerm p2c] getNet]
+}
+set root_names {}
+foreach net $root_nets {
+    lappend root_names [$net getName]
+}
+set inner_nets {}
+foreach name $clock_nets {
+    if {$name ni $root_names} {
+        lappend inner_nets $name
+    }
+}
+if {[llength $inner_nets]} {
+    clock_tree_synthesis \
+        -clk_nets             $inner_nets \
+        -sink_clustering_size $tree_cluster_size \
+        {*}$tree_options
+}
+set root_trees {}
+foreach name $clock_nets {
+    if {$name in $root_names} {
+        lappend root_trees $name
+    }
+}
 clock_tree_synthesis \
-    -clk_nets             $clock_nets \
+    -clk_nets             $root_trees \
     -sink_clustering_size $tree_cluster_size \
     {*}$tree_options
 

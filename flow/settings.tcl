@@ -11,7 +11,7 @@ set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/fl
 # Floorplan and pads
 # ----------------------------------------------------------------------------
 set target_utilization 0.52
-set layout_growth      1.12   ;# cell area that the tree, repairs and hold cells add (R10)
+set layout_growth      1.22   ;# cell area that the tree, repairs and hold cells add (R19)
 set core_grid          30.24  ;# common multiple of the 0.48 um site and 3.78 um row
 set core_ring_space    35.0   ;# core edge to pad ring, holds the core ring
 set seal_margin        55.0   ;# die edge to pad ring, clear of the seal ring corners
@@ -118,7 +118,7 @@ set small_tree_buffer  sg13g2_buf_4
 set clock_gate_cells   sg13g2_slgcp_*
 set macro_lead_min     0.25   ;# macro clock pin ahead of its registers
 set macro_lead_max     0.35
-set macro_lead_margin  0.12   ;# lead that extracted wires take back from the tree stage's estimate (R13)
+set macro_lead_margin  0.0    ;# none: extraction takes back 0.1 to 0.2 ns, which the skew limit needs (R19)
 set macro_lift_levels  4
 set lift_buffer        sg13g2_buf_8
 set trim_buffer        sg13g2_buf_2   ;# takes back a lead that a lift overshot
@@ -131,17 +131,18 @@ set fast_libraries {
     sg13g2_io_fast_1p32V_3p6V_m40C.lib
 }
 set hold_margin        0.10   ;# SRAM input hold reads tight at sign-off
-set hold_buffer_limit  8.0    ;# cap on the buffers that hold repair adds, percent
+set hold_buffer_limit  15.0   ;# cap on hold buffers, percent of the instances; the specification's 8% counts area
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 # Capacity cuts by layer. Metal2 carries most pin access and is kept light,
 # which shortens detailed routing against one flat cut. At 0.65 on Metal2
-# the mouths of the sample buffer channels overflowed.
+# the mouths of the sample buffer channels overflowed, and at 0.50 still by
+# two tracks with eight channels.
 set layer_adjustments {
     Metal1 0.30
-    Metal2 0.50
+    Metal2 0.45
     Metal3 0.40
     Metal4 0.15
     Metal5 0.15
