@@ -49,14 +49,23 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # Supply feed points
 # ----------------------------------------------------------------------------
 # Points on the core ring in front of the six VDD and six VSS core pads, and
-# on the rails of the I/O supply pads, for the 2,630.88 um die with the pad
-# ring 55 um in (R17). `make power-sources` prints them anew for the
-# floorplan in the build.
+# on the rails of the I/O supply pads, for the 2,751.84 um die with the pad
+# ring 55 um in. `make power-sources` prints them anew for the floorplan in
+# the build.
 [power]
-sources.VDD = [["TopMetal1", 2382.72, 1027.00], ["TopMetal2", 623.00, 2382.72], ["TopMetal2", 1659.00, 2382.72], ["TopMetal2", 467.00, 248.16], ["TopMetal2", 1701.00, 248.16], ["TopMetal1", 248.16, 1084.00]]
-sources.VSS = [["TopMetal1", 2367.72, 1604.00], ["TopMetal2", 1141.00, 2367.72], ["TopMetal2", 1918.00, 2367.72], ["TopMetal2", 1238.00, 263.16], ["TopMetal2", 2164.00, 263.16], ["TopMetal1", 263.16, 1547.00]]
-sources.IOVDD = [["TopMetal2", 2468.75, 307.00], ["TopMetal2", 364.00, 2468.75], ["TopMetal2", 312.00, 161.25], ["TopMetal2", 161.25, 312.00]]
-sources.IOVSS = [["TopMetal2", 2527.75, 2324.00], ["TopMetal2", 2176.00, 2527.75], ["TopMetal2", 2319.00, 102.25], ["TopMetal2", 102.25, 2319.00]]
+sources.VDD = [["TopMetal1", 2503.68, 1072.00], ["TopMetal2", 646.00, 2503.68], ["TopMetal2", 1742.00, 2503.68], ["TopMetal2", 479.00, 248.16], ["TopMetal2", 1783.00, 248.16], ["TopMetal1", 248.16, 1131.00]]
+sources.VSS = [["TopMetal1", 2488.68, 1680.00], ["TopMetal2", 1194.00, 2488.68], ["TopMetal2", 2016.00, 2488.68], ["TopMetal2", 1294.00, 263.16], ["TopMetal2", 2272.00, 263.16], ["TopMetal1", 263.16, 1620.00]]
+sources.IOVDD = [["TopMetal2", 2589.75, 311.00], ["TopMetal2", 372.00, 2589.75], ["TopMetal2", 316.00, 161.25], ["TopMetal2", 161.25, 316.00]]
+sources.IOVSS = [["TopMetal2", 2648.75, 2441.00], ["TopMetal2", 2290.00, 2648.75], ["TopMetal2", 2435.00, 102.25], ["TopMetal2", 102.25, 2435.00]]
+
+# ----------------------------------------------------------------------------
+# Outline at RTL freeze
+# ----------------------------------------------------------------------------
+# 52% utilization on a square die gives a core of 2,207.52 um and a die of
+# 2,751.84 um (design specification, Outline).
+[[goal]]
+figure = "die_area_um2"
+max    = 7572624
 
 # ----------------------------------------------------------------------------
 # Modes
