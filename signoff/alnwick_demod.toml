@@ -49,23 +49,23 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # Supply feed points
 # ----------------------------------------------------------------------------
 # Points on the core ring in front of the six VDD and six VSS core pads, and
-# on the rails of the I/O supply pads, for the 2,751.84 um die with the pad
+# on the rails of the I/O supply pads, for the 2,782.08 um die with the pad
 # ring 55 um in. `make power-sources` prints them anew for the floorplan in
 # the build.
 [power]
-sources.VDD = [["TopMetal1", 2503.68, 1072.00], ["TopMetal2", 646.00, 2503.68], ["TopMetal2", 1742.00, 2503.68], ["TopMetal2", 479.00, 248.16], ["TopMetal2", 1783.00, 248.16], ["TopMetal1", 248.16, 1131.00]]
-sources.VSS = [["TopMetal1", 2488.68, 1680.00], ["TopMetal2", 1194.00, 2488.68], ["TopMetal2", 2016.00, 2488.68], ["TopMetal2", 1294.00, 263.16], ["TopMetal2", 2272.00, 263.16], ["TopMetal1", 263.16, 1620.00]]
-sources.IOVDD = [["TopMetal2", 2589.75, 311.00], ["TopMetal2", 372.00, 2589.75], ["TopMetal2", 316.00, 161.25], ["TopMetal2", 161.25, 316.00]]
-sources.IOVSS = [["TopMetal2", 2648.75, 2441.00], ["TopMetal2", 2290.00, 2648.75], ["TopMetal2", 2435.00, 102.25], ["TopMetal2", 102.25, 2435.00]]
+sources.VDD = [["TopMetal1", 2533.92, 1083.00], ["TopMetal2", 652.00, 2533.92], ["TopMetal2", 1763.00, 2533.92], ["TopMetal2", 483.00, 248.16], ["TopMetal2", 1804.00, 248.16], ["TopMetal1", 248.16, 1143.00]]
+sources.VSS = [["TopMetal1", 2518.92, 1699.00], ["TopMetal2", 1207.00, 2518.92], ["TopMetal2", 2040.00, 2518.92], ["TopMetal2", 1308.00, 263.16], ["TopMetal2", 2299.00, 263.16], ["TopMetal1", 263.16, 1639.00]]
+sources.IOVDD = [["TopMetal2", 2620.75, 312.00], ["TopMetal2", 374.00, 2620.75], ["TopMetal2", 318.00, 161.25], ["TopMetal2", 161.25, 318.00]]
+sources.IOVSS = [["TopMetal2", 2679.75, 2470.00], ["TopMetal2", 2318.00, 2679.75], ["TopMetal2", 2465.00, 102.25], ["TopMetal2", 102.25, 2465.00]]
 
 # ----------------------------------------------------------------------------
 # Outline at RTL freeze
 # ----------------------------------------------------------------------------
-# 52% utilization on a square die gives a core of 2,207.52 um and a die of
-# 2,751.84 um (design specification, Outline).
+# 52% utilization on a square die gives a core of 2,237.76 um and a die of
+# 2,782.08 um (design specification, Outline).
 [[goal]]
 figure = "die_area_um2"
-max    = 7572624
+max    = 7739970
 
 # ----------------------------------------------------------------------------
 # Modes
