@@ -984,6 +984,69 @@ module alnwick_demod_tb;
       error($sformatf("%0d of 8 readbacks queued while clk was stopped arrived, with the record FIFO empty", received));
     reg_check(RECORDS_DROPPED, 0);
     reg_check(LINK_ERRORS, 0);
+    fill_record_fifo();
+  endtask
+
+  // host_ready is raised until exactly count more bytes have been taken
+  task automatic host_take(int count);
+    int target;
+    target = u_host.bytes_received + count;
+    u_host.ready_hold_low = 0;
+    while (u_host.bytes_received < target) @(posedge host_clk);
+    u_host.ready_hold_low = 1;
+    if (u_host.bytes_received != target)
+      error($sformatf("bench: host took %0d bytes, not %0d", u_host.bytes_received - target + count, count));
+  endtask
+
+  // The record FIFO is filled to its 64th byte behind a stalled host, 32
+  // times, with its head two entries further on each time. Every entry then
+  // holds unread data while the writes pass the four entries below it. The
+  // first readback's type byte is taken from the host port, which leaves 4
+  // bytes in the FIFO, and ten more readbacks fill it. Readbacks 0 and 10 put
+  // their data into the same byte positions, so all their data bytes differ.
+  task automatic fill_record_fifo();
+    bit [31:0] pattern[6];
+    bit [7:0] address;
+    int first_ticket;
+
+    for (int channel = 0; channel < 6; channel++) begin
+      pattern[channel] = 32'h000A_5A5A + 32'h0001_1111 * channel;
+      reg_write(8'(FREQ_CORR + channel), pattern[channel]);
+    end
+    u_link.wait_sent();
+    #2000;
+
+    for (int fill = 0; fill < 32; fill++) begin
+      u_host.ready_hold_low = 1;
+      first_ticket = u_host.reads_issued;
+      void'(u_host.expect_read(ID, 1, ID_VALUE, 32'hFFFF_FFFF));
+      u_link.read_frame(ID);
+      u_link.wait_sent();
+      #1000;
+      host_take(1);
+      for (int i = 0; i < 10; i++) begin
+        address = 8'(FREQ_CORR + i % 6);
+        void'(u_host.expect_read(address, 1, pattern[i % 6], 32'hFFFF_FFFF));
+        u_link.read_frame(address);
+      end
+
+      // one readback more finds the FIFO full
+      if (fill == 31) begin
+        void'(u_host.expect_read(ID, 1, ID_VALUE, 32'hFFFF_FFFF));
+        u_link.read_frame(ID);
+      end
+      u_link.wait_sent();
+      #1000;
+      u_host.ready_hold_low = 0;
+      wait_ticket(first_ticket + 10);
+    end
+
+    #2000;
+    if (u_host.reads_matched != u_host.reads_issued - 1)
+      error("a readback arrived that the full record FIFO should have dropped");
+    u_host.flush();
+    reg_check(RECORDS_DROPPED, 1);
+    note("record FIFO filled to 64 bytes 32 times");
   endtask
 
   // --------------------------------------------------------------------------
