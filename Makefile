@@ -228,3 +228,4 @@ include scripts/checks.mk
 include scripts/pictures.mk
 include scripts/figures.mk
 include scripts/memport.mk
+include scripts/proofs.mk
