@@ -14,11 +14,11 @@ source flow/corners.tcl
 set block [ord::get_db_block]
 set rules $platform/rcx_patterns.rules
 
-proc violations {delay} {
+proc violations {delay bound} {
     set count 0
     foreach scene [sta::scenes] {
         incr count [llength [find_timing_paths -scenes [$scene name] -path_delay $delay \
-            -group_path_count 100000 -endpoint_path_count 1 -slack_max -0.0005]]
+            -group_path_count 100000 -endpoint_path_count 1 -slack_max $bound]]
     }
     return $count
 }
@@ -26,9 +26,11 @@ proc violations {delay} {
 # The chip's ports sit on the pads' bond pins with no wire between, which the
 # extractor can count as open.
 extract_parasitics -ext_model_file $rules {*}$extract_options
-set setup_misses [violations max]
-set hold_misses  [violations min]
-puts "ECO: $setup_misses setup and $hold_misses hold violations on extracted wires"
+# Hold is mended up to a small margin, since sign-off's extraction has read
+# hold up to 0.02 ns worse than this one.
+set setup_misses [violations max -0.0005]
+set hold_misses  [violations min $eco_hold_margin]
+puts "ECO: $setup_misses setup violations and $hold_misses hold slacks under $eco_hold_margin ns on extracted wires"
 file mkdir $flow_dir/eco
 
 # ----------------------------------------------------------------------------
@@ -51,7 +53,7 @@ if {$setup_misses || $hold_misses} {
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
     }
     if {$hold_misses} {
-        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
+        repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_limit
     }
     detailed_placement
 

@@ -138,11 +138,11 @@ set hold_buffer_limit  15.0   ;# cap on hold buffers, percent of the instances; 
 # ----------------------------------------------------------------------------
 # Capacity cuts by layer. Metal2 carries most pin access and is kept light,
 # which shortens detailed routing against one flat cut. At 0.65 on Metal2
-# the mouths of the sample buffer channels overflowed, and at 0.50 still by
-# two tracks with eight channels.
+# the mouths of the sample buffer channels overflowed, and with eight
+# channels still by one to five tracks at 0.50 and 0.45.
 set layer_adjustments {
     Metal1 0.30
-    Metal2 0.45
+    Metal2 0.40
     Metal3 0.40
     Metal4 0.15
     Metal5 0.15
@@ -151,6 +151,11 @@ set antenna_diode      sg13g2_antennanp
 set antenna_margin     30
 set route_time_limit   3000   ;# seconds of detailed routing at most
 set route_seed         0
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+set eco_hold_margin    0.03   ;# sign-off read hold 0.022 ns worse than the ECO stage (R17)
 
 # ----------------------------------------------------------------------------
 # Fill and final views
