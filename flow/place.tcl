@@ -34,10 +34,32 @@ foreach inst [$block getInsts] {
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
-# Each read register is then moved next to its pin in the channel, on one of
-# three rows so that neighbours do not pile up, and legalized with the rest
-# after the stitch.
-set row_height 3.78
+# Each read register is then moved next to its pin in the channel, onto one
+# of the three rows nearest the macro's pin edge in turn, so that neighbours
+# do not pile up, and on the row's sites, so that the stitch can hold them in
+# place while it legalizes the cells around them.
+set rows {}
+foreach row [$block getRows] {
+    lappend rows [$row getBBox]
+}
+proc rows_beside {macro} {
+    global rows
+    set box    [$macro getBBox]
+    set found  {}
+    foreach row $rows {
+        if {[$row xMin] > [$box xMin] || [$row xMax] < [$box xMax]} {
+            continue
+        }
+        if {[$macro getOrient] eq "MX" && [$row yMin] >= [$box yMax]} {
+            lappend found [list [expr {[$row yMin] - [$box yMax]}] [$row yMin] [$row xMin]]
+        } elseif {[$macro getOrient] ne "MX" && [$row yMax] <= [$box yMin]} {
+            lappend found [list [expr {[$box yMin] - [$row yMax]}] [$row yMin] [$row xMin]]
+        }
+    }
+    lrange [lsort -integer -index 0 $found] 0 2
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set placed 0
 foreach term $read_pins {
     set register ""
@@ -50,17 +72,18 @@ foreach term $read_pins {
         continue
     }
     set macro [$term getInst]
-    set box   [$macro getBBox]
+    if {![info exists beside([$macro getName])]} {
+        set beside([$macro getName]) [rows_beside $macro]
+    }
+    set choices $beside([$macro getName])
+    if {[llength $choices] < 3} {
+        error "place: fewer than three rows in front of [$macro getName]"
+    }
+    lassign [lindex $choices [expr {$placed % 3}]] - y row_x
     lassign [$term getAvgXY] found pin_x pin_y
     set width [[$register getMaster] getWidth]
-    set row   [expr {$placed % 3 + 1}]
-    set step  [expr {round(($row_clearance + $row * $row_height) * $dbu)}]
-    if {[$macro getOrient] eq "MX"} {
-        set y [expr {[$box yMax] + $step}]
-    } else {
-        set y [expr {[$box yMin] - $step - round($row_height * $dbu)}]
-    }
-    $register setLocation [expr {$pin_x - $width / 2}] $y
+    set x [expr {$row_x + round(double($pin_x - $width / 2 - $row_x) / $site_width) * $site_width}]
+    $register setLocation $x $y
     incr placed
 }
 puts "Read registers: $placed moved to their macro pins"

@@ -31,6 +31,23 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The read registers stand on legal sites at their macro pins, and are held
+# there while the cells around them are legalized.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach term [$inst getITerms] {
+        if {[string match A_DOUT* [[$term getMTerm] getName]] && [$term getNet] ne "NULL"} {
+            foreach load [[$term getNet] getITerms] {
+                if {[[$load getMTerm] getName] eq "D"} {
+                    [$load getInst] setPlacementStatus FIRM
+                }
+            }
+        }
+    }
+}
+
 # Legalize first, so that the links are priced on the final places.
 detailed_placement
 
