@@ -45,20 +45,10 @@ proc placed_state {} {
     return $state
 }
 
-if {$setup_misses || $hold_misses} {
-    set before [placed_state]
-
-    global_route -start_incremental
-    if {$setup_misses} {
-        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-    }
-    if {$hold_misses} {
-        repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_limit
-    }
-    detailed_placement
-
-    # Wires of every net on a cell that is new, resized or moved go, and the
-    # router draws them again.
+# Wires of every net on a cell that is new, resized or moved go, and the
+# router draws them again.
+proc drop_changed_wires {before} {
+    set block   [ord::get_db_block]
     set after   [placed_state]
     set touched {}
     foreach inst [$block getInsts] {
@@ -78,18 +68,54 @@ if {$setup_misses || $hold_misses} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -end_incremental
-    puts "ECO: [dict size $touched] nets routed again"
+    return [dict size $touched]
+}
 
-    if {[dict size $touched]} {
-        detailed_route \
-            -output_drc           $flow_dir/eco/violations.rpt \
-            -bottom_routing_layer Metal1 \
-            -top_routing_layer    Metal5 \
-            -or_seed              $route_seed \
-            {*}$route_options
+proc route_again {} {
+    global flow_dir route_seed route_options
+    detailed_route \
+        -output_drc           $flow_dir/eco/violations.rpt \
+        -bottom_routing_layer Metal1 \
+        -top_routing_layer    Metal5 \
+        -or_seed              $route_seed \
+        {*}$route_options
+}
+
+if {$setup_misses || $hold_misses} {
+    set before [placed_state]
+
+    global_route -start_incremental
+    if {$setup_misses} {
+        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+    }
+    if {$hold_misses} {
+        repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_limit
+    }
+    detailed_placement
+    set touched [drop_changed_wires $before]
+    global_route -end_incremental
+    puts "ECO: $touched nets routed again"
+
+    if {$touched} {
+        route_again
+
+        # A net routed again can break an antenna rule, as a hold buffer's
+        # input did in R23. It gets a diode, and the router draws the nets
+        # that the repair changed.
+        if {[check_antennas] > 0} {
+            set before [placed_state]
+            global_route -start_incremental
+            repair_antennas $antenna_diode -ratio_margin $antenna_margin -diode_only
+            detailed_placement
+            global_connect
+            set touched [drop_changed_wires $before]
+            global_route -end_incremental
+            puts "ECO: $touched nets routed again for antenna diodes"
+            route_again
+        }
     }
 }
+check_antennas -report_file $flow_dir/eco/antennas.txt
 
 # ----------------------------------------------------------------------------
 # Save

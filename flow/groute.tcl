@@ -34,6 +34,11 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_l
 detailed_placement
 global_route -end_incremental
 
+# The incremental update routes the repaired nets over the others' routes and
+# left one track of overflow at a channel mouth (R24). A full route of the
+# repaired netlist runs the congestion rounds over every net again.
+global_route -congestion_report_file $flow_dir/groute/congestion.rpt
+
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------

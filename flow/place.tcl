@@ -38,22 +38,18 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 # of the three rows nearest the macro's pin edge in turn, so that neighbours
 # do not pile up, and on the row's sites, so that the stitch can hold them in
 # place while it legalizes the cells around them.
-set rows {}
-foreach row [$block getRows] {
-    lappend rows [$row getBBox]
-}
 proc rows_beside {macro} {
-    global rows
-    set box    [$macro getBBox]
-    set found  {}
-    foreach row $rows {
-        if {[$row xMin] > [$box xMin] || [$row xMax] < [$box xMax]} {
+    set box   [$macro getBBox]
+    set found {}
+    foreach row [[ord::get_db_block] getRows] {
+        set span [$row getBBox]
+        if {[$span xMin] > [$box xMin] || [$span xMax] < [$box xMax]} {
             continue
         }
-        if {[$macro getOrient] eq "MX" && [$row yMin] >= [$box yMax]} {
-            lappend found [list [expr {[$row yMin] - [$box yMax]}] [$row yMin] [$row xMin]]
-        } elseif {[$macro getOrient] ne "MX" && [$row yMax] <= [$box yMin]} {
-            lappend found [list [expr {[$box yMin] - [$row yMax]}] [$row yMin] [$row xMin]]
+        if {[$macro getOrient] eq "MX" && [$span yMin] >= [$box yMax]} {
+            lappend found [list [expr {[$span yMin] - [$box yMax]}] [$span yMin] [$span xMin] [$row getOrient]]
+        } elseif {[$macro getOrient] ne "MX" && [$span yMax] <= [$box yMin]} {
+            lappend found [list [expr {[$box yMin] - [$span yMax]}] [$span yMin] [$span xMin] [$row getOrient]]
         }
     }
     lrange [lsort -integer -index 0 $found] 0 2
@@ -79,10 +75,11 @@ foreach term $read_pins {
     if {[llength $choices] < 3} {
         error "place: fewer than three rows in front of [$macro getName]"
     }
-    lassign [lindex $choices [expr {$placed % 3}]] - y row_x
+    lassign [lindex $choices [expr {$placed % 3}]] - y row_x orient
     lassign [$term getAvgXY] found pin_x pin_y
     set width [[$register getMaster] getWidth]
     set x [expr {$row_x + round(double($pin_x - $width / 2 - $row_x) / $site_width) * $site_width}]
+    $register setOrient $orient
     $register setLocation $x $y
     incr placed
 }
