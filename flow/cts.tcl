@@ -505,6 +505,39 @@ foreach macro $placed_macros {
 close $lead_report
 
 # ----------------------------------------------------------------------------
+# Late gated banks
+# ----------------------------------------------------------------------------
+# The tree builder balances a gate's pin with the latency of the tree behind
+# it, but a bank can still end well after the other registers: the
+# record writer's output shifter ran 0.23 ns late in R24, which went
+# straight into the skew. The clock pin of such a gate is lifted up the tree
+# like a macro's, until its bank is within the limit of the core mean.
+set core_mean [mean_arrival [every_nth [sinks_below $tap_net] 25] func_slow]
+set gate_report [open $flow_dir/cts/gated_banks.txt w]
+puts $gate_report [format "%-56s %8s %8s %6s" gate late_ns before lifts]
+foreach gate [$block getInsts] {
+    if {![is_clock_gate $gate]} {
+        continue
+    }
+    set bank [every_nth [sinks_below [output_net $gate]] 4]
+    set late [mean_arrival $bank func_slow]
+    if {$late eq ""} {
+        continue
+    }
+    set late   [expr {$late - $core_mean}]
+    set before $late
+    set lifts  0
+    while {$late > $gate_late_limit && $lifts < 3 && [lift [list [$gate findITerm CLK]]]} {
+        set late [expr {[mean_arrival $bank func_slow] - $core_mean}]
+        incr lifts
+    }
+    if {$lifts || $before > $gate_late_limit} {
+        puts $gate_report [format "%-56s %8.3f %8.3f %6d" [$gate getName] $late $before $lifts]
+    }
+}
+close $gate_report
+
+# ----------------------------------------------------------------------------
 # Legalize and report
 # ----------------------------------------------------------------------------
 detailed_placement

@@ -116,8 +116,9 @@ set fanout_limit       8      ;# Liberty fanout limit of the kit, clocks too
 set tree_cluster_size  6      ;# leaves room on each net for lifted macro pins
 set small_tree_buffer  sg13g2_buf_4
 set clock_gate_cells   sg13g2_slgcp_*
-set macro_lead_min     0.25   ;# macro clock pin ahead of its registers
-set macro_lead_max     0.35
+set gate_late_limit    0.10   ;# a gated bank's mean arrival past the core mean that lifts its gate
+set macro_lead_min     0.15   ;# macro clock pin ahead of its registers, on the tree stage's estimate
+set macro_lead_max     0.25
 set macro_lead_margin  0.0    ;# none: extraction takes back 0.1 to 0.2 ns, which the skew limit needs (R19)
 set macro_lift_levels  4
 set lift_buffer        sg13g2_buf_8
