@@ -71,7 +71,7 @@ module dec_record_writer
   // ---------------------------------------------------------------------------
   logic [87:0] decoder_record;
   logic [3:0]  decoder_length;
-  logic [47:0] readback_queue [READBACK_DEPTH];
+  logic [READBACK_DEPTH-1:0][47:0] readback_queue;
   logic [2:0]  readback_slot;
 
   assign readback_slot = 3'(readback_count - {3'd0, load_readback});

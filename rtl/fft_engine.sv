@@ -99,8 +99,8 @@ module fft_engine
 
   logic [1:0]   ram_men;
   logic [1:0]   ram_wen;
-  logic [8:0]   ram_addr [2];
-  logic [63:0]  ram_din  [2];
+  logic [1:0][8:0]  ram_addr;
+  logic [1:0][63:0] ram_din;
   logic [63:0]  ram_dout [2];
 
   logic [1:0]   collar_en;

@@ -28,9 +28,9 @@ module fft_maxima (
   logic [2:0]  stage_valid;
   logic [2:0]  stage_first;
   logic [2:0]  stage_final;
-  logic [8:0]  bin_even [2];
-  logic [9:0]  bin_odd  [2];
-  logic [8:0]  gray     [2];
+  logic [1:0][8:0] bin_even;
+  logic [1:0][9:0] bin_odd;
+  logic [1:0][8:0] gray;
   logic [9:0]  odd_side;
 
   logic [15:0] abs_even_re;

@@ -18,7 +18,7 @@ module host_fifo
   output logic [7:0] head_byte
 );
 
-  logic [7:0] bytes [64];
+  logic [63:0][7:0] bytes;
   logic [6:0] write_count;
   logic [6:0] write_next;
   logic       accept;

@@ -191,6 +191,15 @@ module memport_tb;
     load[at / MAX_LENGTH][at % MAX_LENGTH] = value;
   endfunction
 
+  // A field of a packed register array, whose flops are numbered across the
+  // whole array
+  function automatic void put_field(input string base, input int offset, input int width,
+                                    input logic [63:0] value);
+    for (int i = 0; i < width; i++) begin
+      put($sformatf("%s[%0d]", base, offset + i), value[i]);
+    end
+  endfunction
+
   function automatic void put_bus(input string base, input int width, input logic [63:0] value);
     for (int i = 0; i < width; i++) begin
       put($sformatf("%s[%0d]", base, i), value[i]);
@@ -327,8 +336,8 @@ module memport_tb;
     port   = macro_index[m];
     put($sformatf("%sram_men[%0d]", engine, port), operation != IDLE);
     put($sformatf("%sram_wen[%0d]", engine, port), operation == WRITE);
-    put_bus($sformatf("%sram_addr[%0d]", engine, port), 9, 64'(address));
-    put_bus($sformatf("%sram_din[%0d]", engine, port), 64, data);
+    put_field({engine, "ram_addr"}, 9 * port, 9, 64'(address));
+    put_field({engine, "ram_din"}, 64 * port, 64, data);
 
     if (operation == WRITE) begin
       model_write(m, address, data);
