@@ -15,15 +15,14 @@ with a core clock of 115 MHz and a ring of 52 pads. Scan, memory BIST and an
 IEEE 1149.1 TAP are built in.
 
 The sizing parameter ``CHANNELS`` is 8, which gives twelve SRAM macros. The
-layout figures in this document come from run R17, the last complete layout,
-which was built with six channels and ten macros. They are collected in the
-layout figures table (section on figures and open items) and marked
-"R17, six channels". The floorplan of that run is shown below.
+layout figures in this document come from run R27, the layout of the frozen
+RTL, and are collected in the layout figures table (section on figures and
+open items). The floorplan of that run is shown below.
 
 .. figure:: floorplan.png
    :width: 800px
 
-   Floorplan of run R17, six channels, drawn by ``make floorplan-picture``.
+   Floorplan of run R27, drawn by ``make floorplan-picture``.
    It shows the pad ring with its supply pads, the SRAM macros, the standard
    cells and the core clock trunk from the clk pad to the tap at the centre of
    the core.
@@ -193,10 +192,9 @@ heavier of the functional power at full load and the BIST power. The
 sign-off measures the drop at the functional power, against 2% / 1.25 = 1.6%,
 and the project's BIST IR check measures it at 1.25 times the BIST power,
 against 2%. BIST draws more than the functional workload, although it runs
-the macros in three groups of four, so the BIST power is the heavier load of
-the two. The power and drop figures are given in the layout figures table.
-R17 has no clock gates, so the figures of the eight-channel layout with clock
-gating will differ.
+the macros in three groups of four, and the functional units' clock gates
+keep the functional power low, so the BIST power is the heavier load of the
+two. The power and drop figures are given in the layout figures table.
 
 Test
 ====
@@ -226,7 +224,8 @@ Scan
 Eight chains run from smp_data[i] to host_data[i], within one flop of each
 other in length. A lockup latch stands wherever a chain changes clock tree,
 and every chain ends on a flop of the host tree next to its scan-out pad. A
-load at 25 MHz takes 40 ns for each flop of the longest chain. The chain
+load at 25 MHz takes 40 ns for each flop of the longest chain, 41 us for
+1,024 flops. The chain
 lengths and the number of lockup latches are given in the layout figures
 table, and the hand-off views include the scan chain definition.
 
@@ -239,7 +238,12 @@ macro through its functional port in capture mode. The registers in front of
 the macro pins are scan flops. Both MEN pins of a macro are held low while
 scan_en is high, so shift never writes a macro, and the BIST port is held off
 in test mode. A read takes two capture cycles, one for the macro and one for
-its read register.
+its read register. The 40 patterns write D at address 0 and its complement
+at each address 2^k, with D = 0x55 and 0xAA in every byte, and read all back,
+for all twelve macros at once (``make memory-ports``). The tester strobes
+scan-out in shift cycles only and masks every output in the capture cycles.
+The scan enable reaches its last flop about 26 ns after the pin, so scan_en
+must change at least one shift period before the next clk edge.
 
 Memory BIST
 -----------

@@ -224,10 +224,11 @@ Registers
 Access
 ------
 
-This build has six channels (CHANNELS = 6). Registers are 32 bits wide at 8-bit addresses and are reached only through the
-sample link. Unused bits read 0 and ignore writes. A read of an unused address
-returns 0, and a write to it or to a read-only register has no effect. A write
-to a counter clears it whatever the data. Counters saturate at their maximum.
+This build has eight channels (CHANNELS = 8). Registers are 32 bits wide at
+8-bit addresses and are reached only through the sample link. Unused bits
+read 0 and ignore writes. A read of an unused address returns 0, and a write
+to it or to a read-only register has no effect. A write to a counter clears
+it whatever the data. Counters saturate at their maximum.
 A register write takes effect in the core clock cycle after its frame leaves
 the queue. A window already granted keeps the configuration that it started
 with.

@@ -21,8 +21,7 @@ the units and their timing, and derives the main sizes and margins.
 
 The sizing parameter is ``CHANNELS`` in ``demod_pkg`` (6 to 8). Each channel
 brings its own sample buffer, so the chip holds ``CHANNELS + 4`` SRAM macros.
-Trial synthesis set it to 6, so this build has six channels and ten macros
-(section on size).
+This build has eight channels and twelve macros (section on size).
 
 Size
 ----
@@ -63,11 +62,20 @@ channel costs about 650 cells, so the count moves little with it.
    6           44,364    7,487
    ==========  ========  ===========
 
-Six channels come nearest to the planned 33,000 and are built. The overrun
-against the plan comes from the transform engine's four-product butterfly and
-maxima, the dechirp's two CORDIC lanes, the window-start flops of det_track
-(about 2,300 cells) and the flop storage of the two FIFOs, not from the
-channel count.
+The channel count moves the cell count by about 650 cells a channel, 1.5% of
+the total, while each channel brings a 512x64 of its own. Fewer channels
+would cut the specified function and two of the twelve macros for 3% of the
+cells, so the design is built at eight channels, which come nearest the
+planned size of the part. The planned cell count is corrected to the measured
+one. The overrun against the plan comes from the transform engine's
+four-product butterfly and maxima, the dechirp's two CORDIC lanes, the
+window-start flops of det_track and the flop storage of the two FIFOs, not
+from the channel count. Nothing is padded or cut to reach a size.
+
+With the clock gates of the section on clock gating, synthesis at eight
+channels counts 41,815 cells, 8,245 of them registers and 144 clock gates,
+against 47,678 cells without gates: a gated bank needs no hold multiplexer in
+front of each flop.
 
 Clocks, resets and modes
 ========================
@@ -263,11 +271,8 @@ Units
 =====
 
 Data flows from west to east through the units in the next table. Each unit is
-RTL of its own, one module per file. SRAMs, clock multiplexers, reset
-multiplexers and synchronizers sit behind wrappers. The RTL instantiates no
-clock gate: a gate in front of the decoder's registers raced the registers
-feeding them in zero-delay simulation, so gating is left to synthesis, where
-it is not enabled yet.
+RTL of its own, one module per file. SRAMs, clock gates, clock multiplexers,
+reset multiplexers and synchronizers sit behind wrappers.
 
 .. table:: Units
 
@@ -286,6 +291,50 @@ it is not enabled yet.
    tap               tck       IEEE 1149.1 TAP
    mbist             clk       March C- sequencer, three groups; one collar per macro
    ================  ========  ====================================================================
+
+Clock gating
+------------
+
+Register banks that load under one enable run on a gated clock from
+``clock_gate``, a wrapper of the kit's sg13g2_slgcp_1. The cell latches the
+enable while clk is low and forms the gated clock as clk AND the latched
+enable, so in zero-delay simulation the gated edge falls in the same time
+step as the clk edge, ahead of every register update of that edge. The
+gate's test enable is scan_en: every gate is open in shift, and in capture a
+gated bank is clocked only when its functional enable is true, so capture
+exercises the enables.
+
+.. table:: Gated register banks
+
+   ==================  ===================================================  =======  ========
+   Unit                Banks                                                Gates    Flops
+   ==================  ===================================================  =======  ========
+   smp_buffer (x8)     write register                                       8        512
+   dechirp             window parameters, read words, chirp phase,          7        1,010
+                       CORDIC and mixer pipeline
+   fft_engine          butterfly pipeline, twiddle, macro input registers,  8        1,701
+                       results, maxima stages
+   det_track           window starts (one gate a context), grant outputs,   38       770
+                       threshold product, job registers, evaluate flags,
+                       context words
+   decoder             job fields, soft values, nibbles, Hamming scores,    6        226
+                       metrics
+   dec_record_writer   held record, readback queue entries, output shifter  10       576
+   demapper            select, difference and soft-value word               3        121
+   host_fifo           64 byte entries, one gate an entry                   64       512
+   total                                                                    144      5,428
+   ==================  ===================================================  =======  ========
+
+At the functional workload the sign-off command measured 51.7 mW for the
+eight-channel layout without gates (run R18) and 29.6 mW with them (R23):
+clock power fell from 13.0 to 8.7 mW and register power from 28.7 to
+11.0 mW, at the slow corner.
+
+Every macro's read data register, the BIST registers and the synchronizers
+stay ungated (DR-21). In a BIST run the functional units are idle, so a gated
+read register would hold stale data while the collar compares, and a scan
+read of a macro needs its read register to load in the second capture cycle
+whatever the functional enables do.
 
 Window flow
 -----------
@@ -381,9 +430,18 @@ wire under 150 um.
 
 The macros' input hold is 1.05 ns on A_DIN and 0.85 ns on A_ADDR at the slow
 corner, and 0.41 ns on A_DIN at the fast corner. Each macro's clock pin is
-therefore placed 0.3 to 0.5 ns ahead of its input registers on the tree,
-within the 0.6 ns skew limit, which also adds to the read path's slack. Delay
-cells mend the rest, counted against the 8% hold-buffer limit. A BIST group's
+therefore placed ahead of its input registers on the tree, which also adds to
+the read path's slack. The skew limit of 0.6 ns at the slow corner counts
+every sink of clk, macro clock pins included, and the earliest sink is a led
+macro, so the lead and the registers' spread add up. The review took a lead
+of 0.25 to 0.35 ns against a register spread under 0.2 ns (DR-23). The
+gated eight-channel layouts measured a register spread of 0.4 to 0.5 ns with
+the derates (runs R19 to R24), so the lead is held lower: the tree stage aims
+at 0.15 to 0.25 ns on its estimate, which extraction brings to about 0.05 to
+0.2 ns, and the skew stays under the limit. The lead is a means to ease the
+input hold, not a requirement of its own: delay cells mend the hold that it
+leaves, counted against the 8% hold-buffer limit. Even without lead the
+512x64 read path keeps about 1.5 ns for setup and wire. A BIST group's
 write and expected data come from two shared register bits, so the delay cells
 for them stand before the fan-out.
 
@@ -422,20 +480,31 @@ The core is square. Across it lie a west strip of 40 um, a 20 um halo, a
 784.48 um macro column, a 20 um halo, the centre column, a 20 um halo, the
 second macro column, a 20 um halo and an east strip of 40 um. The fixed parts
 add to 1,728.96 um, so the centre column is W − 1,728.96 um for a core width
-W, about 360 um at 2,090 um.
+W, about 480 um at 2,208 um.
 
-- West column: the six sample buffers stand as three facing pairs. The lower
-  macro of a pair is mirrored (MX), so both face a shared channel of about 60
-  um with their pins. The channel holds the pair's write registers and read
+- West column: the eight sample buffers stand as four facing pairs. The lower
+  macro of a pair is mirrored (MX), so both face a shared channel of 72 um
+  with their pins. The channel holds the pair's write registers and read
   registers and opens eastward into the centre column. The strip along the
-  west edge holds smp_rx next to its pads.
+  west edge holds smp_rx next to its pads. The height left over is shared
+  out evenly between the pairs and the core edges.
 - Centre column: dechirp next to the channel mouths, ctrl, det_track,
   demapper and decoder.
 - East column: the two transform buffers face each other around a band of
-  about 420 um that holds fft_engine at about 65% density. Above the upper
-  transform buffer, back to back with it, the 256x32 (MX) and the 64x64 (R0)
-  face one shared channel that holds their registers. host_tx sits in the
-  strip along the east edge.
+  510 um that holds fft_engine. Above the upper transform buffer, back to
+  back with it, the 256x32 (MX) and the 64x64 (R0) face one shared channel
+  that holds their registers. host_tx sits in the strip along the east edge.
+
+The bands and channels are sized from the measured cells of each unit
+(DR-22). The transform engine synthesized to 202,500 um² of cells at eight
+channels without gates (13,563 cells). With its 1,956 flops swapped to scan
+flops (+15 um² each) and 12% grown for the tree and repairs, it needs about
+260,000 um², which a band of 510 um across the 784.48 um column holds at 65%.
+The pin channels were widened from 60 to 72 um after an eight-channel trial
+overflowed horizontally at their mouths, where both macros' read and write
+buses of a pair turn into the centre column (run R18). The east column then
+holds the two transform buffers, the band, the two small macros and their
+channel in about 1,170 um of the core's height.
 
 Macros keep R0 or MX. No macro pin edge faces a core edge or another macro's
 back. The channels are kept for the logic that the pins serve by soft
@@ -446,30 +515,34 @@ tracks left between the power straps there.
 Outline
 -------
 
-With six channels the macros cover 1,300,800 um²: eight 512x64 at 150,102
-um², the 64x64 at 50,489 um² and the 256x32 at 49,489 um² (1,601,000 um² at
-eight channels). At 52% utilization the core area is (M + A) / 0.52 for a
-macro area M and a routed standard-cell area A. The floorplan takes A as the
-stitched cell area grown by 12%, which is what the clock tree, the repairs
-and the hold cells added in run R10 (824,786 um² stitched, 921,686 um²
-routed). The core side is rounded to 30.24 um, a common multiple of the
-0.48 um site and the 3.78 um row. The die adds 272.16 um on each side for
-the seal ring margin (55 um), the pad ring (180 um) and the core ring.
+At eight channels the macros cover 1,601,002 um²: ten 512x64 at 150,102 um²,
+the 64x64 at 50,489 um² and the 256x32 at 49,489 um². At 52% utilization the
+core area is (M + A) / 0.52 for a macro area M and a routed standard-cell
+area A. The floorplan takes A as the synthesized cell area, with the flops
+counted as scan flops, grown by 22%, which is what the clock tree, the
+repairs and the hold cells added in run R19 (839,256 um² to 1,025,011 um²).
+The core side is rounded to 30.24 um, a common multiple of the 0.48 um site
+and the 3.78 um row. The die adds 272.16 um on each side for the seal ring
+margin (55 um), the pad ring (180 um) and the core ring. The sign-off
+configuration bounds the die area by this outline, 7,739,970 um².
 
-The outline at RTL freeze is given in the next table, from run R17.
+The outline at RTL freeze is given in the next table, from run R27, the
+layout of the frozen RTL by the flow of commit 0187cba.
 
 .. table:: Outline at RTL freeze
 
    ============================== ====================================
    Figure                         Value
    ============================== ====================================
-   cells after synthesis          46,230 (7,897 registers)
-   stitched cell area             854,907 um²
-   routed cell area               949,748 um²
-   macro area                     1,300,797 um²
-   core                           2,086.56 um square
-   die                            2,630.88 um square
-   routed utilization             51.69%
+   cells after synthesis          41,815 (8,245 registers, 144 clock
+                                  gates)
+   synthesized area, scan flops   839,256 um²
+   stitched cell area             876,890 um²
+   routed cell area               1,012,967 um²
+   macro area                     1,601,002 um²
+   core                           2,237.76 um square
+   die                            2,782.08 um square
+   routed utilization             52.20%
    ============================== ====================================
 
 Clock tree
@@ -481,18 +554,30 @@ reaches the west and east columns. The insertion delay must stay under 3.5 ns
 and the skew under 0.6 ns at the slow corner. The lockup latches are placed
 after the tree, where the chains change trees.
 
-In test mode the sample and host trees hang behind their clock multiplexers.
-Each multiplexer's clk input is fed by a spur of strong buffers from the
-trunk buffer with the shortest path from the clk pad, so that its branch
-arrives about as early as the core leaves. The host branch must arrive early,
-because the scan-out path from a host-tree flop through the 16 mA pad into
-the 5 pF board load leaves little of the capture period.
+The trees behind clock gates and test multiplexers are built first, and the
+trees above them afterwards, so that each gate's and multiplexer's pin is
+balanced with the latency that its own tree adds below it. A gated bank that
+still ends more than 0.1 ns after the mean of the core registers has its
+gate's clock pin lifted up the tree.
 
-Each macro's clock pins are lifted up the tree until they run 0.3 to 0.5 ns
-ahead of the registers that write and read the macro (DR-3). The lead and
-the skew are measured on extracted wires. For the generated clock hclk the
-insertion delay is its clock arrival at the latest host register, counted
-from the clk pad.
+In test mode the sample and host trees hang behind their clock multiplexers.
+Each multiplexer's clk input is fed by a spur of strong buffers from a trunk
+point, with as many buffers as bring its branch nearest the core leaves by
+the arrival at that point, one trunk stage a spur buffer and the branch's own
+delay below the multiplexer. The skew limit holds in every mode, so in
+capture mode the sample and host branches are balanced with the core tree
+like any other sink. The tester masks every output in the capture cycles and
+strobes scan-out in shift only, so capture mode times no output for setup,
+and the host branch need not run early for the scan-out pads.
+
+Each macro's clock pins are lifted up the tree until they run 0.15 to
+0.25 ns ahead of the registers that write and read the macro by the tree
+stage's estimate (DR-3, DR-23); extracted wires take back 0.1 to 0.2 ns of
+it. Skew and insertion delay are measured on
+extracted wires for every clock in every mode, over every sink: flops,
+latches, macro clock pins and the flops behind clock gates. For the
+generated clock hclk the insertion delay is its clock arrival at the latest
+host register, counted from the clk pad.
 
 Power
 =====
@@ -528,7 +613,38 @@ The chains are ordered to keep the scan wiring short. A link from a flop to
 the next one costs the distance from the next flop's scan input to the
 nearest pin of the first flop's output net, so links along functional nets
 are nearly free. Each chain is built greedily and then improved by moving
-flops and reversing stretches.
+flops and reversing stretches. The order is taken once after the first
+global placement and again after the clock tree, on the legalized placement,
+starting from the first order.
+
+The scan enable changes only between shift and capture, so it needs no
+balance. After the clock tree it is built as a spanning tree over the scan
+enable pins, grown from the pad, with a buffer wherever the pins below a
+point reach eight or its wire reaches 400 um, and a buffer tree that repair
+built before is removed. Its latest arrival is about 26 ns, so the tester
+changes scan_en at least one shift period before the next clk edge.
+
+The scan nets of the 5% limit are the chain nets and the scan enable tree
+(DR-19). A chain net that serves scan alone counts whole; one that also feeds
+logic, directly or through buffers, counts its scan branch only.
+
+Memory ports
+------------
+
+Production test covers the nets into every macro's functional pins, which
+BIST does not use, with scan patterns in capture mode. The address, data and
+control registers in front of the pins are scan flops, so a pattern sets the
+pins by what it shifts in. A write takes one capture cycle, and a read two,
+the macro read and then the read register. Two complementary words (0x55 and
+0xAA in every byte) cover the data pins. For the address pins, D is written
+at address 0 and its complement at each address 2^k, and all are read back
+(DR-20), so that a stuck address bit shows at either value. Every macro is
+tested in the same 40 patterns, loaded by serial shift. The patterns leave
+the functional logic idle in the second capture cycle, or let it write only
+addresses that are not read back later.
+
+The tester strobes scan-out in the shift cycles only and masks every output
+in the capture cycles. The memory-port patterns assert this.
 
 Memory BIST
 -----------
@@ -557,17 +673,24 @@ Flow and sign-off
 
 Synthesis is followed by the project's own layout stages, which pass DEF
 between stages: floorplan and pads, macro placement, scan swap, power grid,
-global placement, scan stitch, placement repair, clock tree, post-tree repair,
-global route, detailed route, ECO, fill, seal ring and GDS. Every stage saves
+global placement, scan stitch, placement repair, clock tree, scan enable tree
+and scan order, post-tree repair, global route, detailed route, ECO, fill,
+seal ring and GDS. Every stage saves
 its database, and a rebuild restarts at the stage whose inputs' content
 changed. The tools that run each step are listed in the tools folder's README.
 
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 1dc83e8, which run R17 lays out, with the
-outline of the table above. A later RTL change needs a reason from a report, a review or
-a failing test.
+The RTL was first frozen at commit 1dc83e8 with six channels. It was opened
+again for three written reasons: the channel count (eight channels come
+nearest the planned part, section on size), clock gating (section on clock
+gating) and the memory-port test (section on memory ports). The memory-port
+test needed no RTL change. The RTL is now frozen as of commit 0187cba, with
+the outline of the table above. That commit declares seven register arrays
+packed, with the same logic, because the sign-off command's RTL check could
+not read them as memories written on a clock gate an entry (run R23). A
+later RTL change needs a reason from a report, a review or a failing test.
 
 Sign-off
 --------

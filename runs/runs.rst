@@ -38,9 +38,14 @@ uncommitted change to ``smp_rx_event.sv``, with the pad ring moved 55 um in
 from the die edge. R12 takes the RTL of commit bc7e7ab through the flow of
 that commit. R13 to R17 are ``make final`` runs of this session's flow
 changes: R13 and R14 on the RTL of R12, R15 to R17 on the RTL with the
-eight-place readback queue (commit 1dc83e8), which is the RTL at freeze. R15
-stopped at post-tree repair. The routed layout of R17 is the one in
-``doc/layout.png``, drawn by ``make picture`` (``scripts/routed_image.tcl``).
+eight-place readback queue (commit 1dc83e8), which was the RTL at the first
+freeze. R15 stopped at post-tree repair. R18 lays out that RTL at eight
+channels (47,678 cells after synthesis), and R19 to R22 the eight-channel
+RTL with clock gates of commit c1fc8c1 (41,815 cells), each to the final
+views. R23 is a clean checkout of commit fba7400 through the sign-off
+command, R24 and R26 the flow changes after it, from saved databases. R25, a
+clean build of commit 85962ca, was stopped at global route when R24 showed
+its skew miss. R27 is the RTL with packed register arrays (commit 0187cba).
 
 ====== ================== ========= ========= ========= ========= ===== ============
 Run    Stage reached      WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   Area (um²)
@@ -62,6 +67,14 @@ R14    sign-off           +0.066    0.000     +0.041    134       0     916,368
 R15    post-tree repair   -0.301    n/a       -0.348    n/a       n/a   n/a
 R16    final views        +0.529    0.000     +0.059    197       0     949,748
 R17    sign-off           +0.529    0.000     +0.059    197       0     949,748
+R18    final views        +1.040    0.000     +0.045    54        0     994,986
+R19    final views        +0.952    0.000     +0.033    2         0     1,025,011
+R20    final views        +0.891    0.000     +0.028    0         0     1,012,615
+R21    final views        +0.658    0.000     +0.122    5         0     1,029,200
+R22    final views        +1.012    0.000     0.000     1         0     1,019,642
+R23    sign-off           +0.865    0.000     +0.052    0         0     1,016,334
+R24    final views        +0.977    0.000     +0.031    1         0     1,019,800
+R26    final views        +0.814    0.000     +0.088    0         0     1,031,274
 ====== ================== ========= ========= ========= ========= ===== ============
 
 Records
@@ -95,4 +108,15 @@ R17    ``r17_freeze_signoff.rst``          outline for 52%, fill for the
                                            density rules, macro lead, scan
                                            order, chain ends on the host
                                            tree, readback queue, RTL freeze
+R18    ``r18_r22_eight_channels.rst``      eight channels and clock gates:
+                                           wider pin channels, gated trees
+                                           built first, outputs masked in
+                                           capture, outline grown 22%, skew
+                                           per pair, macro lead without
+                                           margin
+R23    ``r23_r27_closure.rst``             read registers held at their pins,
+                                           packed arrays for the RTL check,
+                                           ECO antenna repair, a full route
+                                           after repair, macro lead of 0.15
+                                           to 0.25 ns
 ====== =================================== =======================================
