@@ -270,22 +270,24 @@ setup and the fast corner for hold.
    ================================================  ==========================================  ==================
    Figure                                            Value                                       Run
    ================================================  ==========================================  ==================
-   die, core                                         2,630.88 um, 2,086.56 um square             R17, six channels
-   utilization                                       51.69%                                      R17, six channels
-   setup slack, hold slack                           +0.375 ns, +0.037 ns                        R17, six channels
-   clk insertion delay, skew                         1.767 ns, 0.602 ns                          R17, six channels
-   macro clock lead                                  0.30 to 0.41 ns at five macros,             R17, six channels
-                                                     0.27 to 0.29 ns at five
-   tdo valid after the falling edge of tck           6.47 ns (slack +21.532 ns at the next       R17, six channels
-                                                     falling edge, −3.468 ns at the rising)
-   scan chains                                       eight, 980 and 981 flops                    R17, six channels
-   lockup latches                                    12                                          R17, six channels
-   scan nets' share of signal wire                   7.67%                                       R17, six channels
-   power at the functional workload (slow corner)    49.8 mW                                     R17, six channels
-   BIST power                                        69.2 mW                                     R17, six channels
-   static IR drop at the functional power            0.22% VDD, 0.22% VSS                        R17, six channels
-   static IR drop at 1.25 times the BIST power       0.378% VDD, 0.357% VSS                      R17, six channels
-   BIST on the final netlist                         10 of 10 macros pass, 30,871 cycles         R17, six channels
+   die, core                                         2,782.08 um, 2,237.76 um square             R27
+   utilization                                       52.20%                                      R27
+   setup slack, hold slack                           +0.508 ns, +0.063 ns                        R27 sign-off
+   clk insertion delay, skew (every mode)            2.056 ns, 0.478 ns                          R27
+   hclk, smp_clk, tck insertion delay                2.956 ns, 0.872 ns, 2.058 ns                R27
+   macro clock lead                                  0.011 to 0.152 ns                           R27
+   tdo slack at the next falling edge of tck         +21.453 ns (−3.547 ns at the rising edge)   R27
+   scan chains                                       eight, 1,024 flops each                     R27
+   lockup latches                                    12                                          R27
+   scan nets' share of signal wire                   6.50%                                       R27
+   hold cells                                        3.70% of the cell area                      R27
+   power at the functional workload (slow corner)    28.9 mW                                     R27 sign-off
+   BIST power                                        46.0 mW                                     R27
+   static IR drop at the functional power            0.136%                                      R27 sign-off
+   static IR drop at 1.25 times the BIST power       0.280% VDD, 0.299% VSS                      R27
+   BIST on the final netlist                         12 of 12 macros pass, 30,865 cycles         R27
+   memory-port patterns on the final netlist         12 of 12 macros pass, 40 patterns,          R27
+                                                     42,064 cycles
    ================================================  ==========================================  ==================
 
 Open items
@@ -299,25 +301,25 @@ in the next table with their figures.
    =====================================  ======================================================================
    Item                                   Status
    =====================================  ======================================================================
-   eight-channel layout                   every layout figure above is of the six-channel R17 layout
-   sign-off                               R17 ended SIGNOFF OPEN with one open item, the routing check's top
-                                          layer, which counts the 32 ports on the pads' TopMetal2 bond pins as
-                                          nets above Metal5, while no routed wire lies above Metal5 (R17)
-   clk skew                               0.602 ns against under 0.6 ns (R17)
-   macro clock lead                       0.27 to 0.29 ns at five of ten macros, below the 0.3 ns that the
-                                          R17 flow aimed for (R17)
-   scan wirelength                        7.67% against under 5%, with the scan enable alone at 3.9% (R17)
-   memory-port patterns                   R17 has none, and none has yet run on a final netlist
-   capture-mode skew                      not measured, but the sample branch reached its flops about 0.46 ns
-                                          after the core at the tree stage of R16
-   extra DRC rules                        the kit's extra DRC rules were not run on R17
-   clock gating                           R17 has none, and its power figures are without clock gates
+   sign-off                               R27 ended SIGNOFF OPEN with 28 checks passed and one item open: the
+                                          routing check's top layer counts the 32 ports on the pads' TopMetal2
+                                          bond pins as nets above Metal5, while no routed wire lies above Metal5
+   scan wirelength                        6.50% against under 5%, chain links 3.45% and scan enable 3.05% (R27)
+   global route                           11 tracks over the adjusted capacity on 9 gcell edges at the sample
+                                          channels' mouths, all with free tracks; detailed routing ends with no
+                                          violation (R27)
+   scan_en timing                         the scan enable tree reaches its last flop about 26 ns after the pin,
+                                          so scan_en changes at least one shift period before the next clk edge
+   capture-mode outputs                   masked by the tester; capture mode times no output for setup
+   tied macro data pins                   context memory DIN[63:58] and soft-value memory DIN[31:30] are tied
+                                          low, so their stuck-at-0 faults cannot be tested
+   extra DRC rules                        the kit's extra DRC rules were not run
    boundary scan                          none, so the chip cannot take part in a board interconnect test
    IDCODE                                 the manufacturer field is 0, not an assigned JEDEC code
-   cell count                             46,230 cells after synthesis at six channels, against the 33,000
-                                          estimated
-   testbench                              two mutants survive, judged equivalent by reasoning and not proved,
-                                          a burst of held sample frames during a window read is made on
-                                          channel 4 only, and a readback meets a decoder record only for an
-                                          aborted packet's status record
+   cell count                             41,815 cells after synthesis, against the 33,000 estimated; the
+                                          specification's count is corrected to the measured one
+   testbench                              three mutants survive the sign-off draw or end undecided in their
+                                          proofs (decoder:416, fft_maxima:134, smp_buffer:60); a burst of held
+                                          sample frames during a window read is made on channel 4 only
    =====================================  ======================================================================
+

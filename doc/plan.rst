@@ -326,8 +326,8 @@ exercises the enables.
    ==================  ===================================================  =======  ========
 
 At the functional workload the sign-off command measured 51.7 mW for the
-eight-channel layout without gates (run R18) and 29.6 mW with them (R23):
-clock power fell from 13.0 to 8.7 mW and register power from 28.7 to
+eight-channel layout without gates (run R18) and 28.9 mW with them (R27):
+clock power fell from 13.0 to 8.1 mW and register power from 28.7 to
 11.0 mW, at the slow corner.
 
 Every macro's read data register, the BIST registers and the synchronizers

@@ -19,7 +19,7 @@ full sign-off run (``signoff run signoff/alnwick_demod.toml -D flow=FOLDER
 stage-by-stage runs of the later flow changes from saved databases, each
 followed by the layout figures; R26 also ran ``make handoff`` and
 ``make checks``. R27 is ``make final`` of commit 0187cba from synthesis, the
-layout of the RTL with packed register arrays.
+layout of the RTL with packed register arrays, with a full sign-off run.
 
 Causes and fixes
 ================
@@ -103,6 +103,62 @@ Scan wire. The chain links took 128,150 um and the scan enable tree
 109,489 um of 3,517,013 um in R26: 3.64% and 3.11%, 6.76% together. Three
 attempts have been made (the link-cost order, the placement-driven enable
 tree, the order taken again after the tree), and the share stays listed.
+
+R27
+===
+
+R27 lays out the frozen RTL (commit 0187cba) by ``make final`` from
+synthesis in 12.5 minutes, and was signed off in 55.5 minutes with
+``--record``, which wrote ``runs/signoff.csv``. The same database went
+through ``make handoff``, ``make handoff-check``, ``make checks`` and
+``make checks-cases``. The sign-off ended:
+
+.. code-block:: text
+
+   PASS  slack        78 of 78 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  antenna      1 of 1 items passed
+   OPEN  routing      5 of 6 items passed
+   PASS  lvs          26 of 26 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF OPEN alnwick_demod (not signed off): 28 passed; open: routing
+
+The open item is the routing check's top layer, the 'tool:' row of
+``signoff/pending``; ``make check-route-layers`` found 0 routed segments
+above Metal5 on the same database. The worst paths of each mode are given in
+the next table (sign-off's reports, slow corner for setup and fast for
+hold).
+
+.. table:: Worst paths of R27 by mode
+
+   ========  =====  ==========  ===============================================================
+   Mode      Check  Slack (ns)  Path
+   ========  =====  ==========  ===============================================================
+   func      setup  +0.508      mbist expected bit of group 0 to the fail flag of sample
+                                buffer 3's collar
+   func      hold   +0.069      sample buffer 7's write register to its macro's A_DIN
+   capture   setup  +0.508      as in func
+   capture   hold   +0.069      as in func
+   shift     setup  +1.427      rst_n to a dechirp phase register (recovery)
+   shift     hold   +0.063      hclk_count[1] to a butterfly register's scan input
+   bist      setup  +0.508      as in func
+   bist      hold   +0.069      as in func
+   ========  =====  ==========  ===============================================================
+
+The own checks gave: 8 chains of 1,024 flops shift, 0 unknown control
+outputs after reset, BIST 12 of 12 macros in 30,865 cycles at 46.0 mW with
+0.280% and 0.299% of drop at 1.25 times, memory ports 12 of 12 macros in
+40 patterns and 42,064 cycles, both clock pins of all 12 macros on one net,
+tdo +21.453 ns against the falling edge (−3.547 ns against the rising), clk
+insertion 2.056 ns and skew 0.478 ns in every mode, hold cells 3.70%,
+utilization 52.20%, and scan wire 6.50%, the one miss. Every check failed
+its bad input in ``make checks-cases``.
+
+Global routing of R27 ended 11 tracks over the adjusted capacity on 9 gcell
+edges, all at the sample channels' mouths and all with free tracks, after
+the full route of the repaired netlist; detailed routing ended with no
+violation. A trial with Metal2 cut by 0.35 and Metal4 by 0.10 still left
+8 tracks, because the router stops once every overfull edge has free tracks.
 
 Not run
 =======

@@ -75,6 +75,7 @@ R22    final views        +1.012    0.000     0.000     1         0     1,019,64
 R23    sign-off           +0.865    0.000     +0.052    0         0     1,016,334
 R24    final views        +0.977    0.000     +0.031    1         0     1,019,800
 R26    final views        +0.814    0.000     +0.088    0         0     1,031,274
+R27    sign-off           +0.508    0.000     +0.063    11        0     1,012,967
 ====== ================== ========= ========= ========= ========= ===== ============
 
 Records
