@@ -46,6 +46,7 @@ views. R23 is a clean checkout of commit fba7400 through the sign-off
 command, R24 and R26 the flow changes after it, from saved databases. R25, a
 clean build of commit 85962ca, was stopped at global route when R24 showed
 its skew miss. R27 is the RTL with packed register arrays (commit 0187cba).
+R28 is ``make signoff`` from a clean checkout of release 1.0 (tag v1.0).
 
 ====== ================== ========= ========= ========= ========= ===== ============
 Run    Stage reached      WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   Area (um²)
@@ -76,6 +77,7 @@ R23    sign-off           +0.865    0.000     +0.052    0         0     1,016,33
 R24    final views        +0.977    0.000     +0.031    1         0     1,019,800
 R26    final views        +0.814    0.000     +0.088    0         0     1,031,274
 R27    sign-off           +0.508    0.000     +0.063    11        0     1,012,967
+R28    sign-off           +0.508    0.000     +0.063    11        0     1,012,967
 ====== ================== ========= ========= ========= ========= ===== ============
 
 Records
@@ -120,4 +122,5 @@ R23    ``r23_r27_closure.rst``             read registers held at their pins,
                                            ECO antenna repair, a full route
                                            after repair, macro lead of 0.15
                                            to 0.25 ns
+R28    ``r28_release.rst``                 release 1.0 from a clean checkout
 ====== =================================== =======================================

@@ -23,10 +23,14 @@ commit) ended SIGNOFF OPEN: 28 checks passed, DRC, LVS, antennas, timing in
 every mode and corner and the RTL check among them, and only the routing
 check's top-layer item is open, with a reason starting 'tool:'. The
 project's own checks on R27 pass, but for the scan wirelength share (6.50%
-against 5%). Release 1.0 is the commit tagged `v1.0`; its run from a clean
-checkout (`make signoff`, `make handoff` and the sign-off command's release
-bars) has not been made yet. The open items stand in `signoff/pending` with
-their figures, and `runs/` has the records.
+against 5%). Release 1.0 is commit 216bb12, tagged `v1.0`. From a clean
+checkout of it (run R28), `make signoff` rebuilt the same layout as R27 and
+the sign-off command again ended SIGNOFF OPEN with only the 'tool:' item
+open (29 checks passed, the record check among them), and `make handoff
+handoff-check` built and checked every hand-off view. The sign-off command's
+release bars (`--release`) were not run on it. The open items stand in
+`signoff/pending` with their figures, and `runs/` has the records. The
+figures below are those of R27 and R28, from commit 216bb12.
 
 ## Targets and results
 
@@ -109,7 +113,7 @@ Closed:
 - 144 clock gates (sg13g2_slgcp_1 behind a wrapper, scan_en as test enable)
   on 5,428 of 8,245 flops; the macros' read registers, BIST registers and
   synchronizers stay ungated. Power at the functional workload fell from
-  51.7 mW (R18, no gates) to 29.6 mW (R23).
+  51.7 mW (R18, no gates) to 28.9 mW (R27).
 - Memory functional ports in production test: 40 scan patterns write and
   read back all twelve macros through their functional ports in capture mode
   on the final netlist (address-line sequence, complementary data), and fail
@@ -127,7 +131,9 @@ Closed:
   floorplan picture.
 - Mutants: a better test kills the record FIFO mutant of the clock-gate
   change, and two survivors (dec_hamming:58, det_track:773) are proved equal
-  to the original by `make mutant-proofs`.
+  to the original by `make mutant-proofs`, run on the RTL of commit c1fc8c1;
+  the packed arrays of the frozen RTL touch neither module. In the sign-off
+  draw of R28 the mutant bars are met with two survivors.
 
 Open:
 
@@ -145,10 +151,13 @@ Open:
   detailed routing ends with no violation. R20 and R26 ended with none; the
   remainder moves with each layout.
 - Mutants: the nibble-8 select of decoder:416 (formerly 378) and the peak
-  enable of fft_maxima:134 end undecided in the module proofs, so
-  `make mutant-proofs` fails on them, and the reset of the sample buffer's
-  held flag (smp_buffer:60) survives: it changes only a macro write during
-  reset, which the proof sees at the macro pins and no port shows.
+  enable of fft_maxima:134 ended undecided in the module proofs on the RTL
+  of commit c1fc8c1, so `make mutant-proofs` fails on them; they were not
+  run again on the frozen RTL. The missing reset of the sample buffer's held
+  flag (smp_buffer:60) survives: it changes only a macro write during reset,
+  which the proof sees at the macro pins and no port shows.
+- The sign-off command's release bars were not run on release 1.0; they
+  cannot pass while the 'tool:' item is open.
 - The kit's extra DRC rules are not run, as at any release over 10,000
   cells; eight data pins of the two small macros are tied low, so their
   stuck-at-0 faults cannot be tested; the TAP has no boundary-scan register
