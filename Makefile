@@ -208,6 +208,8 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-case
 	$(MAKE) ci-flow-case
+	$(MAKE) unit-tests
+	$(MAKE) unit-tests-case
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -229,3 +231,4 @@ include scripts/pictures.mk
 include scripts/figures.mk
 include scripts/memport.mk
 include scripts/proofs.mk
+include scripts/unit.mk

@@ -360,6 +360,11 @@ cycles at most, so reads use at most two of every four cycles, and a pending
 link write takes the next free cycle. Read data is registered at the macro
 pins, and the selection among channels follows that register.
 
+A reset drops a word that waits in the write register without writing it,
+so the buffer's contents after a reset are those written before it. The
+sample buffer's unit testbench reads every address back after a reset taken
+with a word held.
+
 Transform engine timing
 -----------------------
 

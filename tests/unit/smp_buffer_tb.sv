@@ -194,25 +194,42 @@ module smp_buffer_tb;
   // ---------------------------------------------------------------------------
   // Mode 0 is the dechirp pattern (two reads, two free cycles), mode 1 reads
   // at random as often as two in four cycles allow, mode 2 reads nothing.
+  // The sequence drives rd_en and rd_addr itself while directed is set.
   int       read_mode = 0;
   int       read_phase = 0;
   bit [2:0] read_history = '0;
+  bit       directed = 1'b0;
 
   always @(posedge clk) begin
     #2;
-    if (!rst_n || bist_active) begin
-      rd_en = 1'b0;
-    end else begin
-      case (read_mode)
-        0: rd_en = (read_phase < 2);
-        1: rd_en = ($countones(read_history) < 2) && ($urandom_range(99) < 70);
-        default: rd_en = 1'b0;
-      endcase
-      read_phase   = (read_phase + 1) % 4;
-      rd_addr      = ($urandom_range(3) == 0) ? 9'($urandom) : 9'(count_expected[10:2] - 9'($urandom_range(1, 8)));
+    if (!directed) begin
+      if (!rst_n || bist_active) begin
+        rd_en = 1'b0;
+      end else begin
+        case (read_mode)
+          0: rd_en = (read_phase < 2);
+          1: rd_en = ($countones(read_history) < 2) && ($urandom_range(99) < 70);
+          default: rd_en = 1'b0;
+        endcase
+        read_phase   = (read_phase + 1) % 4;
+        rd_addr      = ($urandom_range(3) == 0) ? 9'($urandom) : 9'(count_expected[10:2] - 9'($urandom_range(1, 8)));
+      end
     end
     read_history = {read_history[1:0], rd_en};
   end
+
+  // Offer one word and wait for the edge that takes it
+  task automatic offer_word(logic [63:0] word);
+    int taken;
+    taken    = words_accepted;
+    wr_valid = 1'b1;
+    wr_data  = word;
+    while (words_accepted == taken) begin
+      @(posedge clk);
+      #3;
+    end
+    wr_valid = 1'b0;
+  endtask
 
   // ---------------------------------------------------------------------------
   // Memory BIST port
@@ -248,6 +265,11 @@ module smp_buffer_tb;
   // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
+  logic [63:0] kept [512];
+  logic [8:0]  start_address;
+  logic [63:0] late_word;
+  int          changed_words = 0;
+
   initial begin
     repeat (3) @(posedge clk);
     #1;
@@ -286,6 +308,59 @@ module smp_buffer_tb;
       errors++;
       $display("ERROR: %0d words written since reset, wr_count did not wrap", words_since_reset);
     end
+
+    // Reset with a word held
+    // Every address is written, one more word is taken while a read holds
+    // the port, and rst_n falls with that word still in the write register.
+    // The reset must drop the word without a macro write, so a read of any
+    // address after release returns what was written before the reset.
+    directed = 1'b1;
+    @(posedge clk);
+    #3;
+    rd_en         = 1'b0;
+    start_address = wr_count[10:2];
+    for (int k = 0; k < 512; k++) begin
+      kept[9'(start_address + k)] = {$urandom, $urandom};
+      offer_word(kept[9'(start_address + k)]);
+    end
+    @(posedge clk);
+    #3;
+
+    rd_en   = 1'b1;
+    rd_addr = 9'(start_address + 9'd100);
+    do begin
+      late_word = {$urandom, $urandom};
+    end while (late_word == kept[0]);
+    offer_word(late_word);
+    @(posedge clk);
+    #3;
+    if (wr_ready !== 1'b0) begin
+      errors++;
+      $display("ERROR edge %0d: no word held in the write register before reset", edge_count);
+    end
+
+    rst_n = 1'b0;
+    rd_en = 1'b0;
+    repeat (3) @(posedge clk);
+    #3;
+
+    // Read back from the first cycle after release, with no word offered
+    rst_n = 1'b1;
+    for (int a = 0; a < 514; a++) begin
+      rd_en   = (a < 512);
+      rd_addr = 9'(a);
+      if (a >= 2 && rd_data !== kept[a-2]) begin
+        errors++;
+        changed_words++;
+        $display("ERROR edge %0d: address %0d reads %h after a reset with a word held, %h before",
+                 edge_count, a - 2, rd_data, kept[a-2]);
+      end
+      @(posedge clk);
+      #3;
+    end
+    $display("reset with a word held: 512 addresses read back, %0d changed", changed_words);
+    rd_en    = 1'b0;
+    directed = 1'b0;
 
     // Collar compare, with functional traffic stopped
     bist_active = 1'b1;
