@@ -29,7 +29,11 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $top1_width \
 add_pdn_stripe -grid core -layer TopMetal2 -width $top2_width \
     -pitch $top2_pitch -offset $top2_offset -extend_to_core_ring
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Two columns of cuts join each rail to a TopMetal1 strap. A stack as wide
+# as the strap took eight Metal2 and eight Metal4 tracks at every rail, and
+# the gcells under those stacks were the ones left over capacity in global
+# routing (R27).
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_vias
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # ----------------------------------------------------------------------------

@@ -18,7 +18,9 @@ foreach {layer share} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
 
+# A route without markers leaves an earlier report in place
 file mkdir $flow_dir/groute
+file delete -force $flow_dir/groute/congestion.rpt
 global_route -congestion_report_file $flow_dir/groute/congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------

@@ -67,6 +67,7 @@ set ring_width      10.0
 set ring_spacing    5.0
 set ring_offset     4.0
 set rail_width      0.44
+set rail_vias       2      ;# cut columns from a rail up to each TopMetal1 strap
 set top1_width      4.0
 set top1_pitch      60.48
 set top1_offset     15.0
@@ -140,12 +141,13 @@ set hold_buffer_limit  15.0   ;# cap on hold buffers, percent of the instances; 
 # Capacity cuts by layer. Metal2 carries most pin access and is kept light,
 # which shortens detailed routing against one flat cut. At 0.65 on Metal2
 # the mouths of the sample buffer channels overflowed, and with eight
-# channels still by one to five tracks at 0.50 and 0.45.
+# channels still by one to five tracks at 0.50 and 0.45. Metal4 holds no cell
+# pin and no strap, so its cut only keeps room for the vias up to Metal5.
 set layer_adjustments {
     Metal1 0.30
     Metal2 0.40
     Metal3 0.40
-    Metal4 0.15
+    Metal4 0.05
     Metal5 0.15
 }
 set antenna_diode      sg13g2_antennanp
