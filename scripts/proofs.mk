@@ -16,25 +16,19 @@ checks-cases: macro-clocks-case
 # Surviving mutants
 # ----------------------------------------------------------------------------
 # Each mutant is a sed script on one RTL file, applied to a copy of the RTL,
-# and is proved from the same reset against the original, at the module
-# named beside it. A script that changes nothing fails, so that a moved or
-# rewritten line is never taken for a proof.
+# and is proved against the original at the module named beside it. A script
+# that changes nothing fails, so that a moved or rewritten line is never taken
+# for a proof.
 #
-# The bin maxima mutant changes peak_mag between windows, which the bin
-# maxima show at their own port, so it is proved at the transform engine,
-# which samples peak_mag only as a window ends. Its bad input is checked at
-# the bin maxima, because a difference at the engine's ports lies a whole
-# window deep.
-MUTANTS := decoder_378:decoder:decoder fft_maxima_134:fft_maxima:fft_engine \
-           dec_hamming_58:dec_hamming:dec_hamming det_track_773:det_track:det_track
-BAD     := decoder_bad:decoder:decoder fft_maxima_bad:fft_maxima:fft_maxima \
-           dec_hamming_bad:dec_hamming:dec_hamming det_track_bad:det_track:det_track
+# The equivalence check proves two mutants from the same reset.
+MUTANTS := dec_hamming_58:dec_hamming:dec_hamming det_track_773:det_track:det_track
+BAD     := dec_hamming_bad:dec_hamming:dec_hamming det_track_bad:det_track:det_track
 
 field = $(word $(2),$(subst :, ,$(1)))
 
-mutant-proofs: $(foreach m,$(MUTANTS),mutant-proof-$(call field,$(m),1))
+mutant-proofs: $(foreach m,$(MUTANTS),mutant-proof-$(call field,$(m),1)) mutant-proofs-sequential
 
-mutant-proofs-case: $(foreach m,$(BAD),mutant-proof-$(call field,$(m),1))
+mutant-proofs-case: $(foreach m,$(BAD),mutant-proof-$(call field,$(m),1)) mutant-proofs-sequential-case
 
 define mutant_copy
 	rm -rf $(PROOFS)/$(1)
@@ -71,6 +65,107 @@ endef
 
 $(foreach m,$(MUTANTS),$(eval $(call mutant_proof,$(call field,$(m),1),$(call field,$(m),2),$(call field,$(m),3))))
 $(foreach m,$(BAD),$(eval $(call mutant_bad,$(call field,$(m),1),$(call field,$(m),2),$(call field,$(m),3))))
+
+# ----------------------------------------------------------------------------
+# Surviving mutants by sequential miter
+# ----------------------------------------------------------------------------
+# The equivalence check gave no answer on the next two mutants within its
+# 2,400 s limit. A sequential miter of the two designs, proved by induction
+# and property-directed reachability, stands in. Both designs start with
+# every register at zero, scan_en and test_mode are held low, and every
+# output and SRAM pin is compared in every cycle.
+#
+# decoder:416 passes nibble 8 of a block record whatever the nibble count.
+# The record writer sends that nibble only in an eleven-byte record, where
+# both designs pass it, but it holds the record in registers, so the two
+# designs' registers differ and no register pairing proves them equal. The
+# proof therefore has two steps. The writer is proved equal to a wrapper that
+# clears nibble 8 below eleven bytes, and each decoder, with the wrapper in
+# place of its writer, is proved equal to the other.
+SEQUENTIAL_RUN ?= scripts/sequential_proof.sh
+WRITER_MASKED  := tests/cases/proof_writer_masked.sv
+WRITER_SWAP    := tests/cases/proof_writer_in_decoder.sed
+
+.PHONY: mutant-proofs-sequential mutant-proofs-sequential-case \
+        proof-writer-masked proof-writer-masked-bad proof-decoder-416 proof-decoder-context-bad \
+        proof-fft-maxima-134 proof-fft-maxima-bad
+
+mutant-proofs-sequential: proof-writer-masked proof-decoder-416 proof-fft-maxima-134
+
+mutant-proofs-sequential-case: proof-writer-masked-bad proof-decoder-context-bad proof-fft-maxima-bad
+
+# A proof passes only on exit 0, and a bad input only on exit 1
+define sequential_expect
+	status=0; $(2) || status=$$?; \
+	if [ $$status -ne $(1) ]; then echo "$(3): exit $$status, where $(1) was due"; exit 1; fi; \
+	echo "$(3): exit $(1), as due"
+endef
+
+# Two copies of the RTL, the candidate's file changed by a sed script
+define sequential_copy
+	rm -rf $(PROOFS)/$(1)
+	mkdir -p $(PROOFS)/$(1)
+	cp -r rtl $(PROOFS)/$(1)/golden
+	cp -r rtl $(PROOFS)/$(1)/candidate
+	sed -f $(2) rtl/$(3).sv > $(PROOFS)/$(1)/candidate/$(3).sv
+	if cmp -s rtl/$(3).sv $(PROOFS)/$(1)/candidate/$(3).sv; then \
+	    echo "$(2) changes nothing in rtl/$(3).sv"; exit 1; fi
+endef
+
+proof-writer-masked: $(RTL) $(WRITER_MASKED)
+	rm -rf $(PROOFS)/writer_masked
+	mkdir -p $(PROOFS)/writer_masked
+	$(call sequential_expect,0,CANDIDATE_TOP=dec_record_writer_masked PROOF_SOURCES=$(WRITER_MASKED) \
+	    $(SEQUENTIAL_RUN) $(PROOFS)/writer_masked/proof dec_record_writer rtl rtl $(notdir $(RTL)),\
+	    record writer against the masked writer)
+
+proof-writer-masked-bad: $(RTL) $(WRITER_MASKED) tests/cases/proof_writer_masked_bad.sed
+	rm -rf $(PROOFS)/writer_masked_bad
+	mkdir -p $(PROOFS)/writer_masked_bad
+	sed -f tests/cases/proof_writer_masked_bad.sed $(WRITER_MASKED) > $(PROOFS)/writer_masked_bad/masked.sv
+	if cmp -s $(WRITER_MASKED) $(PROOFS)/writer_masked_bad/masked.sv; then \
+	    echo "proof_writer_masked_bad.sed changes nothing"; exit 1; fi
+	$(call sequential_expect,1,CANDIDATE_TOP=dec_record_writer_masked \
+	    PROOF_SOURCES=$(PROOFS)/writer_masked_bad/masked.sv \
+	    $(SEQUENTIAL_RUN) $(PROOFS)/writer_masked_bad/proof dec_record_writer rtl rtl $(notdir $(RTL)),\
+	    record writer against a writer that clears a sent nibble)
+
+proof-decoder-416: $(RTL) $(WRITER_MASKED) $(WRITER_SWAP) tests/cases/mutant_decoder_416.sed
+	$(call sequential_copy,decoder_416,tests/cases/mutant_decoder_416.sed,decoder)
+	sed -f $(WRITER_SWAP) rtl/decoder.sv > $(PROOFS)/decoder_416/golden/decoder.sv
+	sed -f $(WRITER_SWAP) $(PROOFS)/decoder_416/candidate/decoder.sv > $(PROOFS)/decoder_416/swapped.sv
+	mv $(PROOFS)/decoder_416/swapped.sv $(PROOFS)/decoder_416/candidate/decoder.sv
+	grep -q dec_record_writer_masked $(PROOFS)/decoder_416/golden/decoder.sv
+	grep -q dec_record_writer_masked $(PROOFS)/decoder_416/candidate/decoder.sv
+	$(call sequential_expect,0,PROOF_SOURCES=$(WRITER_MASKED) $(SEQUENTIAL_RUN) $(PROOFS)/decoder_416/proof \
+	    decoder $(PROOFS)/decoder_416/golden $(PROOFS)/decoder_416/candidate $(notdir $(RTL)),\
+	    mutant decoder_416 with the masked writer)
+
+proof-decoder-context-bad: $(RTL) $(WRITER_MASKED) $(WRITER_SWAP) tests/cases/mutant_decoder_context_bad.sed
+	$(call sequential_copy,decoder_context_bad,tests/cases/mutant_decoder_context_bad.sed,decoder)
+	sed -f $(WRITER_SWAP) rtl/decoder.sv > $(PROOFS)/decoder_context_bad/golden/decoder.sv
+	sed -f $(WRITER_SWAP) $(PROOFS)/decoder_context_bad/candidate/decoder.sv > $(PROOFS)/decoder_context_bad/swapped.sv
+	mv $(PROOFS)/decoder_context_bad/swapped.sv $(PROOFS)/decoder_context_bad/candidate/decoder.sv
+	$(call sequential_expect,1,PROOF_SOURCES=$(WRITER_MASKED) $(SEQUENTIAL_RUN) $(PROOFS)/decoder_context_bad/proof \
+	    decoder $(PROOFS)/decoder_context_bad/golden $(PROOFS)/decoder_context_bad/candidate $(notdir $(RTL)),\
+	    decoder with a changed context byte)
+
+# The bin maxima mutant changes peak_mag between windows, which the bin
+# maxima show at their own port, so it is proved at the transform engine,
+# which samples peak_mag only as a window ends. Its bad input is checked at
+# the bin maxima, because a difference at the engine's ports lies a whole
+# window deep. This proof ends without an answer within 1,200 s.
+proof-fft-maxima-134: $(RTL) tests/cases/mutant_fft_maxima_134.sed
+	$(call sequential_copy,fft_maxima_134,tests/cases/mutant_fft_maxima_134.sed,fft_maxima)
+	$(call sequential_expect,0,PROOF_BUDGET_S=1200 $(SEQUENTIAL_RUN) $(PROOFS)/fft_maxima_134/proof fft_engine \
+	    $(PROOFS)/fft_maxima_134/golden $(PROOFS)/fft_maxima_134/candidate $(notdir $(RTL)),\
+	    mutant fft_maxima_134 at the transform engine)
+
+proof-fft-maxima-bad: $(RTL) tests/cases/mutant_fft_maxima_bad.sed
+	$(call sequential_copy,fft_maxima_bad,tests/cases/mutant_fft_maxima_bad.sed,fft_maxima)
+	$(call sequential_expect,1,$(SEQUENTIAL_RUN) $(PROOFS)/fft_maxima_bad/proof fft_maxima \
+	    $(PROOFS)/fft_maxima_bad/golden $(PROOFS)/fft_maxima_bad/candidate $(notdir $(RTL)),\
+	    bin maxima with ties to the odd point)
 
 # ----------------------------------------------------------------------------
 # Macro clock pins
