@@ -208,8 +208,9 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-case
 	$(MAKE) ci-flow-case
-	$(MAKE) unit-tests
+	$(MAKE) unit-tests-all
 	$(MAKE) unit-tests-case
+	$(MAKE) unit-tests-back_end-case
 
 # ----------------------------------------------------------------------------
 # Sign-off

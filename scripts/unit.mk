@@ -1,6 +1,6 @@
 # ============================================================================
 # unit.mk
-# Unit testbench of the sample buffer
+# Unit testbenches on the RTL
 # ============================================================================
 
 UNIT            ?= $(dir $(FLOW))unit
@@ -10,8 +10,10 @@ SMP_RTL         := rtl/demod_pkg.sv rtl/clock_gate.sv rtl/mbist_collar.sv rtl/sr
                    rtl/smp_buffer.sv
 SMP_MUTANT_SED  ?= tests/cases/mutant_smp_buffer_60.sed
 SMP_MUTANT      := $(UNIT)/smp_buffer_60
+UNIT_BENCHES    := back_end ctrl dechirp fft_engine host_tx smp_rx tap_mbist
+UNIT_TARGETS    := $(addprefix unit-tests-,$(UNIT_BENCHES))
 
-.PHONY: unit-tests unit-tests-case
+.PHONY: unit-tests unit-tests-case unit-tests-all unit-tests-back_end-case $(UNIT_TARGETS)
 
 # ----------------------------------------------------------------------------
 # Sample buffer on the RTL
@@ -43,4 +45,36 @@ unit-tests-case: $(SMP_RTL) $(SMP_BENCH) $(SMP_MUTANT_SED)
 	else \
 	    echo "sample buffer bench failed, but not on address 0 after the reset: see $(SMP_MUTANT)/sim.log"; \
 	    exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Other units on the full RTL
+# ----------------------------------------------------------------------------
+$(UNIT_TARGETS): unit-tests-%: $(RTL) tests/unit/%_tb.sv
+	$(SIM_RUN) $(UNIT)/$*/rtl.log $*_tb $(RTL) tests/unit/$*_tb.sv
+	grep -x 'UNIT PASS' $(UNIT)/$*/rtl.log
+
+unit-tests-all: unit-tests $(UNIT_TARGETS)
+
+# ----------------------------------------------------------------------------
+# Readback queue of two
+# ----------------------------------------------------------------------------
+# Eight readbacks on consecutive cycles must all reach the record FIFO while
+# it has room. With a queue of two entries the back-end bench must fail.
+BACK_END_CASE := $(UNIT)/readback_depth_two
+
+unit-tests-back_end-case: $(RTL) tests/unit/back_end_tb.sv tests/cases/readback_depth_two.sed
+	rm -rf $(BACK_END_CASE)
+	mkdir -p $(BACK_END_CASE)
+	cp -r rtl $(BACK_END_CASE)/rtl
+	sed -f tests/cases/readback_depth_two.sed rtl/dec_record_writer.sv > $(BACK_END_CASE)/rtl/dec_record_writer.sv
+	if cmp -s rtl/dec_record_writer.sv $(BACK_END_CASE)/rtl/dec_record_writer.sv; then \
+	    echo "readback_depth_two.sed changes nothing in rtl/dec_record_writer.sv"; exit 1; fi
+	if $(SIM_RUN) $(BACK_END_CASE)/sim.log back_end_tb $(addprefix $(BACK_END_CASE)/,$(RTL)) \
+	    tests/unit/back_end_tb.sv; then \
+	    echo "back-end bench passed a readback queue of two"; exit 1; \
+	elif grep 'readback records: [0-9]* received, expected 9' $(BACK_END_CASE)/sim.log; then \
+	    echo "back-end bench failed the readback queue of two, as it must"; \
+	else \
+	    echo "back-end bench failed, but not on the readback burst: see $(BACK_END_CASE)/sim.log"; exit 1; \
 	fi

@@ -907,31 +907,27 @@ module back_end_tb;
     // Readback records
     readback(8'h12, 32'hCAFE_0012);
     wait_cycles(20);
-    // Four readbacks in consecutive cycles: one is written at once, two are
-    // queued behind it, and the fourth finds the queue full
-    @(posedge clk);
-    manual_valid <= 1'b1;
-    manual_addr  <= 8'h01;
-    manual_data  <= 32'h1111_2222;
-    @(posedge clk);
-    manual_addr  <= 8'h02;
-    manual_data  <= 32'h3333_4444;
-    @(posedge clk);
-    manual_addr  <= 8'h03;
-    manual_data  <= 32'h5555_6666;
-    @(posedge clk);
-    manual_addr  <= 8'h04;
-    manual_data  <= 32'h7777_8888;
+    // Eight readbacks in consecutive cycles, as register frames leave a full
+    // sample FIFO after clk was stopped. The record FIFO has room for all of
+    // them, so every one is queued and none is dropped.
+    for (int k = 0; k < 8; k++) begin
+      @(posedge clk);
+      manual_valid <= 1'b1;
+      manual_addr  <= 8'(k + 1);
+      manual_data  <= {16'(k + 1) * 16'h1111, 16'(k + 1) * 16'h2222};
+    end
     @(posedge clk);
     manual_valid <= 1'b0;
-    wait_cycles(40);
-    if (readbacks.size() != 4 || readbacks[0] != {RECORD_READBACK, 8'h12, 32'hCAFE_0012}
-        || readbacks[1] != {RECORD_READBACK, 8'h01, 32'h1111_2222}
-        || readbacks[2] != {RECORD_READBACK, 8'h02, 32'h3333_4444}
-        || readbacks[3] != {RECORD_READBACK, 8'h03, 32'h5555_6666}) begin
-      fail("readback records");
+    wait_cycles(80);
+    if (readbacks.size() != 9 || readbacks[0] != {RECORD_READBACK, 8'h12, 32'hCAFE_0012}) begin
+      fail($sformatf("readback records: %0d received, expected 9", readbacks.size()));
     end
-    if (count_dropped != 1) fail("readback offered to a full queue is not dropped");
+    for (int k = 1; k < readbacks.size() && k < 9; k++) begin
+      if (readbacks[k] != {RECORD_READBACK, 8'(k), 16'(k) * 16'h1111, 16'(k) * 16'h2222}) begin
+        fail($sformatf("readback record %0d is %h", k, readbacks[k]));
+      end
+    end
+    if (count_dropped != 0) fail("readback dropped with room in the record FIFO");
     readbacks.delete();
 
     // SF7, every coding rate, one context
@@ -1128,6 +1124,7 @@ module back_end_tb;
       $display("UNIT PASS");
     end else begin
       $display("UNIT FAIL: %0d errors", errors);
+      $fatal(1);
     end
     $finish;
   end
@@ -1136,7 +1133,7 @@ module back_end_tb;
   initial begin
     #(8.695 * 12000000);
     $display("UNIT FAIL: watchdog");
-    $finish;
+    $fatal(1);
   end
 
 endmodule

@@ -98,7 +98,7 @@ module ctrl_tb;
   initial begin
     #5ms;
     $display("UNIT FAIL: watchdog");
-    $finish;
+    $fatal(1);
   end
 
   // ---------------------------------------------------------------------------
@@ -474,6 +474,7 @@ module ctrl_tb;
       $display("UNIT PASS");
     end else begin
       $display("UNIT FAIL: %0d errors", errors);
+      $fatal(1);
     end
     $finish;
   end

@@ -31,6 +31,7 @@ module dechirp_tb;
   dechirp dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .win_start   (win_start),
     .win_channel (win_channel),
     .win_sf      (win_sf),

@@ -685,6 +685,7 @@ module fft_engine_tb;
       $display("UNIT PASS");
     end else begin
       $display("UNIT FAIL (%0d errors)", errors);
+      $fatal(1);
     end
     $finish;
   end
@@ -696,7 +697,7 @@ module fft_engine_tb;
     end
     $error("watchdog expired");
     $display("UNIT FAIL (watchdog)");
-    $finish;
+    $fatal(1);
   end
 
 endmodule

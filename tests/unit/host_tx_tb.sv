@@ -32,6 +32,7 @@ module host_tx_tb;
   host_tx dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .rec_wr_en   (rec_wr_en),
     .rec_wr_data (rec_wr_data),
     .rec_free    (rec_free),
@@ -57,7 +58,7 @@ module host_tx_tb;
   initial begin
     #3ms;
     $display("UNIT FAIL: watchdog");
-    $finish;
+    $fatal(1);
   end
 
   task automatic check(input bit condition, input string what);
@@ -243,6 +244,7 @@ module host_tx_tb;
       $display("UNIT PASS");
     end else begin
       $display("UNIT FAIL: %0d errors", errors);
+      $fatal(1);
     end
     $finish;
   end

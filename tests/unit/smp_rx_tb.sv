@@ -81,7 +81,7 @@ module smp_rx_tb;
   initial begin
     #2ms;
     $display("UNIT FAIL: watchdog");
-    $finish;
+    $fatal(1);
   end
 
   // ---------------------------------------------------------------------------
@@ -399,6 +399,7 @@ module smp_rx_tb;
       $display("UNIT PASS");
     end else begin
       $display("UNIT FAIL: %0d errors", errors);
+      $fatal(1);
     end
     $finish;
   end
