@@ -12,9 +12,10 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each finding below showed a failing case. The table gives the case,
 its severity, the fix taken into the plan, and the test or run that covers it.
-Runs R14, R17, R23 and R27 are full sign-off runs of the routed chip. The testbench
-runs named below (workload, back_to_back, in_flight, backpressure, resets,
-bist) all pass on the RTL; the unit testbenches are under tests/unit.
+Runs R14, R17, R23, R27 and R33 are full sign-off runs of the routed chip. The
+testbench runs named below (workload, back_to_back, in_flight, backpressure,
+resets, bist) all pass on the RTL. The eight unit testbenches under
+tests/unit pass on the RTL and run in CI (``make unit-tests-all``).
 
 .. table:: Findings on the architecture plan
 

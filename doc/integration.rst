@@ -15,14 +15,16 @@ with a core clock of 115 MHz and a ring of 52 pads. Scan, memory BIST and an
 IEEE 1149.1 TAP are built in.
 
 The sizing parameter ``CHANNELS`` is 8, which gives twelve SRAM macros. The
-layout figures in this document come from run R27, the layout of the frozen
-RTL, and are collected in the layout figures table (section on figures and
-open items). The floorplan of that run is shown below.
+layout figures in this document come from run R33, the layout of the frozen
+RTL by the flow of commit 7b32278, and are collected in the layout figures
+table (section on figures and open items). Release 1.0 (commit 216bb12)
+carries the figures of its own layout, R27, in its copy of this document.
+The floorplan of R33 is shown below.
 
 .. figure:: floorplan.png
    :width: 800px
 
-   Floorplan of run R27, drawn by ``make floorplan-picture``.
+   Floorplan of run R33, drawn by ``make floorplan-picture``.
    It shows the pad ring with its supply pads, the SRAM macros, the standard
    cells and the core clock trunk from the clk pad to the tap at the centre of
    the core.
@@ -270,23 +272,23 @@ setup and the fast corner for hold.
    ================================================  ==========================================  ==================
    Figure                                            Value                                       Run
    ================================================  ==========================================  ==================
-   die, core                                         2,782.08 um, 2,237.76 um square             R27
-   utilization                                       52.20%                                      R27
-   setup slack, hold slack                           +0.508 ns, +0.063 ns                        R27 sign-off
-   clk insertion delay, skew (every mode)            2.056 ns, 0.478 ns                          R27
-   hclk, smp_clk, tck insertion delay                2.956 ns, 0.872 ns, 2.058 ns                R27
-   macro clock lead                                  0.011 to 0.152 ns                           R27
-   tdo slack at the next falling edge of tck         +21.453 ns (−3.547 ns at the rising edge)   R27
-   scan chains                                       eight, 1,024 flops each                     R27
-   lockup latches                                    12                                          R27
-   scan nets' share of signal wire                   6.50%                                       R27
-   hold cells                                        3.70% of the cell area                      R27
-   power at the functional workload (slow corner)    28.9 mW                                     R27 sign-off
-   BIST power                                        46.0 mW                                     R27
-   static IR drop at the functional power            0.136%                                      R27 sign-off
-   static IR drop at 1.25 times the BIST power       0.280% VDD, 0.299% VSS                      R27
-   BIST on the final netlist                         12 of 12 macros pass, 30,865 cycles         R27
-   memory-port patterns on the final netlist         12 of 12 macros pass, 40 patterns,          R27
+   die, core                                         2,782.08 um, 2,237.76 um square             R33
+   utilization                                       52.37%                                      R33
+   setup slack, hold slack                           +0.770 ns, +0.039 ns                        R33 sign-off
+   clk insertion delay, skew (every mode)            2.215 ns, 0.530 ns                          R33
+   hclk, smp_clk, tck insertion delay                3.127 ns, 0.883 ns, 2.047 ns                R33
+   macro clock lead                                  0.071 to 0.194 ns                           R33
+   tdo slack at the next falling edge of tck         +21.463 ns (−3.537 ns at the rising edge)   R33
+   scan chains                                       eight, 1,024 flops each                     R33
+   lockup latches                                    12                                          R33
+   scan nets' share of signal wire                   6.45%                                       R33
+   hold cells                                        4.27% of the cell area                      R33
+   power at the functional workload (slow corner)    29.9 mW                                     R33 sign-off
+   BIST power                                        46.9 mW                                     R33
+   static IR drop at the functional power            0.242%                                      R33 sign-off
+   static IR drop at 1.25 times the BIST power       0.315% VDD, 0.358% VSS                      R33
+   BIST on the final netlist                         12 of 12 macros pass, 30,865 cycles         R33
+   memory-port patterns on the final netlist         12 of 12 macros pass, 40 patterns,          R33
                                                      42,064 cycles
    ================================================  ==========================================  ==================
 
@@ -301,15 +303,13 @@ in the next table with their figures.
    =====================================  ======================================================================
    Item                                   Status
    =====================================  ======================================================================
-   sign-off                               R27 ended SIGNOFF OPEN with 28 checks passed and one item open: the
+   sign-off                               R33 ended SIGNOFF OPEN with 28 checks passed and one item open: the
                                           routing check's top layer counts the 32 ports on the pads' TopMetal2
                                           bond pins as nets above Metal5, while no routed wire lies above Metal5
-   scan wirelength                        6.50% against under 5%, chain links 3.45% and scan enable 3.05% (R27)
-   global route                           11 tracks over the adjusted capacity on 9 gcell edges at the sample
-                                          channels' mouths, all with free tracks; detailed routing ends with no
-                                          violation (R27)
-   scan_en timing                         the scan enable tree reaches its last flop about 26 ns after the pin,
-                                          so scan_en changes at least one shift period before the next clk edge
+   scan wirelength                        6.45% against under 5%, chain links 3.46% and scan enable 2.98% (R33)
+   scan_en timing                         the scan enable tree reached its last flop about 26 ns after the pin
+                                          (R27), so scan_en changes at least one shift period before the next
+                                          clk edge
    capture-mode outputs                   masked by the tester; capture mode times no output for setup
    tied macro data pins                   context memory DIN[63:58] and soft-value memory DIN[31:30] are tied
                                           low, so their stuck-at-0 faults cannot be tested
@@ -318,8 +318,8 @@ in the next table with their figures.
    IDCODE                                 the manufacturer field is 0, not an assigned JEDEC code
    cell count                             41,815 cells after synthesis, against the 33,000 estimated; the
                                           specification's count is corrected to the measured one
-   testbench                              three mutants survive the sign-off draw or end undecided in their
-                                          proofs (decoder:416, fft_maxima:134, smp_buffer:60); a burst of held
-                                          sample frames during a window read is made on channel 4 only
+   testbench                              mutant fft_maxima:134 is neither killed nor proved (both proofs ended
+                                          without an answer); a burst of held sample frames during a window
+                                          read is made on channel 4 only
    =====================================  ======================================================================
 

@@ -590,7 +590,12 @@ Power
 The grid is Metal1 rails under TopMetal1 vertical straps and TopMetal2
 horizontal straps, with a TopMetal1 and TopMetal2 core ring joined to the six
 VDD and six VSS core pads. Over each SRAM, Metal5 straps cross its Metal4
-supply pins (VDD!, VDDARRAY!, VSS!) and join the TopMetal grid above.
+supply pins (VDD!, VDDARRAY!, VSS!) and join the TopMetal grid above. Each
+rail joins a TopMetal1 strap through a via stack of two cut columns, not one
+as wide as the strap, so that a strap column takes two Metal2 and Metal4
+tracks at each rail instead of eight. The straps stand 30.24 um apart, and
+with full-width stacks the gcells under them were the ones left over
+capacity in global routing.
 
 Static IR drop must be under 2% per rail at 1.25 times the heavier of
 full-load functional power and BIST power, at the slow corner. Sign-off

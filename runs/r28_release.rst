@@ -22,9 +22,8 @@ checkout of it, with an empty build folder, through:
    make handoff handoff-check
 
 The sign-off command's release bars (``signoff run
-signoff/alnwick_demod.toml --release``) were not run: the two runs above
-took the time that was left, and the release bars cannot pass while the
-routing check's 'tool:' item is open, since nothing may be open there.
+signoff/alnwick_demod.toml --release``) ran afterwards, as R29, on a clean
+checkout of the same commit with the build of R28 (section Release bars).
 
 The layout of R28 is the same as that of R27: the final netlists of both
 runs have the same checksum, and the ECO stage's timing summaries are the
@@ -93,3 +92,29 @@ The figures of R28 are those of R27 in the README's table, since the layout
 is the same; the sign-off figures of R28 are within the record check of
 ``runs/signoff.csv``. Setup slack +0.508 ns and hold slack +0.063 ns over every mode and corner,
 28.9 mW at the functional workload and 0.136% of static drop.
+
+Release bars (R29)
+==================
+
+R29 ran ``signoff run signoff/alnwick_demod.toml --release`` in the clean
+checkout of ``v1.0`` that holds the build of R28, with sign-off command
+version 1.6d. It took 71 minutes. The verdict was SIGNOFF FAIL: at a release
+an item on the pending list counts as failed, and the one that failed is
+the routing check's top layer, the 'tool:' row.
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 1253 s
+           fail top_layer: 32 nets above Metal5: clk on TopMetal2 at 2497.000
+           2725.500 um, host_clk on TopMetal2 at 2725.500 1237.000 um, ...
+   PASS  drc          3 of 3 items passed, 4274 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL alnwick_demod (not signed off): 29 passed; failed: routing;
+   not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed under the release bars. The 32 items are the chip's
+ports on the pads' TopMetal2 bond pins; the router drew no wire above
+Metal5. A run of the routing check alone on the same build, beside R29 and
+with the same command version, failed in the same way. Release 1.0 is
+therefore not signed off.
+

@@ -46,7 +46,11 @@ views. R23 is a clean checkout of commit fba7400 through the sign-off
 command, R24 and R26 the flow changes after it, from saved databases. R25, a
 clean build of commit 85962ca, was stopped at global route when R24 showed
 its skew miss. R27 is the RTL with packed register arrays (commit 0187cba).
-R28 is ``make signoff`` from a clean checkout of release 1.0 (tag v1.0).
+R28 is ``make signoff`` from a clean checkout of release 1.0 (tag v1.0),
+and R29 the sign-off command's release bars on that build. R30 routed R27's
+database again with other routing settings and is not a row. R31 to R33
+change the flow on the RTL of R27: R31 to global route, R32 and R33 to the
+final views, R33 in the main build with a full sign-off run.
 
 ====== ================== ========= ========= ========= ========= ===== ============
 Run    Stage reached      WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   Area (um²)
@@ -78,6 +82,10 @@ R24    final views        +0.977    0.000     +0.031    1         0     1,019,80
 R26    final views        +0.814    0.000     +0.088    0         0     1,031,274
 R27    sign-off           +0.508    0.000     +0.063    11        0     1,012,967
 R28    sign-off           +0.508    0.000     +0.063    11        0     1,012,967
+R29    release bars       +0.508    0.000     +0.063    11        0     1,012,967
+R31    global route       +0.980    0.000     +0.002    8         n/a   1,025,230
+R32    final views        +0.721    0.000     +0.071    1         0     1,011,871
+R33    sign-off           +0.770    0.000     +0.039    0         0     1,021,358
 ====== ================== ========= ========= ========= ========= ===== ============
 
 Records
@@ -122,5 +130,10 @@ R23    ``r23_r27_closure.rst``             read registers held at their pins,
                                            ECO antenna repair, a full route
                                            after repair, macro lead of 0.15
                                            to 0.25 ns
-R28    ``r28_release.rst``                 release 1.0 from a clean checkout
+R28    ``r28_release.rst``                 release 1.0 from a clean checkout,
+                                           its release bars (R29)
+R30    ``r30_r33_closure.rst``             rail via stacks of two cut columns
+                                           and a lighter Metal4 cut clear the
+                                           global route overflow, mutant
+                                           proofs, unit testbenches
 ====== =================================== =======================================

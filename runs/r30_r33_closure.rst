@@ -1,0 +1,223 @@
+..
+   ============================================================================
+   r30_r33_closure.rst
+   Global route overflow, mutants and the R33 sign-off
+   ============================================================================
+
+=================================================================
+R30 to R33: global route overflow, mutants and the R33 sign-off
+=================================================================
+
+.. sectnum::
+
+Starting point
+==============
+
+R27 went into detailed routing with 11 tracks over the adjusted capacity on
+9 gcell edges. Every one of those edges had free tracks, and detailed
+routing ended with no violation, but the specification's flow starts
+detailed routing with no overflow. R20 and R26 had ended with none, so the
+remainder moved from layout to layout. The nine edges lay at the east edge
+of the sample buffer column (x from 1,108 to 1,209 um) and at the west edge
+of the context memory (x 1,641 um).
+
+Cause
+=====
+
+The congestion report gives a capacity of 8 for most of the edges, against
+18 to 21 for their neighbours. Those gcells lie under TopMetal1 straps: the
+straps stand 30.24 um apart (VDD and VSS, each at a 60.48 um pitch), and at
+x = 1,133.88 and 1,164.12 um they cross the mouths of the sample channels.
+Each Metal1 rail joined a strap through a via stack as wide as the strap,
+ten cuts in one row. Its Metal2 to Metal5 pads, 4 um wide, recur at every
+rail (3.78 um), so a strap column closes eight Metal2 and eight Metal4
+tracks along its whole length. Where the buses out of the sample channels
+turn north or south along the column, they meet these closed columns, and
+the router left them over the adjusted capacity when it had no short edge
+left.
+
+Trials at global route
+======================
+
+R30 routed the R27 database again, with the stage's final global route and
+nothing else changed but the setting named. R31 ran the flow from the
+floorplan to global route with a soft blockage 40 um deep in front of each
+gap between two macros of a column (the mouths). R32 ran the whole flow with
+the Metal4 cut at 0.05, and R33 added two-column rail via stacks.
+
+.. table:: Edges over the adjusted capacity at the end of global routing
+
+   =====  ==================================================  =======  ======
+   Run    Change                                              Edges    Tracks
+   =====  ==================================================  =======  ======
+   R27    none (groute stage)                                 9        11
+   R30    none, final route again                             6        6
+   R30    50 rounds of congestion removal asked for           6        6
+   R30    Metal2 cut 0.35                                     7        7
+   R30    Metal4 and Metal5 cuts 0.10                         2        2
+   R30    Metal4 cut 0.05                                     0        0
+   R30    region cuts lowered over the halos                  153      368
+   R31    soft blockages at the column mouths                 7        8
+   R32    Metal4 cut 0.05, whole flow                         1        1
+   R33    Metal4 cut 0.05, rail via stacks of two columns     0        0
+   =====  ==================================================  =======  ======
+
+The router's region cut adds to the layer cut rather than replacing it, so a
+lower cut over the halos could not be set that way; a region cut of zero
+over every row already moved the routes. The mouth blockages of R31 left
+the column corners over capacity and took 21% more hold cells, and were not
+kept. In R32 the one edge left was at (1,159.2, 1,180.8) um, capacity 8,
+under the strap at x = 1,164.12 um.
+
+Fix
+===
+
+R33 keeps both changes that rest on the cause. Each rail joins its
+TopMetal1 strap through two columns of cuts (``rail_vias``), which take
+about 0.7 um of Metal2 and Metal4 at each rail instead of 4 um, and the
+Metal4 cut is 0.05, since Metal4 holds no cell pin and no strap in the core.
+Metal2, whose cut keeps detailed routing short, and Metal5, which carries
+the SRAM straps, are unchanged.
+
+.. table:: Before and after, flow figures at global route and after the ECO
+
+   ==========================================  ==================  ==================
+   Figure                                      R27                 R33
+   ==========================================  ==================  ==================
+   Edges over adjusted capacity, first route   30                  0
+   Edges over adjusted capacity, final route   9 (11 tracks)       0
+   Global route wirelength                     4,983,825 um        5,032,216 um
+   Detailed route violations                   0                   0
+   Cells after the ECO                         56,639              57,054
+   Hold cells after the ECO                    4,707 (3.70%)       5,264 (4.27%)
+   Setup slack at the ECO, func, slow          +0.774 ns           +0.949 ns
+   Hold slack at the ECO, func, fast           +0.093 ns           +0.055 ns
+   ==========================================  ==================  ==================
+
+R33 is the flow of commit 7b32278 from synthesis in the main build, with six
+threads, and its final netlist has the same checksum as the trial run of
+the same settings. The layout took 16 minutes, beside other runs.
+
+Sign-off of R33
+===============
+
+R33's database went through ``signoff run signoff/alnwick_demod.toml
+--record`` (command version 1.6d, 74 minutes, beside the own checks and the
+hand-off build), which wrote ``runs/signoff.csv`` anew, since the layout's
+figures moved by more than the record check's 2%. The run started at commit
+7b32278; the later commits of the same session change no design,
+constraint or flow file.
+
+.. code-block:: text
+
+   PASS  slack        78 of 78 items passed, 470 s
+   OPEN  routing      5 of 6 items passed, 1812 s
+           fail top_layer: 32 nets above Metal5: clk on TopMetal2 at 2497.000
+           2725.500 um, host_clk on TopMetal2 at 2725.500 1237.000 um, ...
+   PASS  ir           2 of 2 items passed, 2000 s
+   PASS  lvs          26 of 26 items passed, 3558 s
+   PASS  drc          3 of 3 items passed, 4454 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN alnwick_demod (not signed off): 28 passed; open: routing;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+The open item is the 'tool:' row; ``make check-route-layers`` found no
+routed segment above Metal5. ``make checks`` on the same layout passed every
+own check but the layout figures, which miss on the scan wirelength share
+(6.45%). ``make handoff handoff-check`` built every view and passed every
+check of them.
+
+.. table:: Sign-off and own figures, R27 against R33
+
+   ==========================================  ==================  ==================
+   Figure                                      R27                 R33
+   ==========================================  ==================  ==================
+   Setup slack, worst mode, slow corner        +0.508 ns           +0.770 ns
+   Hold slack, worst mode, fast corner         +0.063 ns           +0.039 ns
+   Power at the functional workload            28.9 mW             29.9 mW
+   Static IR drop at that power                0.136%              0.242%
+   BIST IR drop at 1.25 times (VDD, VSS)       0.280%, 0.299%      0.315%, 0.358%
+   Routed signal wirelength (sign-off)         3,830,080 um        3,877,015 um
+   Cell area                                   1,012,967 um2       1,021,358 um2
+   Hold cells                                  3.70%               4.27%
+   clk insertion delay, skew                   2.056 ns, 0.478 ns  2.215 ns, 0.530 ns
+   hclk insertion delay                        2.956 ns            3.127 ns
+   Scan wirelength share                       6.50%               6.45%
+   ==========================================  ==================  ==================
+
+The rail via stacks of two columns raise the static drop from 0.136% to
+0.242% at the functional power and the BIST drop to 0.358%, against limits
+of 1.6% and 2%. The clock trees came out 0.16 ns longer and 0.05 ns wider
+in skew, still inside 3.5 ns and 0.6 ns; hclk's insertion delay of 3.127 ns
+is the closest to its limit.
+
+Mutants
+=======
+
+The sign-off draw of R27 and of R33 leaves two survivors, and an earlier
+draw left two more, which ``make mutant-proofs`` had proved or left open.
+Each is now killed by a test, proved equal, or open, as the next table
+gives. The proofs ran on the frozen RTL (commit 0187cba) with ``make
+mutant-proofs`` and ``make mutant-proofs-case`` at commit 1ca10d1.
+
+.. table:: Surviving mutants
+
+   ==================  ============================================  ==========================================
+   Mutant              Change                                        Outcome
+   ==================  ============================================  ==========================================
+   decoder:416         nibble 8 of a block record passed whatever    proved equal by the sequential miter in
+                       the nibble count                              two steps (about 40 s)
+   smp_buffer:60       held flag of the write register not reset     killed by the sample buffer's unit bench
+   dec_hamming:58      used[1] stuck at 1                            proved equal by the equivalence check
+   det_track:773       decide_step match stuck at 1                  proved equal by the equivalence check
+   fft_maxima:134      peak magnitude written in every cycle         open: no answer in 1,200 s
+   ==================  ============================================  ==========================================
+
+decoder:416 changes only the low nibble of a block record's eleventh byte,
+which the record writer sends only in an eleven-byte record, where the
+mutant and the original agree. The writer holds the record in registers, so
+the equivalence check found no pairing of the two designs' registers and
+gave no answer in 2,400 s. ``scripts/sequential_proof.sh`` builds a
+sequential miter of two RTL copies with Yosys, from a start of zeros, with
+the SRAMs cut out (their outputs shared, their inputs compared) and scan_en
+and test_mode low, and proves it with ABC's induction and
+property-directed reachability. The proof has two steps: the writer is
+equal to a wrapper that clears nibble 8 below eleven bytes
+(``tests/cases/proof_writer_masked.sv``), and the two decoders, each with
+that wrapper in place of its writer, are equal. Since the writer and the
+wrapper are equal from a start of zeros under any inputs, either can stand
+for the other inside a decoder, so the two steps together prove the mutant
+decoder equal to the original. The bad inputs, a wrapper
+that also clears the nibble of an eleven-byte record and a decoder whose
+context byte gains a bit, are both found not equal. A first form of the
+miter, which ignored the golden design's unknown bits, proved a bad decoder
+equal; that option was taken out before any proof was kept.
+
+smp_buffer:60 writes the held word to address 0 in the first clock of a
+reset taken with a word held. No chip port shows it, since address 0 is
+written again before any window reads it, and a module proof sees it at the
+macro pins. The sample buffer's unit bench now takes such a reset and reads
+every address back; on the mutant it reports "address 0 reads
+8f6a44149ad878f0 after a reset with a word held, 0452b23f30a83a46 before"
+(``make unit-tests-case``).
+
+fft_maxima:134 writes the peak magnitude in every cycle in which its compare
+holds. The transform engine samples the peak only as a window ends, and the
+first pair of each window's last pass overwrites it, so the engine's ports
+should not show the change; neither the equivalence check (2,400 s) nor the
+sequential miter at the transform engine (1,200 s, and 3,600 s by hand)
+reached an answer, and no test has killed it. It stays open.
+
+Unit testbenches
+================
+
+Of the eight unit benches under ``tests/unit``, three had fallen behind the
+RTL. The dechirp and host transmitter benches left scan_en unconnected, so
+the test enable of every clock gate floated and the gated registers
+reloaded on every edge; they now tie it low. The back-end bench still
+expected a readback queue of two; it now sends eight readbacks on
+consecutive cycles and checks that all nine records arrive with none
+dropped, and fails with a queue of two (``make
+unit-tests-back_end-case``). All eight pass and run in CI (``make
+unit-tests-all``, about 32 s).
+

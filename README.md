@@ -15,55 +15,63 @@ macros, 144 clock gates, scan, memory BIST and an IEEE 1149.1 TAP.
 ## Status
 
 The design is **not signed off**: the sign-off command's one open item is a
-fault of its routing check, and the scan wirelength misses its limit. The RTL
-is frozen at commit 0187cba with eight channels and 144 clock gates, on a
-2,237.76 um core and a 2,782.08 um die (design specification, Outline and
-RTL freeze). Its layout R27 (`make final` from synthesis, flow of the same
-commit) ended SIGNOFF OPEN: 28 checks passed, DRC, LVS, antennas, timing in
-every mode and corner and the RTL check among them, and only the routing
+fault of its routing check, the scan wirelength misses its limit, and one
+mutant is neither killed nor proved. The RTL is frozen at commit 0187cba
+with eight channels and 144 clock gates, on a 2,237.76 um core and a
+2,782.08 um die (design specification, Outline and RTL freeze).
+
+The current layout is R33: the RTL of commit 0187cba laid out by the flow of
+commit 7b32278 (`make final` from synthesis, in the main build folder rather
+than a clean checkout), whose rail via stacks and Metal4 cut leave global
+routing with no edge over the adjusted capacity. Its full sign-off run,
+started at that commit (the later commits change no design, constraint or
+flow file), ended SIGNOFF OPEN: 28 checks passed, DRC, LVS, antennas, timing
+in every mode and corner and the RTL check among them, and only the routing
 check's top-layer item is open, with a reason starting 'tool:'. The
-project's own checks on R27 pass, but for the scan wirelength share (6.50%
-against 5%). Release 1.0 is commit 216bb12, tagged `v1.0`. From a clean
-checkout of it (run R28), `make signoff` rebuilt the same layout as R27 and
-the sign-off command again ended SIGNOFF OPEN with only the 'tool:' item
-open (29 checks passed, the record check among them), and `make handoff
-handoff-check` built and checked every hand-off view. The sign-off command's
-release bars (`--release`) were not run on it. The open items stand in
-`signoff/pending` with their figures, and `runs/` has the records. The
-figures below are those of R27 and R28, from commit 216bb12.
+project's own checks on R33 pass, but for the scan wirelength share (6.45%
+against 5%), and `make handoff handoff-check` built and checked every view.
+
+Release 1.0 is commit 216bb12, tagged `v1.0`, with the layout of R27. From a
+clean checkout of it (R28), `make signoff` rebuilt that layout and ended
+SIGNOFF OPEN with only the 'tool:' item open, and the sign-off command's
+release bars (R29, `--release`) ended SIGNOFF FAIL on that same item, since
+nothing may be open at a release. Release 1.0 is therefore not signed off;
+R33 is later than the release and has not been released. The open items
+stand in `signoff/pending` with their figures, and `runs/` has the records.
+The figures below are those of R33 unless a row names another run.
 
 ## Targets and results
 
 The next table gives each target of the specification against its measured
-figure, with the run behind it. R27 is the RTL of commit 0187cba laid out
-by the flow of that commit and signed off with its configuration; its
-sign-off figures are in `runs/signoff.csv`. The project's own figures come
-from `make checks` on the same layout.
+figure, with the run behind it. R33's sign-off figures are in
+`runs/signoff.csv`, written by that run; the project's own figures come from
+`make checks` on the same layout.
 
 | Target (specification) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner, 5% OCV, 0.3 ns uncertainty, every mode | 8.695 ns, slack ≥ 0 | +0.508 ns, worst over the modes | R27 sign-off | met |
-| Hold at the fast corner, every mode | slack ≥ 0 | +0.063 ns, worst over the modes | R27 sign-off | met |
-| clk insertion delay (slow), every mode | < 3.5 ns | 2.056 ns | R27 | met |
-| clk skew (slow, OCV), every sink and mode, macro clock pins and gated banks included | < 0.6 ns | 0.478 ns | R27 | met |
-| hclk, smp_clk and tck insertion delay and skew | < 3.5 ns, < 0.6 ns | 2.956 and 0.017 ns; 0.872 and 0.063 ns; 2.058 and 0.035 ns | R27 | met |
-| Sample link 9 ns, host link 15 and 16 ns, TAP 20 and 22 ns at the pins | sign-off timing | slack ≥ 0 in every mode (78 of 78 slack items) | R27 sign-off | met |
-| tdo against the rising edge of tck | reported only | −3.547 ns (+21.453 ns against the falling edge, where the tester strobes) | R27 | reported |
-| Scan: eight chains within one flop | 1 flop | 1,024 flops each, 12 lockup latches | R27 | met |
-| Scan nets' share of routed signal wirelength | < 5% | 6.50% (chain links 123,135 um, scan enable 108,912 um of 3,568,809 um) | R27 | **missed** |
-| Memory BIST: all twelve macros, under 50,000 cycles, through the TAP, on the final netlist | 50,000 | 30,865 cycles, 12 of 12 pass | R27 | met |
-| Memory functional ports in scan (own target, DR-15) | every macro | 12 of 12 written and read back in 40 patterns on the final netlist | R27 | met |
-| Hold buffers | < 8% of cell area | 3.70% | R27 | met |
-| Utilization, square die | 52% | 52.20%, 2,782.08 um square | R27 | met |
-| Static IR drop at the functional workload (sign-off, 2% / 1.25) | 1.6% | 0.136% | R27 sign-off | met |
-| Static IR drop of BIST at 1.25 times | 2% | 0.280% VDD, 0.299% VSS at 46.0 mW | R27 | met |
+| Core clock, setup at the slow corner, 5% OCV, 0.3 ns uncertainty, every mode | 8.695 ns, slack ≥ 0 | +0.770 ns, worst over the modes | R33 sign-off | met |
+| Hold at the fast corner, every mode | slack ≥ 0 | +0.039 ns, worst over the modes | R33 sign-off | met |
+| clk insertion delay (slow), every mode | < 3.5 ns | 2.215 ns | R33 | met |
+| clk skew (slow, OCV), every sink and mode, macro clock pins and gated banks included | < 0.6 ns | 0.530 ns | R33 | met |
+| hclk, smp_clk and tck insertion delay and skew | < 3.5 ns, < 0.6 ns | 3.127 and 0.017 ns; 0.883 and 0.079 ns; 2.047 and 0.061 ns | R33 | met |
+| Sample link 9 ns, host link 15 and 16 ns, TAP 20 and 22 ns at the pins | sign-off timing | slack ≥ 0 in every mode (78 of 78 slack items) | R33 sign-off | met |
+| tdo against the rising edge of tck | reported only | −3.537 ns (+21.463 ns against the falling edge, where the tester strobes) | R33 | reported |
+| Scan: eight chains within one flop | 1 flop | 1,024 flops each, 12 lockup latches | R33 | met |
+| Scan nets' share of routed signal wirelength | < 5% | 6.45% (chain links 125,264 um, scan enable 107,963 um of 3,617,431 um) | R33 | **missed** |
+| Memory BIST: all twelve macros, under 50,000 cycles, through the TAP, on the final netlist | 50,000 | 30,865 cycles, 12 of 12 pass | R33 | met |
+| Memory functional ports in scan (own target, DR-15) | every macro | 12 of 12 written and read back in 40 patterns on the final netlist | R33 | met |
+| Hold buffers | < 8% of cell area | 4.27% | R33 | met |
+| Utilization, square die | 52% | 52.37%, 2,782.08 um square | R33 | met |
+| Static IR drop at the functional workload (sign-off, 2% / 1.25) | 1.6% | 0.242% | R33 sign-off | met |
+| Static IR drop of BIST at 1.25 times | 2% | 0.315% VDD, 0.358% VSS at 46.9 mW | R33 | met |
+| Global routing before detailed routing | no overflow | no edge over the adjusted capacity (R27: 11 tracks on 9 edges) | R33 | met |
 | 1,024-point window, load included | 5,800 cycles | 5,711 cycles | bench, workload | met |
 | Lost samples under the workload | 0 | 0 | bench, workload | met |
-| DRC, LVS, antennas | no marker | DRC: 3 of 3 items pass, density rules included (the kit's extra rules not run); LVS: 26 of 26; antennas: pass | R27 sign-off | met |
-| Routing on Metal1 to Metal5 | no signal wire above Metal5 | 0 segments (`make check-route-layers`); the sign-off item is open, see below | R27 | met, tool item open |
-| Bench, gate-level runs, coverage, mutants | sign-off bars | 12 runs pass, 24 of 24 gate-level items, coverage and mutant bars met | R27 sign-off | met |
-| Cells | about 33,000 | 41,815 after synthesis (8,245 registers, 144 clock gates) | R27 | over estimate |
-| Power at the functional workload | reported | 28.9 mW (51.7 mW without clock gates, R18) | R27 sign-off | reported |
+| DRC, LVS, antennas | no marker | DRC: 3 of 3 items pass, density rules included (the kit's extra rules not run); LVS: 26 of 26; antennas: pass | R33 sign-off | met |
+| Routing on Metal1 to Metal5 | no signal wire above Metal5 | 0 segments (`make check-route-layers`); the sign-off item is open, see below | R33 | met, tool item open |
+| Bench, gate-level runs, coverage, mutants | sign-off bars | 12 runs pass, 24 of 24 gate-level items, coverage and mutant bars met | R33 sign-off | met |
+| Cells | about 33,000 | 41,815 after synthesis (8,245 registers, 144 clock gates) | R33 | over estimate |
+| Power at the functional workload | reported | 29.9 mW (51.7 mW without clock gates, R18) | R33 sign-off | reported |
 
 ## Building
 
@@ -74,12 +82,13 @@ only its SIGNOFF PASS counts as signed off. The main targets are:
 
 | Target | What it does |
 |---|---|
-| `make ci` | what CI runs: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through the scan stitch with its constraint and supply checks, the equivalence proof of the stitched netlist, the early sign-off and the floorplan checks with their failing cases |
+| `make ci` | what CI runs: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through the scan stitch with its constraint and supply checks, the equivalence proof of the stitched netlist, the early sign-off, the floorplan checks and the unit testbenches, with their failing cases |
 | `make synth`, `make place`, `make final` | synthesis, the layout stages through placement repair, and on to the final views and GDS |
 | `make signoff` | every stage to the final views, then the sign-off command and the project's own checks (`make checks`) |
 | `make checks`, `make checks-cases` | the own checks on the final netlist and database (scan shift, memory-port patterns, four-state reset, BIST, layout figures, tdo, BIST IR drop, macro clock nets), and each check failing on its bad input |
 | `make handoff`, `make handoff-check` | the hand-off views (GDS, netlists, LEF, Liberty and SPEF for each corner, SDC for each mode, scan chain definition, manifest) and their checks against the final database |
-| `make mutant-proofs` | equivalence proofs of the surviving mutants, module by module |
+| `make mutant-proofs`, `make mutant-proofs-case` | proofs of the surviving mutants, module by module (the equivalence check, or a sequential miter where it gives no answer), and each proof failing on its bad input |
+| `make unit-tests-all` | the eight unit testbenches on the RTL (`make unit-tests-case` and `make unit-tests-back_end-case` show two of them failing on bad RTL) |
 | `make cell-counts` | cells by unit |
 | `make picture`, `make floorplan-picture` | the routed picture and the floorplan picture in `doc/` |
 
@@ -109,55 +118,63 @@ Closed:
 
 - Eight channels and twelve macros, as specified, with the RTL frozen again
   at commit 0187cba and its outline (core 2,237.76 um, die 2,782.08 um,
-  52.20% in R27) bounded in the sign-off configuration.
+  52.37% in R33) bounded in the sign-off configuration.
 - 144 clock gates (sg13g2_slgcp_1 behind a wrapper, scan_en as test enable)
   on 5,428 of 8,245 flops; the macros' read registers, BIST registers and
   synchronizers stay ungated. Power at the functional workload fell from
-  51.7 mW (R18, no gates) to 28.9 mW (R27).
+  51.7 mW (R18, no gates) to 29.9 mW (R33).
 - Memory functional ports in production test: 40 scan patterns write and
   read back all twelve macros through their functional ports in capture mode
   on the final netlist (address-line sequence, complementary data), and fail
   with data, address and control pins tied on four macros.
 - Clock insertion and skew for every clock in every mode, over every sink,
-  gated branches and macro clock pins included: clk skew 0.478 ns, insertion
-  2.056 ns (R27). The macro lead is aimed at 0.15 to 0.25 ns so that lead and
+  gated branches and macro clock pins included: clk skew 0.530 ns, insertion
+  2.215 ns (R33). The macro lead is aimed at 0.15 to 0.25 ns so that lead and
   register spread stay under the limit; hold repair mends the rest (hold
-  cells 3.70%).
+  cells 4.27%).
+- Global routing starts detailed routing with no edge over the adjusted
+  capacity (R33). The last edges of R27 lay under the TopMetal1 straps,
+  whose via stacks took eight Metal2 and Metal4 tracks at every rail; the
+  stacks now have two cut columns and the Metal4 cut is 0.05
+  (`runs/r30_r33_routing.rst`).
 - The netlist check that A_BIST_CLK and A_CLK of every macro share a net, with
   its failing case.
 - The hand-off views built by `make handoff` and checked against the final
   database by `make handoff-check`, the scan chain definition that the scan
   simulation reads, the TAP register map, the integration notes and the
-  floorplan picture.
-- Mutants: a better test kills the record FIFO mutant of the clock-gate
-  change, and two survivors (dec_hamming:58, det_track:773) are proved equal
-  to the original by `make mutant-proofs`, run on the RTL of commit c1fc8c1;
-  the packed arrays of the frozen RTL touch neither module. In the sign-off
-  draw of R28 the mutant bars are met with two survivors.
+  floorplan picture. Release 1.0 (commit 216bb12) was built from a clean
+  checkout (R28) and put through the release bars (R29), both recorded in
+  `runs/r28_release.rst`.
+- Mutants: decoder:416 (nibble 8 of a short block record) is proved equal to
+  the original in two steps by a sequential miter (`make mutant-proofs`),
+  since the equivalence check gave no answer; dec_hamming:58 and
+  det_track:773 are proved by the equivalence check; the sample buffer's
+  held flag left out of reset (smp_buffer:60), which only a macro write
+  during reset shows, is killed by the sample buffer's unit bench
+  (`make unit-tests-case`); a better test killed the record FIFO mutant of
+  the clock-gate change. In the sign-off draw of R33 the mutant bars are met.
+- The eight unit testbenches pass on the frozen RTL and run in CI; three of
+  them had fallen behind the RTL (scan_en left floating, a readback queue of
+  two) and were brought to the specification.
 
 Open:
 
 - The sign-off routing check counts the chip's ports on the pads' TopMetal2
-  bond pins as nets above Metal5. This is a fault of the check: the item
-  stays open with a reason starting 'tool:', and `make check-route-layers`
-  stands in, which finds no routed wire above Metal5.
-- Scan wirelength 6.50% against 5% (R27): the chain links take 3.45% and
-  the scan enable tree 3.05% of the routed signal wire, each near its floor
+  bond pins as nets above Metal5. This is a fault of the check, seen again
+  with command version 1.6d (R29, R33): the item stays open with a reason
+  starting 'tool:', and `make check-route-layers` stands in, which finds no
+  routed wire above Metal5. Release 1.0 fails the release bars on it alone.
+- Scan wirelength 6.45% against 5% (R33): the chain links take 3.46% and
+  the scan enable tree 2.98% of the routed signal wire, each near its floor
   for 8,192 scan flops, after three attempts (link-cost chain order, an
   unbalanced placement-driven enable tree, the order taken again after the
   clock tree). It stands in `signoff/pending`.
-- Global routing ends 11 tracks over the adjusted layer capacity on 9 gcell
-  edges at the sample channels' mouths (R27), all of them with free tracks;
-  detailed routing ends with no violation. R20 and R26 ended with none; the
-  remainder moves with each layout.
-- Mutants: the nibble-8 select of decoder:416 (formerly 378) and the peak
-  enable of fft_maxima:134 ended undecided in the module proofs on the RTL
-  of commit c1fc8c1, so `make mutant-proofs` fails on them; they were not
-  run again on the frozen RTL. The missing reset of the sample buffer's held
-  flag (smp_buffer:60) survives: it changes only a macro write during reset,
-  which the proof sees at the macro pins and no port shows.
-- The sign-off command's release bars were not run on release 1.0; they
-  cannot pass while the 'tool:' item is open.
+- Mutant fft_maxima:134 (the peak magnitude written in every cycle, from an
+  earlier sign-off draw) is neither killed nor proved: the equivalence check
+  (2,400 s) and the sequential miter at the transform engine (1,200 s) both
+  ended without an answer, so `make mutant-proofs` fails on it. The engine
+  samples the peak magnitude only as a window ends; no test at the ports has
+  shown a difference.
 - The kit's extra DRC rules are not run, as at any release over 10,000
   cells; eight data pins of the two small macros are tied low, so their
   stuck-at-0 faults cannot be tested; the TAP has no boundary-scan register
