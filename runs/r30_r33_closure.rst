@@ -151,6 +151,30 @@ of 1.6% and 2%. The clock trees came out 0.16 ns longer and 0.05 ns wider
 in skew, still inside 3.5 ns and 0.6 ns; hclk's insertion delay of 3.127 ns
 is the closest to its limit.
 
+Clean checkout (R34)
+====================
+
+R34 is ``make signoff`` from a clean clone of commit 738d45f with an empty
+build folder, followed by ``make handoff handoff-check``. The flow took 13
+minutes from synthesis (beside CI), and its final netlist has the same
+checksum as R33's. The sign-off command took 64 minutes and ended as
+follows, the record check now comparing with R33's figures.
+
+.. code-block:: text
+
+   OPEN  routing      5 of 6 items passed, 1625 s
+   PASS  drc          3 of 3 items passed, 3802 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF OPEN alnwick_demod (not signed off): 29 passed; open: routing;
+   not applicable: frozen, rebuilt, levels, faults
+
+The own checks gave R33's figures (scan shift through eight chains of 1,024
+flops, reset 0 unknowns, BIST 12 of 12 in 30,865 cycles, memory ports 12 of
+12, BIST drop 0.315% and 0.358%, clk 2.215 ns and 0.530 ns, tdo +21.463 ns,
+macro clocks) and missed only the scan wirelength (6.45%), so ``make
+signoff`` exited with status 2 after 84 minutes. Every hand-off check
+passed.
+
 Mutants
 =======
 
@@ -205,7 +229,8 @@ fft_maxima:134 writes the peak magnitude in every cycle in which its compare
 holds. The transform engine samples the peak only as a window ends, and the
 first pair of each window's last pass overwrites it, so the engine's ports
 should not show the change; neither the equivalence check (2,400 s) nor the
-sequential miter at the transform engine (1,200 s, and 3,600 s by hand)
+sequential miter at the transform engine (1,200 s, and 3,600 s by hand, and
+once more after a gate-level abstraction of the miter, 2,400 s in all)
 reached an answer, and no test has killed it. It stays open.
 
 Unit testbenches

@@ -50,7 +50,8 @@ R28 is ``make signoff`` from a clean checkout of release 1.0 (tag v1.0),
 and R29 the sign-off command's release bars on that build. R30 routed R27's
 database again with other routing settings and is not a row. R31 to R33
 change the flow on the RTL of R27: R31 to global route, R32 and R33 to the
-final views, R33 in the main build with a full sign-off run.
+final views, R33 in the main build with a full sign-off run. R34 is ``make
+signoff`` from a clean checkout of commit 738d45f, which rebuilt R33.
 
 ====== ================== ========= ========= ========= ========= ===== ============
 Run    Stage reached      WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   Area (um²)
@@ -86,6 +87,7 @@ R29    release bars       +0.508    0.000     +0.063    11        0     1,012,96
 R31    global route       +0.980    0.000     +0.002    8         n/a   1,025,230
 R32    final views        +0.721    0.000     +0.071    1         0     1,011,871
 R33    sign-off           +0.770    0.000     +0.039    0         0     1,021,358
+R34    sign-off           +0.770    0.000     +0.039    0         0     1,021,358
 ====== ================== ========= ========= ========= ========= ===== ============
 
 Records

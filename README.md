@@ -30,6 +30,12 @@ in every mode and corner and the RTL check among them, and only the routing
 check's top-layer item is open, with a reason starting 'tool:'. The
 project's own checks on R33 pass, but for the scan wirelength share (6.45%
 against 5%), and `make handoff handoff-check` built and checked every view.
+From a clean checkout of commit 738d45f with an empty build folder (R34),
+`make signoff` rebuilt the same layout (the same final netlist checksum) and
+the sign-off command again ended SIGNOFF OPEN with only the 'tool:' item
+open, 29 checks passed, the record check against R33's figures among them;
+its own checks gave the same figures, so `make signoff` exits with status 2
+on the scan wirelength, and `make handoff handoff-check` passed.
 
 Release 1.0 is commit 216bb12, tagged `v1.0`, with the layout of R27. From a
 clean checkout of it (R28), `make signoff` rebuilt that layout and ended
@@ -161,7 +167,7 @@ Open:
 
 - The sign-off routing check counts the chip's ports on the pads' TopMetal2
   bond pins as nets above Metal5. This is a fault of the check, seen again
-  with command version 1.6d (R29, R33): the item stays open with a reason
+  with command version 1.6d (R29, R33, R34): the item stays open with a reason
   starting 'tool:', and `make check-route-layers` stands in, which finds no
   routed wire above Metal5. Release 1.0 fails the release bars on it alone.
 - Scan wirelength 6.45% against 5% (R33): the chain links take 3.46% and
