@@ -211,6 +211,8 @@ ci:
 	$(MAKE) unit-tests-all
 	$(MAKE) unit-tests-case
 	$(MAKE) unit-tests-back_end-case
+	$(MAKE) -j4 mutant-proofs
+	$(MAKE) -j4 mutant-proofs-case
 
 # ----------------------------------------------------------------------------
 # Sign-off

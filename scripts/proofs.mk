@@ -88,11 +88,14 @@ WRITER_SWAP    := tests/cases/proof_writer_in_decoder.sed
 
 .PHONY: mutant-proofs-sequential mutant-proofs-sequential-case \
         proof-writer-masked proof-writer-masked-bad proof-decoder-416 proof-decoder-context-bad \
-        proof-fft-maxima-134 proof-fft-maxima-bad
+        proof-fft-maxima-134 proof-fft-maxima-bad proof-maxima-done proof-maxima-done-134 \
+        proof-maxima-protocol proof-maxima-protocol-134 proof-maxima-window-134 \
+        proof-maxima-protocol-bad proof-maxima-window-bad
 
 mutant-proofs-sequential: proof-writer-masked proof-decoder-416 proof-fft-maxima-134
 
-mutant-proofs-sequential-case: proof-writer-masked-bad proof-decoder-context-bad proof-fft-maxima-bad
+mutant-proofs-sequential-case: proof-writer-masked-bad proof-decoder-context-bad proof-fft-maxima-bad \
+                               proof-maxima-protocol-bad proof-maxima-window-bad
 
 # A proof passes only on exit 0, and a bad input only on exit 1
 define sequential_expect
@@ -150,16 +153,103 @@ proof-decoder-context-bad: $(RTL) $(WRITER_MASKED) $(WRITER_SWAP) tests/cases/mu
 	    decoder $(PROOFS)/decoder_context_bad/golden $(PROOFS)/decoder_context_bad/candidate $(notdir $(RTL)),\
 	    decoder with a changed context byte)
 
-# The bin maxima mutant changes peak_mag between windows, which the bin
-# maxima show at their own port, so it is proved at the transform engine,
-# which samples peak_mag only as a window ends. Its bad input is checked at
-# the bin maxima, because a difference at the engine's ports lies a whole
-# window deep. This proof ends without an answer within 1,200 s.
-proof-fft-maxima-134: $(RTL) tests/cases/mutant_fft_maxima_134.sed
-	$(call sequential_copy,fft_maxima_134,tests/cases/mutant_fft_maxima_134.sed,fft_maxima)
-	$(call sequential_expect,0,PROOF_BUDGET_S=1200 $(SEQUENTIAL_RUN) $(PROOFS)/fft_maxima_134/proof fft_engine \
-	    $(PROOFS)/fft_maxima_134/golden $(PROOFS)/fft_maxima_134/candidate $(notdir $(RTL)),\
-	    mutant fft_maxima_134 at the transform engine)
+# fft_maxima:134 loads peak_mag in every cycle in which its compare holds, not
+# only with a valid pair. A first flag without a pair, which the transform
+# engine gives at the start of every pass but the last, then loads a stale
+# pair. The bin maxima differ at their own port, and a miter at the transform
+# engine ended without an answer in 1,200 s. The proof therefore goes through
+# a wrapper, tests/cases/proof_maxima_window.sv, that follows the engine's
+# protocol (a window's pairs in consecutive cycles from its first to its
+# final pair), flags a cycle out of protocol, and shows the peak only with
+# done. D below is the wrapper that hides the peak outside done only, W the
+# one that also hides it once the flag has risen, M the bin maxima and M'
+# the mutant.
+#   1. engine(M) = engine(D(M)) and engine(M') = engine(D(M')), by miter:
+#      the engine samples the peak only with done;
+#   2. in engine(D(M)) and engine(D(M')) the flag never rises, by property
+#      proof, so that there D behaves as W in every cycle;
+#   3. W(M) = W(M'), by miter.
+# Hence engine(M) = engine(D(M)) = engine(W(M)) = engine(W(M')) =
+# engine(D(M')) = engine(M'), all from every register at zero.
+PROPERTY_RUN  ?= scripts/property_proof.sh
+MAXIMA_WINDOW := tests/cases/proof_maxima_window.sv
+MAXIMA_SWAP   := tests/cases/proof_maxima_done_in_engine.sed
+MAXIMA_FLAG   := u_maxima.out_of_protocol
+
+proof-fft-maxima-134: proof-maxima-done proof-maxima-done-134 proof-maxima-protocol \
+                      proof-maxima-protocol-134 proof-maxima-window-134
+
+# Two RTL copies, the second with the mutant when the third argument is set,
+# and the engine of the second behind the wrapper
+define maxima_copy
+	rm -rf $(PROOFS)/$(1)
+	mkdir -p $(PROOFS)/$(1)
+	cp -r rtl $(PROOFS)/$(1)/plain
+	cp -r rtl $(PROOFS)/$(1)/wrapped
+	$(if $(2),sed -f tests/cases/mutant_fft_maxima_134.sed rtl/fft_maxima.sv > $(PROOFS)/$(1)/plain/fft_maxima.sv
+	cmp -s rtl/fft_maxima.sv $(PROOFS)/$(1)/plain/fft_maxima.sv && \
+	    { echo "mutant_fft_maxima_134.sed changes nothing"; exit 1; } || true
+	cp $(PROOFS)/$(1)/plain/fft_maxima.sv $(PROOFS)/$(1)/wrapped/)
+	sed -f $(MAXIMA_SWAP) rtl/fft_engine.sv > $(PROOFS)/$(1)/wrapped/fft_engine.sv
+	grep -q fft_maxima_window $(PROOFS)/$(1)/wrapped/fft_engine.sv
+endef
+
+proof-maxima-done: $(RTL) $(MAXIMA_WINDOW) $(MAXIMA_SWAP)
+	$(call maxima_copy,maxima_done,)
+	$(call sequential_expect,0,PROOF_SOURCES=$(MAXIMA_WINDOW) $(SEQUENTIAL_RUN) $(PROOFS)/maxima_done/proof \
+	    fft_engine $(PROOFS)/maxima_done/plain $(PROOFS)/maxima_done/wrapped $(notdir $(RTL)),\
+	    transform engine against the engine with the peak hidden outside done)
+
+proof-maxima-done-134: $(RTL) $(MAXIMA_WINDOW) $(MAXIMA_SWAP) tests/cases/mutant_fft_maxima_134.sed
+	$(call maxima_copy,maxima_done_134,mutant)
+	$(call sequential_expect,0,PROOF_SOURCES=$(MAXIMA_WINDOW) $(SEQUENTIAL_RUN) $(PROOFS)/maxima_done_134/proof \
+	    fft_engine $(PROOFS)/maxima_done_134/plain $(PROOFS)/maxima_done_134/wrapped $(notdir $(RTL)),\
+	    transform engine with mutant fft_maxima_134 against the same with the peak hidden outside done)
+
+proof-maxima-protocol: $(RTL) $(MAXIMA_WINDOW) $(MAXIMA_SWAP)
+	$(call maxima_copy,maxima_protocol,)
+	$(call sequential_expect,0,PROOF_SOURCES=$(MAXIMA_WINDOW) $(PROPERTY_RUN) $(PROOFS)/maxima_protocol/proof \
+	    fft_engine $(PROOFS)/maxima_protocol/wrapped $(MAXIMA_FLAG) $(notdir $(RTL)),\
+	    transform engine keeps the bin maxima protocol)
+
+proof-maxima-protocol-134: $(RTL) $(MAXIMA_WINDOW) $(MAXIMA_SWAP) tests/cases/mutant_fft_maxima_134.sed
+	$(call maxima_copy,maxima_protocol_134,mutant)
+	$(call sequential_expect,0,PROOF_SOURCES=$(MAXIMA_WINDOW) $(PROPERTY_RUN) $(PROOFS)/maxima_protocol_134/proof \
+	    fft_engine $(PROOFS)/maxima_protocol_134/wrapped $(MAXIMA_FLAG) $(notdir $(RTL)),\
+	    transform engine with mutant fft_maxima_134 keeps the bin maxima protocol)
+
+proof-maxima-window-134: $(RTL) $(MAXIMA_WINDOW) tests/cases/mutant_fft_maxima_134.sed
+	$(call sequential_copy,maxima_window_134,tests/cases/mutant_fft_maxima_134.sed,fft_maxima)
+	$(call sequential_expect,0,PROOF_SOURCES=$(MAXIMA_WINDOW) \
+	    $(SEQUENTIAL_RUN) $(PROOFS)/maxima_window_134/proof fft_maxima_window \
+	    $(PROOFS)/maxima_window_134/golden $(PROOFS)/maxima_window_134/candidate $(notdir $(RTL)),\
+	    wrapped bin maxima against the wrapped mutant fft_maxima_134)
+
+# Bad inputs. An engine whose first flag runs one stage ahead of its pair
+# breaks the protocol, and the property proof must find the flag raised. A
+# wrapper that never hides the peak lets a stale peak through, and the miter
+# of step 3 must find it not equal.
+proof-maxima-protocol-bad: $(RTL) $(MAXIMA_WINDOW) $(MAXIMA_SWAP) tests/cases/proof_maxima_protocol_bad.sed
+	$(call maxima_copy,maxima_protocol_bad,)
+	sed -f tests/cases/proof_maxima_protocol_bad.sed $(PROOFS)/maxima_protocol_bad/wrapped/fft_engine.sv \
+	    > $(PROOFS)/maxima_protocol_bad/engine.sv
+	if cmp -s $(PROOFS)/maxima_protocol_bad/wrapped/fft_engine.sv $(PROOFS)/maxima_protocol_bad/engine.sv; then \
+	    echo "proof_maxima_protocol_bad.sed changes nothing"; exit 1; fi
+	mv $(PROOFS)/maxima_protocol_bad/engine.sv $(PROOFS)/maxima_protocol_bad/wrapped/fft_engine.sv
+	$(call sequential_expect,1,PROOF_SOURCES=$(MAXIMA_WINDOW) $(PROPERTY_RUN) $(PROOFS)/maxima_protocol_bad/proof \
+	    fft_engine $(PROOFS)/maxima_protocol_bad/wrapped $(MAXIMA_FLAG) $(notdir $(RTL)),\
+	    transform engine with its first flag one stage early)
+
+proof-maxima-window-bad: $(RTL) $(MAXIMA_WINDOW) tests/cases/mutant_fft_maxima_134.sed \
+                         tests/cases/proof_maxima_window_bad.sed
+	$(call sequential_copy,maxima_window_bad,tests/cases/mutant_fft_maxima_134.sed,fft_maxima)
+	sed -f tests/cases/proof_maxima_window_bad.sed $(MAXIMA_WINDOW) > $(PROOFS)/maxima_window_bad/window.sv
+	if cmp -s $(MAXIMA_WINDOW) $(PROOFS)/maxima_window_bad/window.sv; then \
+	    echo "proof_maxima_window_bad.sed changes nothing"; exit 1; fi
+	$(call sequential_expect,1,PROOF_SOURCES=$(PROOFS)/maxima_window_bad/window.sv \
+	    $(SEQUENTIAL_RUN) $(PROOFS)/maxima_window_bad/proof fft_maxima_window \
+	    $(PROOFS)/maxima_window_bad/golden $(PROOFS)/maxima_window_bad/candidate $(notdir $(RTL)),\
+	    wrapper that never hides the peak)
 
 proof-fft-maxima-bad: $(RTL) tests/cases/mutant_fft_maxima_bad.sed
 	$(call sequential_copy,fft_maxima_bad,tests/cases/mutant_fft_maxima_bad.sed,fft_maxima)
