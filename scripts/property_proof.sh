@@ -101,7 +101,7 @@ cd "$work"
 timeout $((budget + 60)) yosys-abc -c "read_aiger property.aig; print_stats; pdr -v -T $budget" \
     > proof.log 2>&1 || status=$?
 
-if grep -q "^Property proved" proof.log; then
+if [ $status -eq 0 ] && grep -q "^Property proved" proof.log; then
     echo "property: $flag stays low in $top"
     exit 0
 fi

@@ -111,7 +111,7 @@ cd "$work"
 timeout $((budget + 60)) yosys-abc -c "read_aiger miter.aig; print_stats; dprove -v -T $budget" \
     > proof.log 2>&1 || status=$?
 
-if grep -q "Networks are equivalent" proof.log; then
+if [ $status -eq 0 ] && grep -q "Networks are equivalent" proof.log; then
     echo "proof: $top equal"
     exit 0
 fi
