@@ -318,8 +318,7 @@ in the next table with their figures.
    IDCODE                                 the manufacturer field is 0, not an assigned JEDEC code
    cell count                             41,815 cells after synthesis, against the 33,000 estimated; the
                                           specification's count is corrected to the measured one
-   testbench                              mutant fft_maxima:134 is neither killed nor proved (both proofs ended
-                                          without an answer); a burst of held sample frames during a window
-                                          read is made on channel 4 only
+   testbench                              a burst of held sample frames during a window read is made on
+                                          channel 4 only
    =====================================  ======================================================================
 

@@ -151,6 +151,29 @@ of 1.6% and 2%. The clock trees came out 0.16 ns longer and 0.05 ns wider
 in skew, still inside 3.5 ns and 0.6 ns; hclk's insertion delay of 3.127 ns
 is the closest to its limit.
 
+The worst paths of each mode in R33's sign-off reports (setup at the slow
+corner, hold at the fast corner) are in the next table, read from the
+command's timing reports of that run.
+
+.. table:: Worst paths of R33 by mode
+
+   ========  =====  ==========  ===============================================================
+   Mode      Check  Slack (ns)  Path
+   ========  =====  ==========  ===============================================================
+   func      setup  +0.891      mbist expected bit of group 0 to the fail flag of sample
+                                buffer 3's collar
+   func      hold   +0.039      sample buffer 4's write register (held_word[22]) to its
+                                macro's A_DIN[22]
+   capture   setup  +0.770      smp_data[7] at its pad to the sample link parser's data_q[7],
+                                on clk
+   capture   hold   +0.039      as in func
+   shift     setup  +2.114      rst_n to sample buffer 5's running flag (recovery)
+   shift     hold   +0.085      the decoder's return_field[0][1] to det_track's track[28]
+                                scan input
+   bist      setup  +0.891      as in func
+   bist      hold   +0.039      as in func
+   ========  =====  ==========  ===============================================================
+
 Clean checkout (R34)
 ====================
 
@@ -175,11 +198,28 @@ macro clocks) and missed only the scan wirelength (6.45%), so ``make
 signoff`` exited with status 2 after 84 minutes. Every hand-off check
 passed.
 
+Top-layer routing item, tried again
+===================================
+
+The routing check alone (``signoff run --only routing``, command 1.6d) was
+run once more on R33's database after the mutant proof below landed. It took
+12 minutes and failed the top-layer item as before:
+
+.. code-block:: text
+
+   OPEN  routing      5 of 6 items passed, 691 s
+         fail top_layer: 32 nets above Metal5: clk on TopMetal2 at 2497.000
+         2725.500 um, host_clk on TopMetal2 at 2725.500 1237.000 um, ...
+
+The 32 are the chip's ports on the pads' bond pins, and ``make
+check-route-layers`` still finds no routed segment above Metal5, so the
+item stays open with its 'tool:' reason.
+
 Mutants
 =======
 
-The sign-off draw of R27 and of R33 leaves two survivors, and an earlier
-draw left two more, which ``make mutant-proofs`` had proved or left open.
+The sign-off draw of R27 and of R33 leaves two survivors, and earlier
+draws left three more, which ``make mutant-proofs`` had proved or left open.
 Each is now killed by a test, proved equal, or open, as the next table
 gives. The proofs ran on the frozen RTL (commit 0187cba) with ``make
 mutant-proofs`` and ``make mutant-proofs-case`` at commit 1ca10d1.
@@ -194,7 +234,9 @@ mutant-proofs`` and ``make mutant-proofs-case`` at commit 1ca10d1.
    smp_buffer:60       held flag of the write register not reset     killed by the sample buffer's unit bench
    dec_hamming:58      used[1] stuck at 1                            proved equal by the equivalence check
    det_track:773       decide_step match stuck at 1                  proved equal by the equivalence check
-   fft_maxima:134      peak magnitude written in every cycle         open: no answer in 1,200 s
+   fft_maxima:134      peak magnitude written in every cycle         open at R33 and R34: no answer in 1,200 s;
+                                                                     later proved equal in three steps (next
+                                                                     section)
    ==================  ============================================  ==========================================
 
 decoder:416 changes only the low nibble of a block record's eleventh byte,
@@ -231,7 +273,100 @@ first pair of each window's last pass overwrites it, so the engine's ports
 should not show the change; neither the equivalence check (2,400 s) nor the
 sequential miter at the transform engine (1,200 s, and 3,600 s by hand, and
 once more after a gate-level abstraction of the miter, 2,400 s in all)
-reached an answer, and no test has killed it. It stays open.
+reached an answer, and no test has killed it. It stayed open at R33 and R34
+and was proved later, as the next section gives.
+
+The bin maxima mutant, proved
+=============================
+
+The proof below ran on the frozen RTL (commit 0187cba's RTL, unchanged
+since) with ``make mutant-proofs`` and ``make mutant-proofs-case`` after the
+commit that added it; no layout file changed, so R33 and R34 stand.
+
+The mutant was drawn on the RTL before the clock gates, where line 134 of
+the bin maxima read ``if (stage_valid[2]) begin`` and the draw held that
+flag at 1 for peak_mag alone. In the frozen RTL the flag is the peak stage's
+clock enable, so ``tests/cases/mutant_fft_maxima_134.sed`` carries the same
+change over by moving peak_mag to the ungated clock.
+
+Why the direct proofs found nothing. The mutant and the original differ in
+a register, peak_mag, whenever a first flag comes without a valid pair. The
+engine's first flag is the read counter at zero, whatever the pass, so it
+comes at the start of every pass but the last, in the turnarounds, and in
+every idle cycle after a window. They agree again only
+when the first pair of the last pass overwrites the peak. A miter of the
+two engines must therefore learn the engine's protocol and, at the same
+time, that the mutant's compare stays false between pairs, a relation
+between 17-bit registers that neither induction nor property-directed
+reachability found in the time given.
+
+The proof splits the two. ``tests/cases/proof_maxima_window.sv`` wraps the
+bin maxima: it follows the flags as the peak stage sees them, three cycles
+late, raises a flag when a cycle breaks the engine's protocol (a valid pair
+that is neither a first pair nor inside a window, or a cycle with no pair
+inside a window; a window runs from a valid first pair to its final pair,
+in consecutive cycles), and shows the peak magnitude and bin only while
+done is high. W is the wrapper that also hides the peak once its flag has
+risen, D the same wrapper with that hiding turned off (a parameter). With M
+the bin maxima and M' the mutant:
+
+.. table:: Steps of the fft_maxima:134 proof
+
+   ==============================  ==========================================  ========  =========
+   Step                            Shows                                       Proof     Time
+   ==============================  ==========================================  ========  =========
+   1. engine(M) = engine(D(M)),    the engine samples peak magnitude and bin   miter     about
+      engine(M') = engine(D(M'))   only with done                                        20 s each
+   2. flag low in engine(D(M))     the engine keeps the protocol, so that D    property  about 4 s
+      and in engine(D(M'))         acts as W there in every cycle                        each
+   3. W(M) = W(M')                 under the protocol the mutant's peak is     miter     about 5 s
+                                   the original's at every done
+   ==============================  ==========================================  ========  =========
+
+Hence engine(M) = engine(D(M)) = engine(W(M)) = engine(W(M')) =
+engine(D(M')) = engine(M'): the second and fourth equalities because W and D
+differ only once the flag has risen, which step 2 rules out in both engines,
+and the third because W(M) and W(M') give the same outputs for every input
+sequence from the same start, so either can stand in the engine. All proofs
+start from every register at zero, with scan_en and test_mode low, and the
+SRAMs cut out as in the other sequential proofs. Step 2 is a property proof:
+``scripts/property_proof.sh`` builds the engine flat with the flag as its
+only output and proves with ABC's property-directed reachability that it
+never rises. The protocol rests on the engine reading its last pass without
+a gap (its wait counter runs only between passes), which step 2 proves
+rather than assumes.
+
+Two bad inputs fail as they must: an engine whose first flag runs one stage
+ahead of its pair (``tests/cases/proof_maxima_protocol_bad.sed``) raises the
+flag in frame 43 of the property proof, and a wrapper that never hides the
+peak (``tests/cases/proof_maxima_window_bad.sed``) is found not equal in
+step 3. Two drafts were found not equal on the way and changed before any
+proof was kept: a wrapper that hid only the peak magnitude, not the bin,
+which the mutant's peak can also move, and an intermediate design whose
+compare loaded the peak only with a valid pair, which a reset between the
+pair and the peak stage tells apart.
+
+The equivalence check was run on the first miter of step 1 and on step 3,
+by ``tools/equiv_module.sh`` with the wrapper among the sources and 1,200 s
+each, step 3 also with its two other settings for registers that no reset
+sets: all four runs ended without an answer ("no relation between the
+registers was found"), which is why the miters and the property proof stand
+in (``tools/README.rst``, Notes on the tools). The whole of ``make
+mutant-proofs`` and ``make mutant-proofs-case`` took 65 s at four jobs, and
+now runs in CI.
+
+Limits of the proof. Like the decoder proof, it starts both designs with
+every register at zero, not from any power-up state followed by a reset, so
+for the engine's registers that no reset sets (the tags, the pairs and the
+peak) it covers the start at zero only. It holds scan_en and test_mode low,
+so it covers functional mode, where the mutant bars count; with scan_en high
+the results register loads in every cycle, so the mutant's peak can reach
+the engine's ports. The step from the five proofs to the engines' equality
+is the substitution argued above, not a machine proof of its own. The
+clock gates enter every proof through their functional model
+(``scripts/proof_cells.v``) as Yosys turns it into logic, not through the
+kit's cell model. Both proof scripts now take ABC's verdict only with its
+exit status 0 as well as its verdict line.
 
 Unit testbenches
 ================

@@ -15,8 +15,7 @@ macros, 144 clock gates, scan, memory BIST and an IEEE 1149.1 TAP.
 ## Status
 
 The design is **not signed off**: the sign-off command's one open item is a
-fault of its routing check, the scan wirelength misses its limit, and one
-mutant is neither killed nor proved. The RTL is frozen at commit 0187cba
+fault of its routing check, and the scan wirelength misses its limit. The RTL is frozen at commit 0187cba
 with eight channels and 144 clock gates, on a 2,237.76 um core and a
 2,782.08 um die (design specification, Outline and RTL freeze).
 
@@ -88,12 +87,12 @@ only its SIGNOFF PASS counts as signed off. The main targets are:
 
 | Target | What it does |
 |---|---|
-| `make ci` | what CI runs: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through the scan stitch with its constraint and supply checks, the equivalence proof of the stitched netlist, the early sign-off, the floorplan checks and the unit testbenches, with their failing cases |
+| `make ci` | what CI runs: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through the scan stitch with its constraint and supply checks, the equivalence proof of the stitched netlist, the early sign-off, the floorplan checks, the unit testbenches and the mutant proofs, with their failing cases |
 | `make synth`, `make place`, `make final` | synthesis, the layout stages through placement repair, and on to the final views and GDS |
 | `make signoff` | every stage to the final views, then the sign-off command and the project's own checks (`make checks`) |
 | `make checks`, `make checks-cases` | the own checks on the final netlist and database (scan shift, memory-port patterns, four-state reset, BIST, layout figures, tdo, BIST IR drop, macro clock nets), and each check failing on its bad input |
 | `make handoff`, `make handoff-check` | the hand-off views (GDS, netlists, LEF, Liberty and SPEF for each corner, SDC for each mode, scan chain definition, manifest) and their checks against the final database |
-| `make mutant-proofs`, `make mutant-proofs-case` | proofs of the surviving mutants, module by module (the equivalence check, or a sequential miter where it gives no answer), and each proof failing on its bad input |
+| `make mutant-proofs`, `make mutant-proofs-case` | proofs of the surviving mutants (the equivalence check, or sequential miters and a property proof where it gives no answer), and each proof failing on its bad input |
 | `make unit-tests-all` | the eight unit testbenches on the RTL (`make unit-tests-case` and `make unit-tests-back_end-case` show two of them failing on bad RTL) |
 | `make cell-counts` | cells by unit |
 | `make picture`, `make floorplan-picture` | the routed picture and the floorplan picture in `doc/` |
@@ -151,14 +150,25 @@ Closed:
   floorplan picture. Release 1.0 (commit 216bb12) was built from a clean
   checkout (R28) and put through the release bars (R29), both recorded in
   `runs/r28_release.rst`.
-- Mutants: decoder:416 (nibble 8 of a short block record) is proved equal to
-  the original in two steps by a sequential miter (`make mutant-proofs`),
-  since the equivalence check gave no answer; dec_hamming:58 and
-  det_track:773 are proved by the equivalence check; the sample buffer's
-  held flag left out of reset (smp_buffer:60), which only a macro write
-  during reset shows, is killed by the sample buffer's unit bench
-  (`make unit-tests-case`); a better test killed the record FIFO mutant of
-  the clock-gate change. In the sign-off draw of R33 the mutant bars are met.
+- Mutants: every survivor is killed or proved. decoder:416 (nibble 8 of a
+  short block record) is proved equal to the original in two steps by a
+  sequential miter, since the equivalence check gave no answer;
+  fft_maxima:134 (the peak magnitude written in every cycle) is proved equal
+  at the transform engine in three steps, around a wrapper that follows the
+  engine's window protocol: the engine samples the peak only with done (two
+  miters), the engine keeps the protocol (two property proofs), and under
+  the protocol the mutant's peak is the original's (a miter), where the
+  equivalence check and a direct miter gave no answer; like the decoder
+  proof it starts from every register at zero in functional mode, and the
+  steps are joined by a written argument (`runs/r30_r33_closure.rst`, The
+  bin maxima mutant, proved);
+  dec_hamming:58 and det_track:773 are proved by the equivalence check; the
+  sample buffer's held flag left out of reset (smp_buffer:60), which only a
+  macro write during reset shows, is killed by the sample buffer's unit
+  bench (`make unit-tests-case`); a better test killed the record FIFO
+  mutant of the clock-gate change. All these proofs and their bad inputs
+  run in `make mutant-proofs` and `make mutant-proofs-case`, now part of
+  CI. In the sign-off draw of R33 the mutant bars are met.
 - The eight unit testbenches pass on the frozen RTL and run in CI; three of
   them had fallen behind the RTL (scan_en left floating, a readback queue of
   two) and were brought to the specification.
@@ -167,7 +177,8 @@ Open:
 
 - The sign-off routing check counts the chip's ports on the pads' TopMetal2
   bond pins as nets above Metal5. This is a fault of the check, seen again
-  with command version 1.6d (R29, R33, R34): the item stays open with a reason
+  with command version 1.6d (R29, R33, R34, and a rerun of the routing check
+  alone on R33): the item stays open with a reason
   starting 'tool:', and `make check-route-layers` stands in, which finds no
   routed wire above Metal5. Release 1.0 fails the release bars on it alone.
 - Scan wirelength 6.45% against 5% (R33): the chain links take 3.46% and
@@ -175,12 +186,6 @@ Open:
   for 8,192 scan flops, after three attempts (link-cost chain order, an
   unbalanced placement-driven enable tree, the order taken again after the
   clock tree). It stands in `signoff/pending`.
-- Mutant fft_maxima:134 (the peak magnitude written in every cycle, from an
-  earlier sign-off draw) is neither killed nor proved: the equivalence check
-  (2,400 s) and the sequential miter at the transform engine (1,200 s) both
-  ended without an answer, so `make mutant-proofs` fails on it. The engine
-  samples the peak magnitude only as a window ends; no test at the ports has
-  shown a difference.
 - The kit's extra DRC rules are not run, as at any release over 10,000
   cells; eight data pins of the two small macros are tied low, so their
   stuck-at-0 faults cannot be tested; the TAP has no boundary-scan register
