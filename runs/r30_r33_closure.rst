@@ -198,6 +198,31 @@ macro clocks) and missed only the scan wirelength (6.45%), so ``make
 signoff`` exited with status 2 after 84 minutes. Every hand-off check
 passed.
 
+Clean checkout of the last commit (R35)
+=======================================
+
+R35 is ``make signoff`` from a clean clone of commit 1da3fd6, which adds the
+proof of the bin maxima mutant and changes no design, constraint or flow
+file, with an empty build folder, followed by ``make handoff
+handoff-check``. Its final netlist has R33's checksum. The sign-off command
+ended as R34 did, and ``make signoff`` exited with status 2 on the scan
+wirelength after 69 minutes in all, with CI running beside it.
+
+.. code-block:: text
+
+   OPEN  routing      5 of 6 items passed, 1348 s
+   PASS  drc          3 of 3 items passed, 3121 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF OPEN alnwick_demod (not signed off): 29 passed; open: routing;
+   not applicable: frozen, rebuilt, levels, faults
+
+The own checks gave R33's figures again: eight chains of 1,024 flops shift,
+reset 0 unknowns, BIST 12 of 12 in 30,865 cycles at 46.9 mW with 0.315%
+and 0.358% of drop, memory ports 12 of 12 in 40 patterns, clk 0.530 ns of
+skew, hclk 3.127 ns of insertion, tdo +21.463 ns, macro clocks, utilization
+52.37% and scan wirelength 6.45%, the one miss. ``make handoff
+handoff-check`` passed all 282 of its checks.
+
 Top-layer routing item, tried again
 ===================================
 

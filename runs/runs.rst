@@ -51,7 +51,8 @@ and R29 the sign-off command's release bars on that build. R30 routed R27's
 database again with other routing settings and is not a row. R31 to R33
 change the flow on the RTL of R27: R31 to global route, R32 and R33 to the
 final views, R33 in the main build with a full sign-off run. R34 is ``make
-signoff`` from a clean checkout of commit 738d45f, which rebuilt R33.
+signoff`` from a clean checkout of commit 738d45f, which rebuilt R33, and R35
+the same from commit 1da3fd6.
 
 ====== ================== ========= ========= ========= ========= ===== ============
 Run    Stage reached      WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   Area (um²)
@@ -88,6 +89,7 @@ R31    global route       +0.980    0.000     +0.002    8         n/a   1,025,23
 R32    final views        +0.721    0.000     +0.071    1         0     1,011,871
 R33    sign-off           +0.770    0.000     +0.039    0         0     1,021,358
 R34    sign-off           +0.770    0.000     +0.039    0         0     1,021,358
+R35    sign-off           +0.770    0.000     +0.039    0         0     1,021,358
 ====== ================== ========= ========= ========= ========= ===== ============
 
 Records

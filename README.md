@@ -34,7 +34,10 @@ From a clean checkout of commit 738d45f with an empty build folder (R34),
 the sign-off command again ended SIGNOFF OPEN with only the 'tool:' item
 open, 29 checks passed, the record check against R33's figures among them;
 its own checks gave the same figures, so `make signoff` exits with status 2
-on the scan wirelength, and `make handoff handoff-check` passed.
+on the scan wirelength, and `make handoff handoff-check` passed. R35 did the
+same from a clean checkout of commit 1da3fd6, which adds the proof of the
+last surviving mutant, with the same netlist, the same outcome and the same
+figures (69 minutes).
 
 Release 1.0 is commit 216bb12, tagged `v1.0`, with the layout of R27. From a
 clean checkout of it (R28), `make signoff` rebuilt that layout and ended
