@@ -51,9 +51,11 @@ The figures below are those of R33 unless a row names another run.
 ## Targets and results
 
 The next table gives each target of the specification against its measured
-figure, with the run behind it. R33's sign-off figures are in
-`runs/signoff.csv`, written by that run; the project's own figures come from
-`make checks` on the same layout.
+figure, with the run behind it. R33 is the RTL of commit 0187cba laid out by
+the flow of commit 7b32278, and R34 and R35 rebuilt the same netlist from
+clean checkouts of commits 738d45f and 1da3fd6 with the same figures.
+R33's sign-off figures are in `runs/signoff.csv`, written by that run; the
+project's own figures come from `make checks` on the same layout.
 
 | Target (specification) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
