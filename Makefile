@@ -72,7 +72,8 @@ $(eval $(call stage,scan_swap,$(FLOW)/macros/$(TOP).def,flow/scan_clocks.tcl))
 $(eval $(call stage,grid,$(FLOW)/scan_swap/$(TOP).def))
 $(eval $(call stage,place,$(FLOW)/grid/$(TOP).def,flow/timing.tcl $(SDC)))
 $(eval $(call stage,stitch,$(FLOW)/place/$(TOP).def,flow/scan_clocks.tcl flow/scan_order.tcl))
-$(eval $(call stage,repair,$(FLOW)/stitch/$(TOP).def,flow/timing.tcl flow/report.tcl $(SDC)))
+$(eval $(call stage,spares,$(FLOW)/stitch/$(TOP).def))
+$(eval $(call stage,repair,$(FLOW)/spares/$(TOP).def,flow/timing.tcl flow/report.tcl $(SDC)))
 $(eval $(call stage,cts,$(FLOW)/repair/$(TOP).def,flow/timing.tcl flow/report.tcl $(SDC)))
 $(eval $(call stage,rescan,$(FLOW)/cts/$(TOP).def,flow/scan_clocks.tcl flow/scan_order.tcl flow/scan_enable.tcl))
 $(eval $(call stage,cts_repair,$(FLOW)/rescan/$(TOP).def,$(TIMED)))
@@ -80,6 +81,8 @@ $(eval $(call stage,groute,$(FLOW)/cts_repair/$(TOP).def,$(TIMED)))
 $(eval $(call stage,route,$(FLOW)/groute/$(TOP).def,$(TIMED)))
 $(eval $(call stage,eco,$(FLOW)/route/$(TOP).def,$(TIMED)))
 $(eval $(call stage,final,$(FLOW)/eco/$(TOP).def))
+
+$(FLOW)/spares/spares.txt: $(FLOW)/spares/$(TOP).def
 
 floorplan: $(FLOW)/grid/$(TOP).def
 place: $(FLOW)/repair/$(TOP).def
@@ -201,6 +204,8 @@ $(FLOW)/repair/placement.png: $(FLOW)/repair/$(TOP).def scripts/layout_image.tcl
 # CI
 # ----------------------------------------------------------------------------
 ci:
+	$(MAKE) check-cases
+	$(MAKE) check-cases-case
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
@@ -235,3 +240,4 @@ include scripts/figures.mk
 include scripts/memport.mk
 include scripts/proofs.mk
 include scripts/unit.mk
+include scripts/cases.mk

@@ -132,13 +132,22 @@ def decode_sf7_sf8(channels):
 
 
 def decode_sf9_sf10(channels):
-    channel2 = ChannelPlan(300, 3.0, [
-        burst(10, 4, 1, 400, phase=0.4, sync_word=0x12),
-        burst(9, 1, 2, 700, phase=1.9, sync_word=0x12),
-        burst(9, 2, 3, 12900, crc_on=False, phase=-0.6, sync_word=0x12),
-        burst(9, 3, 0, 25500, phase=2.5, sync_word=0x12),
-    ])
-    return Case("decode_sf9_sf10", 125, 9664, 0xC, {2: channel2}, seed=102, sync_word=0x12)
+    # Every channel carries an SF10 packet and an SF9 packet that overlaps it,
+    # so that each SF9 and SF10 context decodes. Channel 2 adds a second SF9
+    # packet after its first. The sample period keeps the engine near the
+    # load of eight channels at 500 ksps with every spreading factor on.
+    plans = {}
+    for c in range(channels):
+        bursts = [
+            burst(10, 1 + (c + 3) % 4, c % 3, 400 + 61 * c, crc_on=c % 4 != 1,
+                  phase=0.4 + 0.7 * c, sync_word=0x12),
+            burst(9, 1 + c % 4, (c + 2) % 4, 700 + 97 * c, crc_on=c % 3 != 2,
+                  phase=1.9 - 0.5 * c, sync_word=0x12),
+        ]
+        if c == 2:
+            bursts.append(burst(9, 2, 3, 12900, crc_on=False, phase=-0.6, sync_word=0x12))
+        plans[c] = ChannelPlan(300 - 170 * c, 3.0, bursts)
+    return Case("decode_sf9_sf10", 125 * channels, 6840, 0xC, plans, seed=102, sync_word=0x12)
 
 
 def back_to_back(channels):

@@ -133,3 +133,13 @@ max = 5800
 [[goal]]
 figure = "bench_lost_samples"
 max = 0
+
+[[goal]]
+figure = "bench_workload_ksps"
+min = 4000
+
+# Outline: 52% utilization on a square die at RTL freeze (2,782.08 um die)
+
+[[goal]]
+figure = "die_area_um2"
+max = 7739970

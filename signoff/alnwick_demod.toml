@@ -59,15 +59,6 @@ sources.IOVDD = [["TopMetal2", 2620.75, 312.00], ["TopMetal2", 374.00, 2620.75],
 sources.IOVSS = [["TopMetal2", 2679.75, 2470.00], ["TopMetal2", 2318.00, 2679.75], ["TopMetal2", 2465.00, 102.25], ["TopMetal2", 102.25, 2465.00]]
 
 # ----------------------------------------------------------------------------
-# Outline at RTL freeze
-# ----------------------------------------------------------------------------
-# 52% utilization on a square die gives a core of 2,237.76 um and a die of
-# 2,782.08 um (design specification, Outline).
-[[goal]]
-figure = "die_area_um2"
-max    = 7739970
-
-# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

@@ -652,7 +652,10 @@ module alnwick_demod_tb;
     realtime busy_start;
     realtime frame_end;
     realtime arrival;
+    realtime span_ns;
+    real accepted;
     int elapsed;
+    int frames;
 
     traffic = load_case(pick_case("workload"));
     set_watchdog(traffic, 1, 0);
@@ -678,6 +681,19 @@ module alnwick_demod_tb;
 
     $display("FIGURE window_cycles %0d", window_max[15:0]);
     $display("FIGURE lost_samples %0d", lost[15:0]);
+
+    // Samples taken in, over the time from the first sample frame to one
+    // frame interval after the last, all channels together
+    frames = u_link.sample_frames_sent;
+    span_ns = u_link.last_sample_start - u_link.play_start;
+    if (frames < 2 || span_ns <= 0)
+      error($sformatf("%0d sample frames sent over %.1f ns, too few to give a rate", frames, span_ns));
+    else begin
+      accepted = 4.0 * frames - lost[15:0];
+      $display("FIGURE workload_ksps %0d", $rtoi(accepted * (frames - 1) / frames / span_ns * 1.0e6 + 0.5));
+      note($sformatf("%0d sample frames of 4 samples in %.1f ns, %0d samples lost", frames, span_ns, lost[15:0]));
+    end
+
     if (elapsed <= 0) elapsed = 1;
     $display("FIGURE engine_busy_pct %0d", (longint'(busy) * 100 + elapsed / 2) / elapsed);
     note($sformatf("ENGINE_BUSY %0d of %0d core clock cycles under load", busy, elapsed));

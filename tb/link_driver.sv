@@ -33,6 +33,7 @@ module link_driver
   realtime    play_start = 0;
   int         play_word[8];
   int         sample_frames_sent = 0;
+  realtime    last_sample_start = 0;
   realtime    last_sample_frame = 0;
   int         next_channel = -1;
 
@@ -194,6 +195,8 @@ module link_driver
       idle = 0;
       if (is_sample && sample_frames_sent == 0)
         play_start = $realtime;
+      if (is_sample)
+        last_sample_start = $realtime;
       #(HOLD_NS);
       smp_frame = 1;
       smp_data = frame_bytes[0];
