@@ -607,6 +607,88 @@ keep its power near the functional one.
 Test
 ====
 
+Testbench runs
+--------------
+
+The top-level testbench drives the chip at its pins with cases that the
+reference model's generator writes at the channel count of the RTL package
+(``model/gen_cases.py``). Every record, counter and interrupt is compared with
+the model, and ``make check-cases`` regenerates the cases and compares them
+with the committed files. A context is a channel and a spreading factor,
+numbered 4c + SF - 7, so eight channels have 32. Together the runs decode a
+packet in every one of them, as the next table gives.
+
+.. table:: Testbench runs and the contexts in which they decode a packet
+
+   ================  ========  =========  ==========================================  ==============================================
+   Run               Channels  ns/sample  Contexts with a decoded packet               Checked besides the records
+   ================  ========  =========  ==========================================  ==============================================
+   workload          0 to 7    2,000      SF7 on channels 0, 3 and 6                   window cycles, lost samples, engine
+                                                                                       occupancy, sample rate taken in
+   decode_sf7_sf8    1, 2, 4   250        SF7 and SF8 on channels 1, 2 and 4           ten-window sync limit, header error, padding
+   decode_sf9_sf10   0 to 7    1,000      SF9 and SF10 on every channel                an SF9 and an SF10 packet at once on each
+                                                                                       channel
+   in_flight         0 to 7    1,200      SF7 and SF8 on every channel                 16 slots busy, a seventeenth packet refused
+   backpressure      0 to 7    2,000      SF7 on every channel                         records dropped, sequence gaps
+   back_to_back      4         100        SF7 on channel 4                             clk stopped while frames arrive
+   registers,        0         100        SF7 on channel 0                             register map, link framing errors, resets in
+   framing, resets,                                                                    traffic, BIST in traffic
+   bist
+   queue_overflow,   none                 none                                         readback queue and record FIFO limits
+   read_burst
+   ================  ========  =========  ==========================================  ==============================================
+
+The decode_sf9_sf10 run keeps the engine near the load of the workload, since
+eight channels of SF9 and SF10 windows at 1,000 ns a sample bring as many
+transform points a cycle as eight channels of all four spreading factors at
+2,000 ns.
+
+Workload
+--------
+
+The workload plays 3,328 samples on each of the eight channels at 500 ksps,
+with every spreading factor enabled and three SF7 packets. The testbench
+clears ENGINE_BUSY before the first sample and reads it after the last, and
+takes WINDOW_MAX and LOST_SAMPLES after the records have drained. It also
+measures the sample rate taken in from the frames that it sent and their
+times: the samples sent less those lost, over the time from the first frame
+to one frame interval after the last.
+
+.. table:: Workload figures on the RTL
+
+   =============================  ============  ==============
+   Figure                         Limit         Measured
+   =============================  ============  ==============
+   longest SF10 window            5,800 cycles  5,711 cycles
+   samples lost                   0             0
+   sample rate taken in           4,000 ksps    4,003 ksps
+   transform engine occupancy     63% at most   57%
+   =============================  ============  ==============
+
+The 63% of the window cycle budget holds for whole SF10 symbol times. The
+workload's 3,328 samples are 3.25 of them, and only whole windows are run, so
+each channel gets 26 SF7, 13 SF8, 6 SF9 and 3 SF10 windows. The model's run
+of the case (``model/gen_cases.py --windows``) counts 205, 104, 48 and 24
+windows on the eight channels, one SF7 window fewer on each of the three
+contexts that receive a packet, whose windows realign to the packet's
+symbols. At the budget's cycles a window this
+is 461,416 cycles, 60.3% of the 764,814 cycles under load. ENGINE_BUSY counts
+438,679 cycles, 95% of that bound, because the pass turnarounds and the
+scheduling take less than their allowance, so the engine is 57% busy.
+
+.. table:: Windows of the workload on eight channels
+
+   ====  ==================  ===============  =============  ============
+   SF    Plan per channel    Whole windows    Counted by     Cycles at
+         and SF10 symbol     in 3,328         the model      most
+                             samples
+   ====  ==================  ===============  =============  ============
+   7     8                   26               205            106,600
+   8     4                   13               104            114,816
+   9     2                   6                48             114,816
+   10    1                   3                24             125,184
+   ====  ==================  ===============  =============  ============
+
 Scan
 ----
 

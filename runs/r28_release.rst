@@ -13,7 +13,7 @@ R28: release 1.0 from a clean checkout
 What was run
 ============
 
-Release 1.0 is the commit tagged ``v1.0`` (216bb12). R28 is a clean
+Release 1.0 is commit 216bb12. R28 is a clean
 checkout of it, with an empty build folder, through:
 
 .. code-block:: text
@@ -97,7 +97,7 @@ Release bars (R29)
 ==================
 
 R29 ran ``signoff run signoff/alnwick_demod.toml --release`` in the clean
-checkout of ``v1.0`` that holds the build of R28, with sign-off command
+checkout of commit 216bb12 that holds the build of R28, with sign-off command
 version 1.6d. It took 71 minutes. The verdict was SIGNOFF FAIL: at a release
 an item on the pending list counts as failed, and the one that failed is
 the routing check's top layer, the 'tool:' row.

@@ -46,7 +46,7 @@ views. R23 is a clean checkout of commit fba7400 through the sign-off
 command, R24 and R26 the flow changes after it, from saved databases. R25, a
 clean build of commit 85962ca, was stopped at global route when R24 showed
 its skew miss. R27 is the RTL with packed register arrays (commit 0187cba).
-R28 is ``make signoff`` from a clean checkout of release 1.0 (tag v1.0),
+R28 is ``make signoff`` from a clean checkout of release 1.0 (commit 216bb12),
 and R29 the sign-off command's release bars on that build. R30 routed R27's
 database again with other routing settings and is not a row. R31 to R33
 change the flow on the RTL of R27: R31 to global route, R32 and R33 to the

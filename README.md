@@ -39,7 +39,7 @@ same from a clean checkout of commit 1da3fd6, which adds the proof of the
 last surviving mutant, with the same netlist, the same outcome and the same
 figures (69 minutes).
 
-Release 1.0 is commit 216bb12, tagged `v1.0`, with the layout of R27. From a
+Release 1.0 is commit 216bb12, with the layout of R27. From a
 clean checkout of it (R28), `make signoff` rebuilt that layout and ended
 SIGNOFF OPEN with only the 'tool:' item open, and the sign-off command's
 release bars (R29, `--release`) ended SIGNOFF FAIL on that same item, since
