@@ -6,7 +6,7 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 
-read_db $flow_dir/stitch/$top.odb
+read_db $flow_dir/spares/$top.odb
 set timing_modes $all_modes
 source flow/timing.tcl
 

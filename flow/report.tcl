@@ -40,8 +40,13 @@ proc report_stage {folder} {
     set cells 0
     set hold_area 0.0
     set hold_cells 0
+    set spare_cells 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_cells
+            continue
+        }
         if {[string match CORE* [$master getType]] && ![string match sg13g2_fill_* [$master getName]]} {
             set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
             set area [expr {$area + $cell_area}]
@@ -54,6 +59,7 @@ proc report_stage {folder} {
     }
     set summary [open $folder/summary.txt w]
     puts $summary [format "%-16s %d" cells $cells]
+    puts $summary [format "%-16s %d" spare_cells $spare_cells]
     puts $summary [format "%-16s %.0f" cell_area_um2 $area]
     puts $summary [format "%-16s %d" hold_cells $hold_cells]
     puts $summary [format "%-16s %.2f" hold_share_pct [expr {100.0 * $hold_area / $area}]]

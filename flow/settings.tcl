@@ -106,6 +106,34 @@ set scan_enable_alpha    0.3    ;# path weight of the enable tree, 0 for the sho
 set scan_enable_reach    400.0  ;# wire that one enable buffer drives at most (um)
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Groups near the units that a metal-only fix is likely to touch, found by
+# instance name. Every input is tied low, so the flop is held in reset.
+set spare_groups 40
+set spare_units {
+    transform u_core.u_fft_engine.*
+    dechirp   u_core.u_dechirp.*
+    detection u_core.u_det_track.*
+    decoder   u_core.u_decoder.*
+    host_link u_core.u_host_tx.*
+    tap       u_core.u_tap.*
+    bist      u_core.u_mbist.*
+    control   u_core.u_ctrl.*
+}
+set spare_cells {
+    sg13g2_inv_2    2
+    sg13g2_nand2_2  2
+    sg13g2_nor2_2   2
+    sg13g2_mux2_1   1
+    sg13g2_a21o_1   1
+    sg13g2_o21ai_1  1
+    sg13g2_buf_2    1
+    sg13g2_dfrbpq_1 1
+}
+set spare_tie sg13g2_tielo
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 set trunk_buffer       sg13g2_buf_16

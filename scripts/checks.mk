@@ -9,6 +9,7 @@ CHECK_NETLIST ?= $(FLOW)/$(CHECK_STAGE)/$(TOP).v
 CHECK_DEF     ?= $(FLOW)/$(CHECK_STAGE)/$(TOP).def
 CHECK_CHAINS  ?= $(FLOW)/handoff/$(TOP).scan_chains.txt
 CHECK_SPEF    ?=
+CHECK_SPARES  ?= $(FLOW)/spares/spares.txt
 CHECK_SOURCES ?= $(SIGNOFF)
 SIM_RUN       ?= tools/simulate.sh
 OPENROAD_RUN  ?= openroad -exit -no_splash -threads 4
@@ -17,16 +18,16 @@ OPENROAD_RUN  ?= openroad -exit -no_splash -threads 4
 channels_in = grep -o 'g_channel\[[0-9]*\]\.u_smp_buffer\.u_ram\.u_macro ' $(1) | sort -u | wc -l
 
 # Summary lines of a layout script's log
-LAYOUT_LINES := '^(FIGURE|MISS|MISSING|chain [0-9]|scan wire|clock|tdo|bist|layout_figures|figures_)'
+LAYOUT_LINES := '^(FIGURE|MISS|MISSING|chain [0-9]|scan wire|clock|tdo|bist|layout_figures|figures_|spare)'
 
 .PHONY: checks checks-cases scan-shift scan-shift-case reset-known reset-known-netlist \
         reset-known-rtl reset-known-case bist bist-case layout-figures layout-figures-case \
-        tdo-rising tdo-rising-case bist-ir bist-ir-case
+        tdo-rising tdo-rising-case bist-ir bist-ir-case spare-report spare-report-case
 
-checks: scan-shift reset-known bist layout-figures tdo-rising bist-ir
+checks: scan-shift reset-known bist layout-figures tdo-rising bist-ir spare-report
 
 checks-cases: scan-shift-case reset-known-case bist-case layout-figures-case tdo-rising-case \
-              bist-ir-case
+              bist-ir-case spare-report-case
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -170,4 +171,29 @@ bist-ir-case: $(CHECK_DEF) $(BIST_VCD) $(CHECK_SOURCES)
 	    echo "BIST IR check failed macros at half a watt each, as it must"; \
 	else \
 	    echo "BIST IR check failed, but not on the drop: see $(CHECKS)/bist_ir/case.log"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Every spare must stand where the spares stage placed it, with its inputs on
+# their tie nets and its outputs open.
+spare-report: $(CHECK_DEF) $(CHECK_SPARES)
+	mkdir -p $(CHECKS)/spares
+	SPARE_DEF=$(CHECK_DEF) SPARE_LIST=$(CHECK_SPARES) \
+	    $(OPENROAD_RUN) scripts/spare_report.tcl > $(CHECKS)/spares/$(CHECK_STAGE).log 2>&1; \
+	status=$$?; grep -E $(LAYOUT_LINES) $(CHECKS)/spares/$(CHECK_STAGE).log; exit $$status
+
+# A database with one spare moved and one driving another must fail.
+spare-report-case: $(CHECK_DEF) $(CHECK_SPARES)
+	mkdir -p $(CHECKS)/spares
+	if SPARE_DEF=$(CHECK_DEF) SPARE_LIST=$(CHECK_SPARES) SPARE_CASE=tests/cases/spares_broken.tcl \
+	    $(OPENROAD_RUN) scripts/spare_report.tcl > $(CHECKS)/spares/case.log 2>&1; then \
+	    echo "spare report passed a moved spare and a spare in use"; exit 1; \
+	elif grep -q '^MISS .*nand2_0: moved' $(CHECKS)/spares/case.log \
+	    && grep -q '^MISS .*inv_0: output Y connected' $(CHECKS)/spares/case.log; then \
+	    grep '^MISS' $(CHECKS)/spares/case.log; \
+	    echo "spare report failed the moved spare and the spare in use, as it must"; \
+	else \
+	    echo "spare report failed, but not on the moved spare and the spare in use: see $(CHECKS)/spares/case.log"; exit 1; \
 	fi

@@ -55,6 +55,9 @@ set core [$block getCoreArea]
 set used       0.0
 set cell_area  0.0
 set macros     0
+set cells      0
+set spares     0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set type [[$inst getMaster] getType]
     if {[[$inst getMaster] isBlock]} {
@@ -63,8 +66,16 @@ foreach inst [$block getInsts] {
     } elseif {[string match CORE* $type] && $type ne "CORE_SPACER"} {
         set used      [expr {$used + [area_of $inst]}]
         set cell_area [expr {$cell_area + [area_of $inst]}]
+        if {[string match spare_* [$inst getName]]} {
+            set spare_area [expr {$spare_area + [area_of $inst]}]
+            incr spares
+        } else {
+            incr cells
+        }
     }
 }
+figure cells $cells 1 [format "placed cells without filler, spares apart: %d spare cells of %.0f um2" \
+    $spares $spare_area]
 set core_area   [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilization [expr {100.0 * $used / $core_area}]
 set target      [expr {100.0 * $target_utilization}]
@@ -633,10 +644,15 @@ if {$widest > $leaf_limit} {
     }
     puts "clock trees: $parasitics, slow corner, modes [join $modes {, }]"
 
-    # Every clock pin of a register, latch or macro in the design
+    # Every clock pin of a register, latch or macro in the design. Spare
+    # flops have their clock pin tied low until an ECO uses them, so they are
+    # left out.
     set clock_pins {}
     set scan_pins  {}
     foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            continue
+        }
         foreach term [$inst getITerms] {
             if {[[$term getMTerm] getSigType] eq "SIGNAL" && [clock_role $term] eq "sink"} {
                 set pin "[$inst getName]/[[$term getMTerm] getName]"
