@@ -15,19 +15,19 @@ with a core clock of 115 MHz and a ring of 52 pads. Scan, memory BIST and an
 IEEE 1149.1 TAP are built in.
 
 The sizing parameter ``CHANNELS`` is 8, which gives twelve SRAM macros. The
-layout figures in this document come from run R33, the layout of the frozen
-RTL by the flow of commit 7b32278, and are collected in the layout figures
-table (section on figures and open items). Release 1.0 (commit 216bb12)
-carries the figures of its own layout, R27, in its copy of this document.
-The floorplan of R33 is shown below.
+layout figures in this document come from run R36, the layout of the frozen
+RTL with the spare cells by the flow of commit 6a5bc45, and are collected in
+the layout figures table (section on figures and open items). Release 1.0
+(commit 216bb12) carries the figures of its own layout, R27, in its copy of
+this document. The floorplan of R36 is shown below.
 
 .. figure:: floorplan.png
    :width: 800px
 
-   Floorplan of run R33, drawn by ``make floorplan-picture``.
+   Floorplan of run R36, drawn by ``make floorplan-picture``.
    It shows the pad ring with its supply pads, the SRAM macros, the standard
-   cells and the core clock trunk from the clk pad to the tap at the centre of
-   the core.
+   cells, the core clock trunk from the clk pad to the tap at the centre of
+   the core, and the 40 spare groups.
 
 Pins
 ====
@@ -257,6 +257,77 @@ to done, against the specification's 50,000, and reports one fail bit for
 each macro. The BIST testbench on the eight-channel RTL reads done 30,865
 clk cycles after its start, polls included, with all twelve macros passing.
 
+Spare cells
+-----------
+
+The chip contains 40 groups of spare cells for fixes in metal and vias. The
+cells of a group and the way the groups were spaced are given in the design
+specification, section Spare cells. The spares carry no function and belong
+to no scan chain, so scan patterns, the scan chain definition and the BIST do
+not see them. Every spare stands where the spares stage placed it, its
+inputs are on tie nets and its outputs are open, and the spare report checks
+this on the final database (``make spare-report``).
+
+A fix cuts the pins that it uses from their tie net and connects them to the
+logic, and the router draws the changed nets again. The tie nets are marked
+dont_touch, which the fix must clear before it changes them. A spare flop
+must also take its reset and clock pins off the tie, since the tie holds it
+in reset. Each tie cell drives at most eight inputs of its group, and a
+group's cells stand within 36 um of each other.
+
+The groups stand at the places in the next table, given as the centre of
+each group's cells in run R36, with the unit that the group was placed for.
+
+.. table:: Spare groups (R36)
+
+   =====  ========================  ========  ========
+   Group  Unit                      x (um)    y (um)
+   =====  ========================  ========  ========
+   0      transform engine            1744.3    1336.2
+   1      dechirp unit                1439.5     884.5
+   2      detection and tracking      1468.1    2203.7
+   3      decoder                     1700.4    2167.8
+   4      host link                   2330.6    1600.8
+   5      TAP                         1202.6     786.2
+   6      memory BIST                 1147.7     939.3
+   7      control                     1361.5    1907.0
+   8      dechirp unit                 451.4    1391.0
+   9      dechirp unit                1807.9     589.7
+   10     transform engine            2180.6    1183.1
+   11     detection and tracking      2181.6    2007.2
+   12     dechirp unit                1205.3    1476.1
+   13     detection and tracking      1147.4    2440.0
+   14     decoder                     1999.4    2402.2
+   15     memory BIST                  733.4     858.1
+   16     transform engine            1916.9    1604.6
+   17     transform engine            2495.0    1289.0
+   18     host link                   2499.8    1897.6
+   19     dechirp unit                1364.6     499.0
+   20     detection and tracking      1542.2    1570.6
+   21     dechirp unit                1932.7     903.4
+   22     transform engine            1380.0    1238.0
+   23     dechirp unit                 898.6    1389.2
+   24     transform engine            2086.3    1436.4
+   25     transform engine            1628.9    1077.3
+   26     dechirp unit                1149.8    1782.3
+   27     detection and tracking      1198.8    2075.2
+   28     dechirp unit                1598.4     716.3
+   29     transform engine            1919.3    1192.6
+   30     dechirp unit                1321.7    1657.5
+   31     detection and tracking      1879.2    2147.0
+   32     decoder                     1608.7    1965.6
+   33     detection and tracking      1599.8    2345.5
+   34     transform engine            2300.6    1357.0
+   35     detection and tracking      1297.7    2313.4
+   36     detection and tracking      2066.9    2196.2
+   37     decoder                     1833.4    2292.6
+   38     dechirp unit                1150.8    1272.0
+   39     dechirp unit                1714.8     848.6
+   =====  ========================  ========  ========
+
+The spares add 560 cells of 7,112 um² to the 57,236 other placed cells of
+R36, whose utilization is 52.46%.
+
 Figures and open items
 ======================
 
@@ -272,23 +343,23 @@ setup and the fast corner for hold.
    ================================================  ==========================================  ==================
    Figure                                            Value                                       Run
    ================================================  ==========================================  ==================
-   die, core                                         2,782.08 um, 2,237.76 um square             R33
-   utilization                                       52.37%                                      R33
-   setup slack, hold slack                           +0.770 ns, +0.039 ns                        R33 sign-off
-   clk insertion delay, skew (every mode)            2.215 ns, 0.530 ns                          R33
-   hclk, smp_clk, tck insertion delay                3.127 ns, 0.883 ns, 2.047 ns                R33
-   macro clock lead                                  0.071 to 0.194 ns                           R33
-   tdo slack at the next falling edge of tck         +21.463 ns (−3.537 ns at the rising edge)   R33
-   scan chains                                       eight, 1,024 flops each                     R33
-   lockup latches                                    12                                          R33
-   scan nets' share of signal wire                   6.45%                                       R33
-   hold cells                                        4.27% of the cell area                      R33
-   power at the functional workload (slow corner)    29.9 mW                                     R33 sign-off
-   BIST power                                        46.9 mW                                     R33
+   die, core                                         2,782.08 um, 2,237.76 um square             R36
+   utilization                                       52.46%, 560 spare cells included            R36
+   setup slack, hold slack                           +0.770 ns, +0.069 ns                        R36 sign-off
+   clk insertion delay, skew (every mode)            2.169 ns, 0.596 ns                          R36
+   hclk, smp_clk, tck insertion delay                3.159 ns, 0.883 ns, 2.066 ns                R36
+   macro clock lead                                  0.095 to 0.263 ns                           R36
+   tdo slack at the next falling edge of tck         +21.444 ns (−3.556 ns at the rising edge)   R36
+   scan chains                                       eight, 1,024 flops each                     R36
+   lockup latches                                    12                                          R36
+   scan nets' share of signal wire                   6.46%                                       R36
+   hold cells                                        3.85% of the cell area                      R36
+   power at the eight-channel workload               32.5 mW                                     R36 sign-off
+   BIST power                                        46.6 mW                                     R36
    static IR drop at the functional power            0.242%                                      R33 sign-off
-   static IR drop at 1.25 times the BIST power       0.315% VDD, 0.358% VSS                      R33
-   BIST on the final netlist                         12 of 12 macros pass, 30,865 cycles         R33
-   memory-port patterns on the final netlist         12 of 12 macros pass, 40 patterns,          R33
+   static IR drop at 1.25 times the BIST power       0.321% VDD, 0.354% VSS                      R36
+   BIST on the final netlist                         12 of 12 macros pass, 30,865 cycles         R36
+   memory-port patterns on the final netlist         12 of 12 macros pass, 40 patterns,          R36
                                                      42,064 cycles
    ================================================  ==========================================  ==================
 
@@ -305,8 +376,9 @@ in the next table with their figures.
    =====================================  ======================================================================
    sign-off                               R33 ended SIGNOFF OPEN with 28 checks passed and one item open: the
                                           routing check's top layer counts the 32 ports on the pads' TopMetal2
-                                          bond pins as nets above Metal5, while no routed wire lies above Metal5
-   scan wirelength                        6.45% against under 5%, chain links 3.46% and scan enable 2.98% (R33)
+                                          bond pins as nets above Metal5, while no routed wire lies above Metal5;
+                                          R36 ran the checks that record figures with the same outcome
+   scan wirelength                        6.46% against under 5%, chain links 3.46% and scan enable 3.00% (R36)
    scan_en timing                         the scan enable tree reached its last flop about 26 ns after the pin
                                           (R27), so scan_en changes at least one shift period before the next
                                           clk edge

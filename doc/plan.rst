@@ -550,6 +550,83 @@ layout of the frozen RTL by the flow of commit 0187cba.
    routed utilization             52.20%
    ============================== ====================================
 
+Spare cells
+-----------
+
+The base layers carry 40 groups of spare cells, so that a small logic fix
+can later be made in metal and vias alone. Each group holds the cells of the
+next table. Every input is tied low by one of the group's own tie cells and
+every output is open, so the spares have no function. The flop is a plain
+flop with reset, held in reset by its tie, and it belongs to no scan chain.
+
+.. table:: Cells of one spare group
+
+   ===============  =====  ===================================================
+   Cell             Count  Use
+   ===============  =====  ===================================================
+   sg13g2_inv_2     2      inverter
+   sg13g2_nand2_2   2      two-input NAND
+   sg13g2_nor2_2    2      two-input NOR
+   sg13g2_mux2_1    1      2:1 multiplexer
+   sg13g2_a21o_1    1      AND-OR
+   sg13g2_o21ai_1   1      OR-AND, inverting (the library has no other)
+   sg13g2_buf_2     1      buffer
+   sg13g2_dfrbpq_1  1      flip-flop with asynchronous reset
+   sg13g2_tielo     3      tie cells, each driving at most eight inputs
+   ===============  =====  ===================================================
+
+The number of groups follows from a budget of 1% of the placed cells. The
+routed design holds about 57,000 cells, and 570 spare cells at 14 a group
+give 40 groups: 560 cells of 7,112 um², 0.7% of the cell area.
+
+The groups stand near the units that a later fix is most likely to touch:
+the transform engine, the dechirp unit, detection and tracking, the decoder,
+the host link, and the TAP with the memory BIST and the control unit. The
+netlist is flat, and only registers and wrapped cells keep the names of
+their units, so these named cells mark where each unit lies. The first group
+of each unit goes to its named cell nearest the unit's centre. Each further
+group goes to the named cell that lies farthest from every group placed so
+far, which keeps the longest way from the logic to a spare short. The cells
+of a group take the free sites nearest that point, within 36 um of each
+other.
+
+The spacing is the distance along the axes from a named cell of these units
+to the centre of the nearest group. The next table gives it for the routed
+design of run R36.
+
+.. table:: Spacing of the spare groups (R36)
+
+   ========================  =====  ========  ========  ========
+   Unit                      Cells  Half      90%       All
+   ========================  =====  ========  ========  ========
+   transform engine          2,224  133 um    203 um    280 um
+   dechirp unit              1,105  120 um    198 um    247 um
+   detection and tracking    1,227  115 um    185 um    257 um
+   decoder                   887    110 um    159 um    201 um
+   host link                 607    145 um    208 um    243 um
+   TAP                       53     52 um     95 um     175 um
+   memory BIST               104    94 um     156 um    168 um
+   control                   433    122 um    168 um    244 um
+   ========================  =====  ========  ========  ========
+
+A fix through one spare gate adds at most two nets of this length, one from
+the driving cell to the spare and one from the spare to the load. With the
+wire of the placement estimates (0.173 fF and 2.07 ohm a micron), a NAND2
+spare between two flops at the slow corner is estimated to get 0.50 ns slower when both of
+its nets are 210 um long, and 0.69 ns slower at 280 um, than with no wire.
+The tightest of these units, the decoder, keeps about 1 ns of setup slack
+after the timing ECO, so a fix through the farthest group still meets setup
+at the slow corner. The spacing falls with the square root of the group
+count, so twice the groups would save about a third of the worst wire for
+twice the area.
+
+The spares are created after the scan stitch, placed on free sites,
+legalized once and then locked. The combinational spares, the tie cells and
+the tie nets are marked dont_touch, so that repair leaves them alone. The
+flop is held by its locked placement only, because the tree builder stops on
+a dont_touch flop. Its clock pin is on a tie net, so no clock tree reaches
+it, and the scan stitch takes scan flops only.
+
 Clock tree
 ----------
 

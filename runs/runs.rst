@@ -52,7 +52,8 @@ database again with other routing settings and is not a row. R31 to R33
 change the flow on the RTL of R27: R31 to global route, R32 and R33 to the
 final views, R33 in the main build with a full sign-off run. R34 is ``make
 signoff`` from a clean checkout of commit 738d45f, which rebuilt R33, and R35
-the same from commit 1da3fd6.
+the same from commit 1da3fd6. R36 adds the spare cells to the layout of the
+frozen RTL, in the main build, with the sign-off checks that record figures.
 
 ====== ================== ========= ========= ========= ========= ===== ============
 Run    Stage reached      WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   Area (um²)
@@ -90,6 +91,7 @@ R32    final views        +0.721    0.000     +0.071    1         0     1,011,87
 R33    sign-off           +0.770    0.000     +0.039    0         0     1,021,358
 R34    sign-off           +0.770    0.000     +0.039    0         0     1,021,358
 R35    sign-off           +0.770    0.000     +0.039    0         0     1,021,358
+R36    sign-off, partial  +0.770    0.000     +0.069    1         0     1,026,205
 ====== ================== ========= ========= ========= ========= ===== ============
 
 Records
@@ -140,4 +142,7 @@ R30    ``r30_r33_closure.rst``             rail via stacks of two cut columns
                                            and a lighter Metal4 cut clear the
                                            global route overflow, mutant
                                            proofs, unit testbenches
+R36    ``r36_r38_release_1_1.rst``         cases at eight channels, spare
+                                           cells, release 1.1 from a clean
+                                           checkout
 ====== =================================== =======================================

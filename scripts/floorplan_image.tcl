@@ -1,6 +1,6 @@
 # ============================================================================
 # floorplan_image.tcl
-# Floorplan picture: pads, macros, cell area and clock trunk
+# Floorplan picture: pads, macros, cells, clock trunk and spares
 # ============================================================================
 
 source flow/settings.tcl
@@ -104,6 +104,29 @@ foreach inst [$block getInsts] {
 puts "Supply pads: [llength $core_supply_pads] core, [llength $io_supply_pads] I/O"
 
 # ----------------------------------------------------------------------------
+# Spare groups
+# ----------------------------------------------------------------------------
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+        lassign [centre_of $inst] x y
+        lappend spare_x($group) $x
+        lappend spare_y($group) $y
+    }
+}
+set spare_points {}
+foreach group [lsort [array names spare_x]] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach x $spare_x($group) y $spare_y($group) {
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $spare_x($group)]
+    lappend spare_points [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+puts "Spare groups: [llength $spare_points]"
+
+# ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 # The die is drawn with a band below it for the legend.
@@ -124,15 +147,16 @@ lassign [lindex [lsort -real -index 1 $buffer_points] 0] tap_x tap_y
 
 set legend [list \
     [list 0.03 yellow  "SRAM macros"] \
-    [list 0.22 green   "clock trunk"] \
-    [list 0.40 cyan    "VDD and VSS pads"] \
-    [list 0.63 magenta "IOVDD and IOVSS pads"] \
-    [list 0.87 gray    "cells"]]
+    [list 0.19 green   "clock trunk"] \
+    [list 0.35 cyan    "VDD and VSS pads"] \
+    [list 0.56 magenta "IOVDD and IOVSS pads"] \
+    [list 0.79 gray    "cells"] \
+    [list 0.87 orange  "spares"]]
 
 set view_script $flow_dir/floorplan_view.tcl
 set view [open $view_script w]
 foreach name {macros labels trunk_insts trunk_nets core_supply_pads io_supply_pads legend die_side core_side
-              band clk_point buffer_points tap_x tap_y} {
+              band clk_point buffer_points tap_x tap_y spare_points} {
     puts $view [list set $name [set $name]]
 }
 puts $view [list set picture $::env(FLOORPLAN_PNG)]
@@ -170,6 +194,9 @@ puts $view {
     }
     add_label -position [list [expr {$tap_x + 0.012 * $die_side}] $tap_y] -anchor "left center" \
         -color green -size 11 tap
+    foreach point $spare_points {
+        add_label -position $point -anchor center -color orange -size 9 "\u25a0"
+    }
 
     set legend_y [expr {-0.3 * $band}]
     foreach entry $legend {

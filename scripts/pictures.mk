@@ -14,5 +14,5 @@ doc/floorplan.png: $(FLOW)/final/$(TOP).def scripts/floorplan_image.tcl
 	rm -f $@
 	QT_QPA_PLATFORM=offscreen FLOORPLAN_DEF=$< FLOORPLAN_PNG=$(abspath $@) \
 	    $(PICTURE_RUN) scripts/floorplan_image.tcl > $(FLOW)/floorplan_picture.log 2>&1
-	grep -E '^(Macros|Clock trunk|Supply pads|MISSING)' $(FLOW)/floorplan_picture.log
+	grep -E '^(Macros|Clock trunk|Supply pads|Spare groups|MISSING)' $(FLOW)/floorplan_picture.log
 	test -s $@

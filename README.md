@@ -15,73 +15,65 @@ macros, 144 clock gates, scan, memory BIST and an IEEE 1149.1 TAP.
 ## Status
 
 The design is **not signed off**: the sign-off command's one open item is a
-fault of its routing check, and the scan wirelength misses its limit. The RTL is frozen at commit 0187cba
-with eight channels and 144 clock gates, on a 2,237.76 um core and a
-2,782.08 um die (design specification, Outline and RTL freeze).
+fault of its routing check, and the scan wirelength misses its limit. The
+RTL is frozen at commit 0187cba with eight channels and 144 clock gates, on
+a 2,237.76 um core and a 2,782.08 um die (design specification, Outline and
+RTL freeze). Every testbench case is generated at eight channels, and the
+workload runs all eight at 500 ksps.
 
-The current layout is R33: the RTL of commit 0187cba laid out by the flow of
-commit 7b32278 (`make final` from synthesis, in the main build folder rather
-than a clean checkout), whose rail via stacks and Metal4 cut leave global
-routing with no edge over the adjusted capacity. Its full sign-off run,
-started at that commit (the later commits change no design, constraint or
-flow file), ended SIGNOFF OPEN: 28 checks passed, DRC, LVS, antennas, timing
-in every mode and corner and the RTL check among them, and only the routing
-check's top-layer item is open, with a reason starting 'tool:'. The
-project's own checks on R33 pass, but for the scan wirelength share (6.45%
-against 5%), and `make handoff handoff-check` built and checked every view.
-From a clean checkout of commit 738d45f with an empty build folder (R34),
-`make signoff` rebuilt the same layout (the same final netlist checksum) and
-the sign-off command again ended SIGNOFF OPEN with only the 'tool:' item
-open, 29 checks passed, the record check against R33's figures among them;
-its own checks gave the same figures, so `make signoff` exits with status 2
-on the scan wirelength, and `make handoff handoff-check` passed. R35 did the
-same from a clean checkout of commit 1da3fd6, which adds the proof of the
-last surviving mutant, with the same netlist, the same outcome and the same
-figures (69 minutes).
+The current layout is R36: the frozen RTL with 40 groups of spare cells
+(560 cells), laid out by the flow of commit 6a5bc45 in the main build. The
+sign-off checks that record figures ran on it (`runs/signoff.csv`) and
+passed but for the routing check's top-layer item, whose reason starts
+'tool:'; the project's own checks pass but for the scan wirelength share
+(6.46% against 5%). Release 1.1 is built from a clean checkout of the
+commit that records R36 (`runs/r36_r38_release_1_1.rst`).
 
-Release 1.0 is commit 216bb12, with the layout of R27. From a
-clean checkout of it (R28), `make signoff` rebuilt that layout and ended
-SIGNOFF OPEN with only the 'tool:' item open, and the sign-off command's
-release bars (R29, `--release`) ended SIGNOFF FAIL on that same item, since
-nothing may be open at a release. Release 1.0 is therefore not signed off;
-R33 is later than the release and has not been released. The open items
-stand in `signoff/pending` with their figures, and `runs/` has the records.
-The figures below are those of R33 unless a row names another run.
+Release 1.0 is commit 216bb12, with the layout of R27. From a clean
+checkout of it (R28), `make signoff` ended SIGNOFF OPEN with only the
+'tool:' item open, and the release bars (R29, `--release`) ended SIGNOFF
+FAIL on that same item, since nothing may be open at a release. The open
+items stand in `signoff/pending` with their figures, and `runs/` has the
+records. The figures below are those of R36 unless a row names another
+run.
 
 ## Targets and results
 
 The next table gives each target of the specification against its measured
-figure, with the run behind it. R33 is the RTL of commit 0187cba laid out by
-the flow of commit 7b32278, and R34 and R35 rebuilt the same netlist from
-clean checkouts of commits 738d45f and 1da3fd6 with the same figures.
-R33's sign-off figures are in `runs/signoff.csv`, written by that run; the
-project's own figures come from `make checks` on the same layout.
+figure, with the run behind it. R36's sign-off figures are in
+`runs/signoff.csv`, written by that run; the project's own figures come from
+`make checks` on the same layout, and the bench figures from the sign-off
+command's bench run on the RTL.
 
 | Target (specification) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner, 5% OCV, 0.3 ns uncertainty, every mode | 8.695 ns, slack ≥ 0 | +0.770 ns, worst over the modes | R33 sign-off | met |
-| Hold at the fast corner, every mode | slack ≥ 0 | +0.039 ns, worst over the modes | R33 sign-off | met |
-| clk insertion delay (slow), every mode | < 3.5 ns | 2.215 ns | R33 | met |
-| clk skew (slow, OCV), every sink and mode, macro clock pins and gated banks included | < 0.6 ns | 0.530 ns | R33 | met |
-| hclk, smp_clk and tck insertion delay and skew | < 3.5 ns, < 0.6 ns | 3.127 and 0.017 ns; 0.883 and 0.079 ns; 2.047 and 0.061 ns | R33 | met |
-| Sample link 9 ns, host link 15 and 16 ns, TAP 20 and 22 ns at the pins | sign-off timing | slack ≥ 0 in every mode (78 of 78 slack items) | R33 sign-off | met |
-| tdo against the rising edge of tck | reported only | −3.537 ns (+21.463 ns against the falling edge, where the tester strobes) | R33 | reported |
-| Scan: eight chains within one flop | 1 flop | 1,024 flops each, 12 lockup latches | R33 | met |
-| Scan nets' share of routed signal wirelength | < 5% | 6.45% (chain links 125,264 um, scan enable 107,963 um of 3,617,431 um) | R33 | **missed** |
-| Memory BIST: all twelve macros, under 50,000 cycles, through the TAP, on the final netlist | 50,000 | 30,865 cycles, 12 of 12 pass | R33 | met |
-| Memory functional ports in scan (own target, DR-15) | every macro | 12 of 12 written and read back in 40 patterns on the final netlist | R33 | met |
-| Hold buffers | < 8% of cell area | 4.27% | R33 | met |
-| Utilization, square die | 52% | 52.37%, 2,782.08 um square | R33 | met |
-| Static IR drop at the functional workload (sign-off, 2% / 1.25) | 1.6% | 0.242% | R33 sign-off | met |
-| Static IR drop of BIST at 1.25 times | 2% | 0.315% VDD, 0.358% VSS at 46.9 mW | R33 | met |
-| Global routing before detailed routing | no overflow | no edge over the adjusted capacity (R27: 11 tracks on 9 edges) | R33 | met |
-| 1,024-point window, load included | 5,800 cycles | 5,711 cycles | bench, workload | met |
+| Core clock, setup at the slow corner, 5% OCV, 0.3 ns uncertainty, every mode | 8.695 ns, slack ≥ 0 | +0.770 ns, worst over the modes | R36 sign-off | met |
+| Hold at the fast corner, every mode | slack ≥ 0 | +0.069 ns, worst over the modes | R36 sign-off | met |
+| clk insertion delay (slow), every mode | < 3.5 ns | 2.169 ns | R36 | met |
+| clk skew (slow, OCV), every sink and mode, macro clock pins and gated banks included | < 0.6 ns | 0.596 ns | R36 | met |
+| hclk, smp_clk and tck insertion delay and skew | < 3.5 ns, < 0.6 ns | 3.159 and 0.016 ns; 0.883 and 0.079 ns; 2.066 and 0.035 ns | R36 | met |
+| Sample link 9 ns, host link 15 and 16 ns, TAP 20 and 22 ns at the pins | sign-off timing | slack ≥ 0 in every mode (78 of 78 slack items) | R36 sign-off | met |
+| tdo against the rising edge of tck | reported only | −3.556 ns (+21.444 ns against the falling edge, where the tester strobes) | R36 | reported |
+| Scan: eight chains within one flop | 1 flop | 1,024 flops each, 12 lockup latches | R36 | met |
+| Scan nets' share of routed signal wirelength | < 5% | 6.46% (chain links 124,748 um, scan enable 108,067 um of 3,604,005 um) | R36 | **missed** |
+| Memory BIST: all twelve macros, under 50,000 cycles, through the TAP, on the final netlist | 50,000 | 30,865 cycles, 12 of 12 pass | R36 | met |
+| Memory functional ports in scan (own target, DR-15) | every macro | 12 of 12 written and read back in 40 patterns on the final netlist | R36 | met |
+| Hold buffers | < 8% of cell area | 3.85% | R36 | met |
+| Utilization, square die | 52% | 52.46%, 2,782.08 um square, spares included | R36 | met |
+| Die area (locked goal) | ≤ 7,739,970 um² | 7,739,969 um² | R36 sign-off | met |
+| Spare cells (own target) | about 1% of the cells | 40 groups, 560 cells, every spare in place with inputs tied and outputs open | R36 | met |
+| Static IR drop at the functional workload (sign-off, 2% / 1.25) | 1.6% | 0.242% at six channels (R33); eight channels: release run | R33 sign-off | met at six channels |
+| Static IR drop at 1.25 times the heavier of workload and BIST power | 2% | 0.321% VDD, 0.354% VSS at 1.25 × 46.6 mW (BIST; workload 32.5 mW) | R36 | met |
+| Global routing before detailed routing | no overflow | one Metal1 edge one track over the adjusted capacity, with free tracks left; 0 detailed routing violations | R36 | **missed by one track** |
+| 1,024-point window, load included, eight channels at 500 ksps | 5,800 cycles | 5,711 cycles | bench, workload | met |
 | Lost samples under the workload | 0 | 0 | bench, workload | met |
-| DRC, LVS, antennas | no marker | DRC: 3 of 3 items pass, density rules included (the kit's extra rules not run); LVS: 26 of 26; antennas: pass | R33 sign-off | met |
-| Routing on Metal1 to Metal5 | no signal wire above Metal5 | 0 segments (`make check-route-layers`); the sign-off item is open, see below | R33 | met, tool item open |
-| Bench, gate-level runs, coverage, mutants | sign-off bars | 12 runs pass, 24 of 24 gate-level items, coverage and mutant bars met | R33 sign-off | met |
-| Cells | about 33,000 | 41,815 after synthesis (8,245 registers, 144 clock gates) | R33 | over estimate |
-| Power at the functional workload | reported | 29.9 mW (51.7 mW without clock gates, R18) | R33 sign-off | reported |
+| Sample rate taken in under the workload (locked goal) | ≥ 4,000 ksps | 4,003 ksps | bench, workload | met |
+| Transform engine occupancy at eight channels by 500 ksps | ≤ 63% | 57% | bench, workload | met |
+| DRC, LVS, antennas | no marker | DRC: 3 of 3 items pass, density rules included (the kit's extra rules not run); LVS: 26 of 26; antennas: pass | R33 sign-off; release run | met on R33 |
+| Routing on Metal1 to Metal5 | no signal wire above Metal5 | 0 segments (`make check-route-layers`); the sign-off item is open, see below | R36 | met, tool item open |
+| Bench, gate-level runs, coverage, mutants | sign-off bars | 12 runs pass at eight channels, 24 of 24 gate-level items, coverage and mutant bars met | bench on the RTL; gate-level on R33's netlist | met |
+| Cells | about 33,000 | 41,783 after synthesis (8,245 registers, 144 clock gates), 57,236 placed and 560 spares | R36 | over estimate |
+| Power at the functional workload, eight channels | reported | 32.5 mW (29.9 mW at six channels, R33; 51.7 mW without clock gates, R18) | R36 sign-off | reported |
 
 ## Building
 
@@ -92,13 +84,15 @@ only its SIGNOFF PASS counts as signed off. The main targets are:
 
 | Target | What it does |
 |---|---|
-| `make ci` | what CI runs: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through the scan stitch with its constraint and supply checks, the equivalence proof of the stitched netlist, the early sign-off, the floorplan checks, the unit testbenches and the mutant proofs, with their failing cases |
+| `make ci` | what CI runs: the case check, the sign-off command's lock, design, bench, coverage and mutant checks, the flow through the scan stitch with its constraint and supply checks, the equivalence proof of the stitched netlist, the early sign-off, the floorplan checks, the unit testbenches and the mutant proofs, with their failing cases |
 | `make synth`, `make place`, `make final` | synthesis, the layout stages through placement repair, and on to the final views and GDS |
 | `make signoff` | every stage to the final views, then the sign-off command and the project's own checks (`make checks`) |
-| `make checks`, `make checks-cases` | the own checks on the final netlist and database (scan shift, memory-port patterns, four-state reset, BIST, layout figures, tdo, BIST IR drop, macro clock nets), and each check failing on its bad input |
+| `make checks`, `make checks-cases` | the own checks on the final netlist and database (scan shift, memory-port patterns, four-state reset, BIST, layout figures, tdo, BIST IR drop, macro clock nets, spare cells), and each check failing on its bad input |
 | `make handoff`, `make handoff-check` | the hand-off views (GDS, netlists, LEF, Liberty and SPEF for each corner, SDC for each mode, scan chain definition, manifest) and their checks against the final database |
 | `make mutant-proofs`, `make mutant-proofs-case` | proofs of the surviving mutants (the equivalence check, or sequential miters and a property proof where it gives no answer), and each proof failing on its bad input |
 | `make unit-tests-all` | the eight unit testbenches on the RTL (`make unit-tests-case` and `make unit-tests-back_end-case` show two of them failing on bad RTL) |
+| `make check-cases` | the committed testbench cases against the case generator (`make check-cases-case` shows it failing on a workload written at six channels) |
+| `make spare-report` | the spare cells on the final database: each group's cells and place, tied inputs and open outputs |
 | `make cell-counts` | cells by unit |
 | `make picture`, `make floorplan-picture` | the routed picture and the floorplan picture in `doc/` |
 
@@ -128,25 +122,26 @@ Closed:
 
 - Eight channels and twelve macros, as specified, with the RTL frozen again
   at commit 0187cba and its outline (core 2,237.76 um, die 2,782.08 um,
-  52.37% in R33) bounded in the sign-off configuration.
+  52.46% in R36) bounded by the locked die-area goal.
 - 144 clock gates (sg13g2_slgcp_1 behind a wrapper, scan_en as test enable)
   on 5,428 of 8,245 flops; the macros' read registers, BIST registers and
-  synchronizers stay ungated. Power at the functional workload fell from
-  51.7 mW (R18, no gates) to 29.9 mW (R33).
+  synchronizers stay ungated. Power at the six-channel workload fell from
+  51.7 mW (R18, no gates) to 29.9 mW (R33); the eight-channel workload
+  draws 32.5 mW (R36).
 - Memory functional ports in production test: 40 scan patterns write and
   read back all twelve macros through their functional ports in capture mode
   on the final netlist (address-line sequence, complementary data), and fail
   with data, address and control pins tied on four macros.
 - Clock insertion and skew for every clock in every mode, over every sink,
-  gated branches and macro clock pins included: clk skew 0.530 ns, insertion
-  2.215 ns (R33). The macro lead is aimed at 0.15 to 0.25 ns so that lead and
+  gated branches and macro clock pins included: clk skew 0.596 ns, insertion
+  2.169 ns (R36). The macro lead is aimed at 0.15 to 0.25 ns so that lead and
   register spread stay under the limit; hold repair mends the rest (hold
-  cells 4.27%).
-- Global routing starts detailed routing with no edge over the adjusted
-  capacity (R33). The last edges of R27 lay under the TopMetal1 straps,
-  whose via stacks took eight Metal2 and Metal4 tracks at every rail; the
-  stacks now have two cut columns and the Metal4 cut is 0.05
-  (`runs/r30_r33_routing.rst`).
+  cells 3.85%).
+- The global route overflow of R27 under the TopMetal1 straps, whose via
+  stacks took eight Metal2 and Metal4 tracks at every rail, is gone: the
+  stacks have two cut columns and the Metal4 cut is 0.05 (R33,
+  `runs/r30_r33_closure.rst`). R36 ends one track over on one other edge
+  (see Open).
 - The netlist check that A_BIST_CLK and A_CLK of every macro share a net, with
   its failing case.
 - The hand-off views built by `make handoff` and checked against the final
@@ -173,21 +168,31 @@ Closed:
   bench (`make unit-tests-case`); a better test killed the record FIFO
   mutant of the clock-gate change. All these proofs and their bad inputs
   run in `make mutant-proofs` and `make mutant-proofs-case`, now part of
-  CI. In the sign-off draw of R33 the mutant bars are met.
+  CI. In the sign-off draws of R33 and of the eight-channel bench the
+  mutant bars are met.
 - The eight unit testbenches pass on the frozen RTL and run in CI; three of
   them had fallen behind the RTL (scan_en left floating, a readback queue of
   two) and were brought to the specification.
+- Every testbench case is generated again at the RTL's eight channels and
+  checked against its generator in CI (`make check-cases`, with a failing
+  case at six channels). The workload drives all eight channels at 500 ksps
+  (4,003 ksps taken in, 5,711 window cycles, no sample lost, 57% engine
+  occupancy, explained in the design specification, Workload), and every
+  one of the 32 contexts decodes a packet in some run.
+- 40 spare cell groups (560 cells, about 1% of the cells) stand near the
+  units of likely fixes, outside the scan chains, held in place through the
+  flow and checked by `make spare-report` (integration notes, Spare cells).
 
 Open:
 
 - The sign-off routing check counts the chip's ports on the pads' TopMetal2
   bond pins as nets above Metal5. This is a fault of the check, seen again
   with command version 1.6d (R29, R33, R34, and a rerun of the routing check
-  alone on R33): the item stays open with a reason
+  alone on R33, and R36): the item stays open with a reason
   starting 'tool:', and `make check-route-layers` stands in, which finds no
   routed wire above Metal5. Release 1.0 fails the release bars on it alone.
-- Scan wirelength 6.45% against 5% (R33): the chain links take 3.46% and
-  the scan enable tree 2.98% of the routed signal wire, each near its floor
+- Scan wirelength 6.46% against 5% (R36; 6.45% in R33): the chain links
+  take 3.46% and the scan enable tree 3.00% of the routed signal wire, each near its floor
   for 8,192 scan flops, after three attempts (link-cost chain order, an
   unbalanced placement-driven enable tree, the order taken again after the
   clock tree). It stands in `signoff/pending`.
@@ -195,7 +200,11 @@ Open:
   cells; eight data pins of the two small macros are tied low, so their
   stuck-at-0 faults cannot be tested; the TAP has no boundary-scan register
   and its IDCODE has manufacturer field 0.
-- The workload run keeps the transform engine 45% busy, below the 63% that
-  the plan's window budget gives at most for eight channels at 500 ksps; the
-  window cycles (5,711 against 5,800) and lost samples (0) meet the
-  specification.
+- The sample buffer mutant `smp_buffer.sv:60` (the held flag left out of
+  reset) survives the top-level bench in the sign-off draw, in
+  `g_channel[6]`, although channel 6 now carries traffic: it shows only when
+  a reset falls in the cycle in which a channel's buffer holds a word, which
+  no run times. The sample buffer's unit bench kills it.
+- Global routing of R36 ends one track over the adjusted capacity on one
+  Metal1 edge, where the router still has free tracks; detailed routing
+  ends with no violation.
