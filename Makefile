@@ -123,7 +123,7 @@ check-route-layers: $(FLOW)/final/$(TOP).def
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
-.PHONY: handoff scan-chains handoff-check handoff-check-lef handoff-check-liberty handoff-check-sdc \
+.PHONY: signoff-base handoff scan-chains handoff-check handoff-check-lef handoff-check-liberty handoff-check-sdc \
         handoff-check-case
 
 include scripts/handoff.mk
@@ -207,6 +207,8 @@ ci:
 	$(MAKE) check-cases
 	$(MAKE) check-cases-case
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-sources
+	signoff run $(ECO_SIGNOFF) --only design,bench
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -222,12 +224,18 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# From a clean checkout: every stage to the final views, the sign-off
-# command, then the project's own checks. A failure of either is reported,
-# and the own checks run even after the command has failed.
-signoff: final scan-chains
+# From a clean checkout: every stage to release 1.1's final views, the
+# metal-only ECO on them, the sign-off command on the ECO's layout, then the
+# project's own checks on it. A failure of either is reported, and the own
+# checks run even after the command has failed. signoff-base does the same
+# for release 1.1's layout itself.
+SIGNOFF_FLAGS ?=
+
+signoff: eco-signoff
+
+signoff-base: final scan-chains
 	status=0; \
-	signoff run $(SIGNOFF) || status=1; \
+	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
@@ -241,3 +249,4 @@ include scripts/memport.mk
 include scripts/proofs.mk
 include scripts/unit.mk
 include scripts/cases.mk
+include scripts/eco.mk

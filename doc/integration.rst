@@ -328,6 +328,59 @@ each group's cells in run R36, with the unit that the group was placed for.
 The spares add 560 cells of 7,112 um² to the 57,236 other placed cells of
 R36, whose utilization is 52.46%.
 
+Metal-only changes
+------------------
+
+A change after the masks of release 1.1 is made in metal and vias alone, on
+the spare cells, and the base layers keep release 1.1's cells, places and
+fill. The frozen RTL and the flow stay as they are, so that they rebuild
+release 1.1's layout, and the change lives in ``eco/``: patches to the RTL
+and to the tests, which make applies to a copy of the sources. ``make eco``
+then runs the ECO stage on release 1.1's final database:
+
+#. The patched copy is synthesized, and ``scripts/eco_diff.py`` compares
+   release 1.1's synthesized and final netlists with it by random
+   simulation, with scan_en and test_mode held low. It lists the registers
+   whose next state differs and, for each, a term on an existing net that
+   the new next state takes in by OR or AND. The two comparisons must name
+   the same registers.
+#. ``flow/eco_metal.tcl`` maps each term onto the nearest free spare NOR2 or
+   NAND2 with a spare inverter behind it, cuts their inputs from the tie net
+   and connects them. The changed nets are routed on Metal1 to Metal3 in a
+   scratch copy of the database in which the nets around them are held as
+   they are, and the new wires are copied into release 1.1's database. Only
+   the metal fill that the new wires touch is removed. If a route does not
+   close, the next spare pair is tried.
+#. Setup and hold of the changed registers are reported before and after,
+   in every mode and corner, and the GDS is merged as for release 1.1.
+
+``make signoff`` rebuilds release 1.1's layout, applies the ECO and runs the
+sign-off command with ``signoff/alnwick_demod_eco.toml``, whose frozen table
+holds the base layers, the pins, their order, the outline and every layer
+from Via3 up to release 1.1's layout, and whose goals allow no cell to be
+added, removed, resized or moved. The project's own checks then run on the
+ECO's netlist and database (``make eco-checks``), and ``make eco-layers``
+compares every GDS layer of the two releases. ``make signoff-base`` signs
+off release 1.1's own layout.
+
+Release 1.2 takes two spares of group 5, next to the TAP, for the IDCODE
+version field. The spares left are given in the next table.
+
+.. table:: Spare cells left after release 1.2
+
+   ===============  ============  =======  ==========================================
+   Cell             In 40 groups  Used     Left
+   ===============  ============  =======  ==========================================
+   sg13g2_inv_2     80            1        79 (one in group 5)
+   sg13g2_nand2_2   80            0        80
+   sg13g2_nor2_2    80            1        79 (one in group 5)
+   sg13g2_mux2_1    40            0        40
+   sg13g2_a21o_1    40            0        40
+   sg13g2_o21ai_1   40            0        40
+   sg13g2_buf_2     40            0        40
+   sg13g2_dfrbpq_1  40            0        40
+   ===============  ============  =======  ==========================================
+
 Figures and open items
 ======================
 

@@ -376,16 +376,19 @@ tdo while tdi enters at its most significant bit. Only MBIST_CTRL acts on
 Update-DR. The reset column gives the value captured after rst_n and trst_n
 have both been released and before any BIST run.
 
-The identification code is 0x0A1D0001, with the fields of the next table. The
-manufacturer field is 0, which is not an assigned JEDEC code, so a board tool
-must identify the part by its part number.
+The identification code is 0x1A1D0001, with the fields of the next table. The
+version field gives the metal revision of the part: 0x0 for the first masks
+(releases 1.0 and 1.1, which read 0x0A1D0001) and 0x1 for release 1.2, the
+first metal-only change on the base layers of release 1.1. The manufacturer
+field is 0, which is not an assigned JEDEC code, so a board tool must
+identify the part by its part number.
 
 .. table:: IDCODE
 
    ========  ====================  ========
    Bits      Field                 Value
    ========  ====================  ========
-   [31:28]   version               0x0
+   [31:28]   version               0x1
    [27:12]   part number           0xA1D0
    [11:1]    manufacturer          0x000
    [0]       fixed                 1
@@ -486,7 +489,7 @@ every macro's BIST port off.
    ====  ==========================================================  ==========================================
    1     trst_n low, or five tck cycles with tms high, then          IR holds IDCODE
          Run-Test/Idle
-   2     scan 32 bits of DR                                          0x0A1D0001
+   2     scan 32 bits of DR                                          0x1A1D0001
    3     scan 1000 into IR                                           captured IR 0001
    4     scan 1 bit of DR with 1, through Update-DR to               captured 0 (no run in progress)
          Run-Test/Idle

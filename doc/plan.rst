@@ -860,6 +860,21 @@ the outline of the table above. That commit declares seven register arrays
 packed, with the same logic, because the sign-off command's RTL check could
 not read them as memories written on a clock gate an entry (run R23). A
 later RTL change needs a reason from a report, a review or a failing test.
+The eight-channel cases of release 1.1 found no fault, so the freeze stands.
+
+Metal-only changes
+------------------
+
+After release 1.1 the RTL in ``rtl/`` and the flow stay frozen, so that
+they rebuild release 1.1's layout, and a change is made as a metal-only ECO
+on its spare cells. The change to the RTL and to the tests is a patch in
+``eco/``, applied to a copy of the sources, and the ECO has its own sign-off
+configuration with the same limits, a frozen table and goals of its own.
+Release 1.2 is the first such change: the IDCODE version field, bits
+[31:28], goes from 0x0 to 0x1 to mark the metal revision, and nothing else
+in the function changes. Only the capture of IDCODE bit 28 into the TAP's
+shift register differs, and it takes a spare NOR2 and a spare inverter of
+the group next to the TAP. The integration notes describe the ECO stage.
 
 Sign-off
 --------

@@ -211,6 +211,7 @@ module bist_tb;
 
     // IDCODE, selected by the reset
     dr_scan(IDCODE_LENGTH, '0, word, captured_at, updated_at);
+    $display("bist idcode read %h", word);
     if (word !== IDCODE) begin
       $display("bist idcode %h, expected %h", word, IDCODE);
       faults++;

@@ -3,13 +3,17 @@
 # Scan, reset, BIST and layout checks of the chip
 # ============================================================================
 
-CHECKS        := build/checks
+CHECKS        ?= build/checks
 CHECK_STAGE   ?= final
 CHECK_NETLIST ?= $(FLOW)/$(CHECK_STAGE)/$(TOP).v
 CHECK_DEF     ?= $(FLOW)/$(CHECK_STAGE)/$(TOP).def
 CHECK_CHAINS  ?= $(FLOW)/handoff/$(TOP).scan_chains.txt
 CHECK_SPEF    ?=
 CHECK_SPARES  ?= $(FLOW)/spares/spares.txt
+CHECK_USED    ?=
+BIST_BENCH    ?= scripts/bist_tb.sv
+RESET_BENCH   ?= scripts/reset_known_tb.sv
+CHECK_RTL     ?= $(RTL)
 CHECK_SOURCES ?= $(SIGNOFF)
 SIM_RUN       ?= tools/simulate.sh
 OPENROAD_RUN  ?= openroad -exit -no_splash -threads 4
@@ -58,17 +62,17 @@ reset-known: reset-known-netlist reset-known-rtl
 
 reset-known-netlist: $(CHECK_NETLIST)
 	$(SIM_RUN) $(CHECKS)/reset_known/$(CHECK_STAGE).log reset_known_tb \
-	    $(CHECK_NETLIST) scripts/reset_known_tb.sv
+	    $(CHECK_NETLIST) $(RESET_BENCH)
 
-reset-known-rtl: $(RTL)
-	$(SIM_RUN) $(CHECKS)/reset_known/rtl.log reset_known_tb $(RTL) scripts/reset_known_tb.sv
+reset-known-rtl: $(CHECK_RTL)
+	$(SIM_RUN) $(CHECKS)/reset_known/rtl.log reset_known_tb $(CHECK_RTL) $(RESET_BENCH)
 
 # A netlist whose irq pad has an open input must fail.
 reset-known-case: $(CHECK_NETLIST)
 	mkdir -p $(CHECKS)/reset_known
 	sed -f tests/cases/reset_irq_open.sed $(CHECK_NETLIST) > $(CHECKS)/reset_known/irq_open.v
 	if $(SIM_RUN) $(CHECKS)/reset_known/case.log reset_known_tb \
-	    $(CHECKS)/reset_known/irq_open.v scripts/reset_known_tb.sv; then \
+	    $(CHECKS)/reset_known/irq_open.v $(RESET_BENCH); then \
 	    echo "reset check passed a netlist with an open irq pad"; exit 1; \
 	elif grep -q '^output unknown .*irq' $(CHECKS)/reset_known/case.log; then \
 	    echo "reset check failed the netlist with an open irq pad, as it must"; \
@@ -82,7 +86,7 @@ reset-known-case: $(CHECK_NETLIST)
 bist: $(CHECK_NETLIST)
 	channels=$$($(call channels_in,$(CHECK_NETLIST))); \
 	$(SIM_RUN) $(CHECKS)/bist/$(CHECK_STAGE).log bist_tb \
-	    $(CHECK_NETLIST) scripts/bist_tb.sv +channels=$$channels
+	    $(CHECK_NETLIST) $(BIST_BENCH) +channels=$$channels
 
 # A netlist with one BIST data bit of the context memory tied low must fail.
 bist-case: $(CHECK_NETLIST)
@@ -90,7 +94,7 @@ bist-case: $(CHECK_NETLIST)
 	sed -f tests/cases/bist_stuck_bit.sed $(CHECK_NETLIST) > $(CHECKS)/bist/stuck_bit.v
 	channels=$$($(call channels_in,$(CHECK_NETLIST))); \
 	if $(SIM_RUN) $(CHECKS)/bist/case.log bist_tb \
-	    $(CHECKS)/bist/stuck_bit.v scripts/bist_tb.sv +channels=$$channels; then \
+	    $(CHECKS)/bist/stuck_bit.v $(BIST_BENCH) +channels=$$channels; then \
 	    echo "BIST check passed a context memory with a stuck data bit"; exit 1; \
 	elif grep -q '^macro context_memory .* fail 1' $(CHECKS)/bist/case.log; then \
 	    echo "BIST check failed the context memory with a stuck data bit, as it must"; \
@@ -103,7 +107,7 @@ bist-case: $(CHECK_NETLIST)
 # ----------------------------------------------------------------------------
 layout-figures: $(CHECK_DEF)
 	mkdir -p $(CHECKS)/figures
-	FIGURES_DEF=$(CHECK_DEF) FIGURES_SPEF=$(CHECK_SPEF) \
+	FIGURES_DEF=$(CHECK_DEF) FIGURES_SPEF=$(CHECK_SPEF) FIGURES_DIR=$(CHECKS)/figures \
 	    $(OPENROAD_RUN) scripts/layout_figures.tcl > $(CHECKS)/figures/$(CHECK_STAGE).log 2>&1; \
 	status=$$?; grep -E $(LAYOUT_LINES) $(CHECKS)/figures/$(CHECK_STAGE).log; exit $$status
 
@@ -149,10 +153,10 @@ tdo-rising-case: $(CHECK_DEF)
 # the database.
 BIST_VCD := $(CHECKS)/bist_ir/$(CHECK_STAGE).vcd
 
-$(BIST_VCD): $(CHECK_NETLIST) scripts/bist_tb.sv
+$(BIST_VCD): $(CHECK_NETLIST) $(BIST_BENCH)
 	channels=$$($(call channels_in,$(CHECK_NETLIST))); \
 	$(SIM_RUN) $(CHECKS)/bist_ir/activity_$(CHECK_STAGE).log bist_tb \
-	    $(CHECK_NETLIST) scripts/bist_tb.sv +channels=$$channels +vcd=$@
+	    $(CHECK_NETLIST) $(BIST_BENCH) +channels=$$channels +vcd=$@
 
 bist-ir: $(CHECK_DEF) $(BIST_VCD) $(CHECK_SOURCES)
 	BIST_IR_DEF=$(CHECK_DEF) BIST_IR_VCD=$(BIST_VCD) BIST_IR_SOURCES=$(CHECK_SOURCES) \
@@ -180,7 +184,7 @@ bist-ir-case: $(CHECK_DEF) $(BIST_VCD) $(CHECK_SOURCES)
 # their tie nets and its outputs open.
 spare-report: $(CHECK_DEF) $(CHECK_SPARES)
 	mkdir -p $(CHECKS)/spares
-	SPARE_DEF=$(CHECK_DEF) SPARE_LIST=$(CHECK_SPARES) \
+	SPARE_DEF=$(CHECK_DEF) SPARE_LIST=$(CHECK_SPARES) SPARE_USED=$(CHECK_USED) \
 	    $(OPENROAD_RUN) scripts/spare_report.tcl > $(CHECKS)/spares/$(CHECK_STAGE).log 2>&1; \
 	status=$$?; grep -E $(LAYOUT_LINES) $(CHECKS)/spares/$(CHECK_STAGE).log; exit $$status
 

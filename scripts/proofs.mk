@@ -5,7 +5,7 @@
 
 PROOFS            ?= $(dir $(FLOW))proofs
 EQUIV_MODULE_RUN  ?= tools/equiv_module.sh
-MACRO_NETLIST     ?= $(FLOW)/final/$(TOP).v
+MACRO_NETLIST     ?= $(CHECK_NETLIST)
 
 .PHONY: mutant-proofs mutant-proofs-case macro-clocks macro-clocks-case
 

@@ -60,6 +60,32 @@ if {![dict size $listed]} {
     exit 1
 }
 
+# Spares that a metal-only ECO has put to use, one name a line
+set used {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    if {![file readable $::env(SPARE_USED)]} {
+        puts "MISSING file $::env(SPARE_USED)"
+        exit 1
+    }
+    set channel [open $::env(SPARE_USED)]
+    while {[gets $channel line] >= 0} {
+        set name [string trim $line]
+        if {$name eq "" || [string match #* $name]} {
+            continue
+        }
+        if {![dict exists $listed $name]} {
+            puts "MISSING used spare $name is not in $list_file"
+            incr faults
+        }
+        dict set used $name 1
+    }
+    close $channel
+    if {![dict size $used]} {
+        puts "MISSING no spare named in $::env(SPARE_USED)"
+        exit 1
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Cells, places and pins
 # ----------------------------------------------------------------------------
@@ -97,6 +123,21 @@ dict for {name entry} $listed {
     }
     if {![$inst isFixed]} {
         miss "spare $name: placement status [$inst getPlacementStatus], not held"
+    }
+
+    # A spare in use keeps its place, and its output drives the logic.
+    if {[dict exists $used $name]} {
+        set driving 0
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {[$term isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+                set driving 1
+            }
+        }
+        if {!$driving} {
+            miss "spare $name: listed as in use, but its output drives nothing"
+        }
+        continue
     }
     set wanted_nets {}
     foreach pin $pins {
@@ -151,6 +192,7 @@ set centres {}
 foreach group [lsort [dict keys $groups]] {
     set low_x  ""
     set kinds  {}
+    set in_use {}
     foreach inst [dict get $groups $group] {
         set box [$inst getBBox]
         if {$low_x eq ""} {
@@ -160,7 +202,11 @@ foreach group [lsort [dict keys $groups]] {
         set low_y  [expr {min($low_y, [$box yMin])}]
         set high_x [expr {max($high_x, [$box xMax])}]
         set high_y [expr {max($high_y, [$box yMax])}]
-        dict incr kinds [regsub {^sg13g2_} [[$inst getMaster] getName] ""]
+        if {[dict exists $used [$inst getName]]} {
+            dict incr in_use [regsub {^sg13g2_} [[$inst getMaster] getName] ""]
+        } else {
+            dict incr kinds [regsub {^sg13g2_} [[$inst getMaster] getName] ""]
+        }
     }
     set centre_x [expr {($low_x + $high_x) / 2}]
     set centre_y [expr {($low_y + $high_y) / 2}]
@@ -168,6 +214,9 @@ foreach group [lsort [dict keys $groups]] {
     set text {}
     dict for {kind count} $kinds {
         lappend text "$count $kind"
+    }
+    dict for {kind count} $in_use {
+        lappend text "$count $kind in use"
     }
     puts [format "spare %-5s %-10s %5d %10.3f %10.3f %8.1f  %s" $group [dict get $group_names $group] \
         [llength [dict get $groups $group]] [um $centre_x] [um $centre_y] \
@@ -217,8 +266,8 @@ foreach inst [$block getInsts] {
         incr cells
     }
 }
-puts [format "spare_report: %d faults, %d spare cells in %d groups beside %d other cells, %s" \
-    $faults [dict size $listed] [dict size $group_names] $cells $def_file]
+puts [format "spare_report: %d faults, %d spare cells in %d groups (%d in use by an ECO) beside %d other cells, %s" \
+    $faults [dict size $listed] [dict size $group_names] [dict size $used] $cells $def_file]
 if {$faults} {
     exit 1
 }

@@ -29,6 +29,17 @@ passed but for the routing check's top-layer item, whose reason starts
 (6.46% against 5%). Release 1.1 is built from a clean checkout of the
 commit that records R36 (`runs/r36_r38_release_1_1.rst`).
 
+Release 1.1 is commit c915950, with the layout of R36 and the spare
+cells; its clean-checkout runs are recorded in
+`runs/r36_r38_release_1_1.rst`. Release 1.2 is a metal-only ECO on release
+1.1's layout: the IDCODE version field becomes 0x1 (IDCODE 0x1A1D0001),
+made with two spare cells next to the TAP and new wires on Metal1 to
+Metal3, while `rtl/` and the flow stay frozen and the change is a patch in
+`eco/` (integration notes, Metal-only changes). From release 1.2 on,
+`make signoff` rebuilds release 1.1's layout, applies the ECO and signs off
+the ECO's layout with `signoff/alnwick_demod_eco.toml`; `make signoff-base`
+signs off release 1.1's own layout.
+
 Release 1.0 is commit 216bb12, with the layout of R27. From a clean
 checkout of it (R28), `make signoff` ended SIGNOFF OPEN with only the
 'tool:' item open, and the release bars (R29, `--release`) ended SIGNOFF
@@ -84,9 +95,10 @@ only its SIGNOFF PASS counts as signed off. The main targets are:
 
 | Target | What it does |
 |---|---|
-| `make ci` | what CI runs: the case check, the sign-off command's lock, design, bench, coverage and mutant checks, the flow through the scan stitch with its constraint and supply checks, the equivalence proof of the stitched netlist, the early sign-off, the floorplan checks, the unit testbenches and the mutant proofs, with their failing cases |
+| `make ci` | what CI runs: the case check, the sign-off command's lock, design, bench, coverage and mutant checks, the bench of the ECO's patched sources, the flow through the scan stitch with its constraint and supply checks, the equivalence proof of the stitched netlist, the early sign-off, the floorplan checks, the unit testbenches and the mutant proofs, with their failing cases |
 | `make synth`, `make place`, `make final` | synthesis, the layout stages through placement repair, and on to the final views and GDS |
-| `make signoff` | every stage to the final views, then the sign-off command and the project's own checks (`make checks`) |
+| `make signoff` | every stage to release 1.1's final views, the metal-only ECO of `eco/` on them (`make eco`), then the sign-off command with the ECO's configuration and the project's own checks on the ECO's layout (`make eco-checks`), and the mask layers compared (`make eco-layers`) |
+| `make signoff-base` | every stage to release 1.1's final views, then the sign-off command and the project's own checks (`make checks`) on them |
 | `make checks`, `make checks-cases` | the own checks on the final netlist and database (scan shift, memory-port patterns, four-state reset, BIST, layout figures, tdo, BIST IR drop, macro clock nets, spare cells), and each check failing on its bad input |
 | `make handoff`, `make handoff-check` | the hand-off views (GDS, netlists, LEF, Liberty and SPEF for each corner, SDC for each mode, scan chain definition, manifest) and their checks against the final database |
 | `make mutant-proofs`, `make mutant-proofs-case` | proofs of the surviving mutants (the equivalence check, or sequential miters and a property proof where it gives no answer), and each proof failing on its bad input |
@@ -112,7 +124,8 @@ of its inputs changes.
 | `flow/` | the layout stages and their settings |
 | `scripts/` | the project's own checks, figures and hand-off checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `signoff/` | the sign-off configurations (release 1.1's layout and the ECO's), the locked limits and the open items |
+| `eco/` | the metal-only change of release 1.2: patches to the RTL and the tests, and the design file of the patched copy |
 | `doc/` | the specification (`plan.rst`), the interface specification (`interface.rst`), the integration notes (`integration.rst`), the design review table, the pictures |
 | `runs/` | the run table, the records of the runs that decided something, the sign-off figures |
 
