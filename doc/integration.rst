@@ -409,7 +409,7 @@ setup and the fast corner for hold.
    hold cells                                        3.85% of the cell area                      R36
    power at the eight-channel workload               32.5 mW                                     R36 sign-off
    BIST power                                        46.6 mW                                     R36
-   static IR drop at the functional power            0.242%                                      R33 sign-off
+   static IR drop at the eight-channel workload      0.225%                                      R37 sign-off
    static IR drop at 1.25 times the BIST power       0.321% VDD, 0.354% VSS                      R36
    BIST on the final netlist                         12 of 12 macros pass, 30,865 cycles         R36
    memory-port patterns on the final netlist         12 of 12 macros pass, 40 patterns,          R36

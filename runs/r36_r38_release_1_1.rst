@@ -108,3 +108,111 @@ R36 with ``--record`` and wrote ``runs/signoff.csv``; all passed but the
 routing check's 'tool:' item. The project's own checks all passed but the
 scan wirelength share, 6.46% against 5%, which stays in
 ``signoff/pending``.
+
+R37: release 1.1 from a clean checkout
+======================================
+
+Release 1.1 is commit c915950, which records R36. R37 is a clean clone of
+it with an empty build folder and an empty HOME, through:
+
+.. code-block:: text
+
+   make signoff
+   make handoff handoff-check
+
+The final netlist of R37 has the same checksum as R36's, so the layout is
+the same. The stages took the times of the next table, from the end times
+of their logs; the flow ran at six threads, and CI of the same commit ran
+beside it for its first 17 minutes.
+
+.. table:: Stages of R37
+
+   ==========================================  ==========  =========
+   Stage                                       Ended       Minutes
+   ==========================================  ==========  =========
+   synthesis to power grid                     07:59:11    0.3
+   global placement                            08:00:13    1.0
+   scan stitch and spares                      08:02:03    1.8
+   placement repair                            08:02:49    0.8
+   clock tree                                  08:05:53    3.1
+   scan enable tree and scan order             08:08:24    2.5
+   post-tree repair                            08:09:58    1.6
+   global route                                08:11:28    1.5
+   detailed route                              08:12:07    0.7
+   ECO                                         08:12:40    0.6
+   fill, final views and GDS merge             08:13:23    0.7
+   sign-off command and own checks             09:15:32    62
+   hand-off views and their checks             09:16:45    1.2
+   ==========================================  ==========  =========
+
+The sign-off command ended as follows.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 836 s
+   OPEN  routing      5 of 6 items passed, 1322 s
+   PASS  power        5 of 5 items passed, 1456 s
+   PASS  mutants      2 of 2 items passed, 1572 s
+   PASS  ir           2 of 2 items passed, 1639 s
+   PASS  rtl          7 of 7 items passed, 2022 s
+   PASS  lvs          26 of 26 items passed, 2718 s
+   PASS  drc          3 of 3 items passed, 3354 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF OPEN alnwick_demod (not signed off): 28 passed; open: routing;
+   not applicable: lock, frozen, rebuilt, levels, faults
+
+The open item is the routing check's top layer, the 'tool:' row of
+``signoff/pending``. The lock check has nothing to compare in a clone that
+stands outside the project's workspace. The record check found every
+recorded figure of R36 again. The own checks passed but for the layout
+figures, which miss on the scan wirelength share (6.46%), so ``make
+signoff`` exits with status 2. The hand-off checks passed, 282 of 282.
+
+.. table:: Figures of release 1.1 (R37)
+
+   ==========================================  ==============================
+   Figure                                      R37
+   ==========================================  ==============================
+   setup slack, worst over modes and corners   +0.770 ns
+   hold slack, worst over modes and corners    +0.069 ns
+   power at the eight-channel workload         32.5 mW (clock 9.2 mW,
+                                               macros 7.9 mW)
+   static IR drop at that power                0.225% (2.43 mV)
+   BIST power, its drop at 1.25 times          46.6 mW, 0.321% VDD,
+                                               0.354% VSS
+   coverage, lines and branches                99.2%, 97.7%
+   mutants, all and control                    28 of 30, 20 of 20
+   DRC, LVS                                    0 markers, 26 of 26
+   spare report                                0 faults, 560 spares
+   ==========================================  ==============================
+
+The BIST power is the heavier of the two loads, so the specification's drop
+at 1.25 times the heavier power is the BIST figure, 0.354% against 2%. The
+workload's gate-level runs on the final netlist, from three random starts
+and from all ones, printed the RTL's figures: 5,711 window cycles, no
+sample lost, 4,003 ksps and 57% engine occupancy.
+
+R38: release bars
+=================
+
+R38 ran ``signoff run signoff/alnwick_demod.toml --release`` in the clean
+checkout of R37, on its build, with sign-off command version 1.6d. It took
+53 minutes. The verdict was SIGNOFF FAIL: at a release an item on the
+pending list counts as failed, and the one that failed is the routing
+check's top layer, the 'tool:' row.
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 1142 s
+           fail top_layer: 32 nets above Metal5: clk on TopMetal2 at 2497.000
+           2725.500 um, host_clk on TopMetal2 at 2725.500 1237.000 um, ...
+   PASS  drc          3 of 3 items passed, 3193 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL alnwick_demod (not signed off): 28 passed; failed: routing;
+   not applicable: lock, frozen, rebuilt, levels, faults
+
+Every other check passed under the release bars. The 32 items are the chip's
+ports on the pads' TopMetal2 bond pins, and ``make check-route-layers``
+finds no routed segment above Metal5. Release 1.1 is therefore not signed
+off; its open items are the 'tool:' routing row and the scan wirelength
+share, both in ``signoff/pending``.

@@ -54,6 +54,8 @@ final views, R33 in the main build with a full sign-off run. R34 is ``make
 signoff`` from a clean checkout of commit 738d45f, which rebuilt R33, and R35
 the same from commit 1da3fd6. R36 adds the spare cells to the layout of the
 frozen RTL, in the main build, with the sign-off checks that record figures.
+R37 is ``make signoff`` and the hand-off from a clean checkout of release 1.1
+(commit c915950), which rebuilt R36, and R38 the release bars on that build.
 
 ====== ================== ========= ========= ========= ========= ===== ============
 Run    Stage reached      WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   Area (um²)
@@ -92,6 +94,8 @@ R33    sign-off           +0.770    0.000     +0.039    0         0     1,021,35
 R34    sign-off           +0.770    0.000     +0.039    0         0     1,021,358
 R35    sign-off           +0.770    0.000     +0.039    0         0     1,021,358
 R36    sign-off, partial  +0.770    0.000     +0.069    1         0     1,026,205
+R37    sign-off           +0.770    0.000     +0.069    1         0     1,026,205
+R38    release bars       +0.770    0.000     +0.069    1         0     1,026,205
 ====== ================== ========= ========= ========= ========= ===== ============
 
 Records

@@ -21,40 +21,43 @@ a 2,237.76 um core and a 2,782.08 um die (design specification, Outline and
 RTL freeze). Every testbench case is generated at eight channels, and the
 workload runs all eight at 500 ksps.
 
-The current layout is R36: the frozen RTL with 40 groups of spare cells
-(560 cells), laid out by the flow of commit 6a5bc45 in the main build. The
-sign-off checks that record figures ran on it (`runs/signoff.csv`) and
-passed but for the routing check's top-layer item, whose reason starts
-'tool:'; the project's own checks pass but for the scan wirelength share
-(6.46% against 5%). Release 1.1 is built from a clean checkout of the
-commit that records R36 (`runs/r36_r38_release_1_1.rst`).
+Release 1.1 is commit c915950: the frozen RTL with 40 groups of spare cells
+(560 cells), whose layout is R36. From a clean checkout of it with an empty
+build folder (R37), `make signoff` rebuilt the same layout (the same final
+netlist) in 77 minutes and the sign-off command ended SIGNOFF OPEN: 28
+checks passed, DRC, LVS, antennas, timing in every mode and corner, IR,
+power, the gate-level runs, the RTL and equivalence checks and the record
+check against R36 among them, and only the routing check's top-layer item
+is open, with a reason starting 'tool:'. The project's own checks passed
+but for the scan wirelength share (6.46% against 5%), so `make signoff`
+exits with status 2, and `make handoff handoff-check` passed 282 of 282.
+The release bars (R38, `--release`) ended SIGNOFF FAIL on that same
+'tool:' item alone, since nothing may be open at a release. Release 1.1 is
+therefore **not signed off** (`runs/r36_r38_release_1_1.rst`).
 
-Release 1.1 is commit c915950, with the layout of R36 and the spare
-cells; its clean-checkout runs are recorded in
-`runs/r36_r38_release_1_1.rst`. Release 1.2 is a metal-only ECO on release
-1.1's layout: the IDCODE version field becomes 0x1 (IDCODE 0x1A1D0001),
-made with two spare cells next to the TAP and new wires on Metal1 to
-Metal3, while `rtl/` and the flow stay frozen and the change is a patch in
-`eco/` (integration notes, Metal-only changes). From release 1.2 on,
-`make signoff` rebuilds release 1.1's layout, applies the ECO and signs off
-the ECO's layout with `signoff/alnwick_demod_eco.toml`; `make signoff-base`
-signs off release 1.1's own layout.
+Release 1.2 (commit e2f6e3d) is a metal-only ECO on release 1.1's layout:
+the IDCODE version field becomes 0x1 (IDCODE 0x1A1D0001), made with two
+spare cells next to the TAP and new wires on Metal1 to Metal3, while `rtl/`
+and the flow stay frozen and the change is a patch in `eco/` (integration
+notes, Metal-only changes). From release 1.2 on, `make signoff` rebuilds
+release 1.1's layout, applies the ECO and signs off the ECO's layout with
+`signoff/alnwick_demod_eco.toml`; `make signoff-base` signs off release
+1.1's own layout. Its runs are recorded in `runs/r39_r40_release_1_2.rst`.
 
-Release 1.0 is commit 216bb12, with the layout of R27. From a clean
-checkout of it (R28), `make signoff` ended SIGNOFF OPEN with only the
-'tool:' item open, and the release bars (R29, `--release`) ended SIGNOFF
-FAIL on that same item, since nothing may be open at a release. The open
-items stand in `signoff/pending` with their figures, and `runs/` has the
-records. The figures below are those of R36 unless a row names another
-run.
+Release 1.0 is commit 216bb12, with the layout of R27; from a clean
+checkout it ended SIGNOFF OPEN (R28) and failed the release bars (R29) on
+the same 'tool:' item. The open items stand in `signoff/pending` with their
+figures, and `runs/` has the records. The figures below are those of
+release 1.1, R36 in the main build and R37 from its clean checkout, which
+have the same final netlist, unless a row names another run.
 
 ## Targets and results
 
 The next table gives each target of the specification against its measured
 figure, with the run behind it. R36's sign-off figures are in
-`runs/signoff.csv`, written by that run; the project's own figures come from
-`make checks` on the same layout, and the bench figures from the sign-off
-command's bench run on the RTL.
+`runs/signoff.csv`, written by that run, and R37 found them again; the
+project's own figures come from `make checks` on the same layout, and the
+bench figures from the sign-off command's bench run on the RTL.
 
 | Target (specification) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -73,16 +76,16 @@ command's bench run on the RTL.
 | Utilization, square die | 52% | 52.46%, 2,782.08 um square, spares included | R36 | met |
 | Die area (locked goal) | ≤ 7,739,970 um² | 7,739,969 um² | R36 sign-off | met |
 | Spare cells (own target) | about 1% of the cells | 40 groups, 560 cells, every spare in place with inputs tied and outputs open | R36 | met |
-| Static IR drop at the functional workload (sign-off, 2% / 1.25) | 1.6% | 0.242% at six channels (R33); eight channels: release run | R33 sign-off | met at six channels |
+| Static IR drop at the eight-channel workload (sign-off, 2% / 1.25) | 1.6% | 0.225% at 32.5 mW | R37 sign-off | met |
 | Static IR drop at 1.25 times the heavier of workload and BIST power | 2% | 0.321% VDD, 0.354% VSS at 1.25 × 46.6 mW (BIST; workload 32.5 mW) | R36 | met |
 | Global routing before detailed routing | no overflow | one Metal1 edge one track over the adjusted capacity, with free tracks left; 0 detailed routing violations | R36 | **missed by one track** |
-| 1,024-point window, load included, eight channels at 500 ksps | 5,800 cycles | 5,711 cycles | bench, workload | met |
-| Lost samples under the workload | 0 | 0 | bench, workload | met |
-| Sample rate taken in under the workload (locked goal) | ≥ 4,000 ksps | 4,003 ksps | bench, workload | met |
-| Transform engine occupancy at eight channels by 500 ksps | ≤ 63% | 57% | bench, workload | met |
-| DRC, LVS, antennas | no marker | DRC: 3 of 3 items pass, density rules included (the kit's extra rules not run); LVS: 26 of 26; antennas: pass | R33 sign-off; release run | met on R33 |
+| 1,024-point window, load included, eight channels at 500 ksps | 5,800 cycles | 5,711 cycles, on the RTL and on R37's final netlist | bench, workload; R37 gate-level runs | met |
+| Lost samples under the workload | 0 | 0, on the RTL and on R37's final netlist | bench, workload; R37 gate-level runs | met |
+| Sample rate taken in under the workload (locked goal) | ≥ 4,000 ksps | 4,003 ksps, on the RTL and on R37's final netlist | bench, workload; R37 gate-level runs | met |
+| Transform engine occupancy at eight channels by 500 ksps | ≤ 63% | 57%, on the RTL and on R37's final netlist (design specification, Workload) | bench, workload; R37 gate-level runs | met |
+| DRC, LVS, antennas | no marker | DRC: 3 of 3 items pass, density rules included (the kit's extra rules not run); LVS: 26 of 26; antennas: pass | R37 sign-off | met |
 | Routing on Metal1 to Metal5 | no signal wire above Metal5 | 0 segments (`make check-route-layers`); the sign-off item is open, see below | R36 | met, tool item open |
-| Bench, gate-level runs, coverage, mutants | sign-off bars | 12 runs pass at eight channels, 24 of 24 gate-level items, coverage and mutant bars met | bench on the RTL; gate-level on R33's netlist | met |
+| Bench, gate-level runs, coverage, mutants | sign-off bars | 12 runs pass at eight channels, 24 of 24 gate-level items on the synthesized and final netlists, coverage 99.2% lines and 97.7% branches, mutants 28 of 30 and 20 of 20 | R37 sign-off | met |
 | Cells | about 33,000 | 41,783 after synthesis (8,245 registers, 144 clock gates), 57,236 placed and 560 spares | R36 | over estimate |
 | Power at the functional workload, eight channels | reported | 32.5 mW (29.9 mW at six channels, R33; 51.7 mW without clock gates, R18) | R36 sign-off | reported |
 
@@ -162,7 +165,9 @@ Closed:
   simulation reads, the TAP register map, the integration notes and the
   floorplan picture. Release 1.0 (commit 216bb12) was built from a clean
   checkout (R28) and put through the release bars (R29), both recorded in
-  `runs/r28_release.rst`.
+  `runs/r28_release.rst`. Release 1.1 (commit c915950) went the same way:
+  `make signoff` and `make handoff handoff-check` from a clean checkout
+  (R37) and the release bars (R38), in `runs/r36_r38_release_1_1.rst`.
 - Mutants: every survivor is killed or proved. decoder:416 (nibble 8 of a
   short block record) is proved equal to the original in two steps by a
   sequential miter, since the equivalence check gave no answer;
