@@ -233,7 +233,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: eco-signoff
 
-signoff-base: final scan-chains
+signoff-base: final $(call chain_view,final)
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks || status=1; \

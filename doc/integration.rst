@@ -363,6 +363,12 @@ ECO's netlist and database (``make eco-checks``), and ``make eco-layers``
 compares every GDS layer of the two releases. ``make signoff-base`` signs
 off release 1.1's own layout.
 
+The hand-off views are those of the ECO's layout: ``make handoff`` writes
+them from the ECO's database into ``build/flow/handoff/eco_metal`` and
+``make handoff-check`` checks them against it, and the manifest names the
+release and the database. ``make handoff handoff-check HANDOFF_STAGE=final``
+writes and checks release 1.1's views in ``build/flow/handoff/final``.
+
 Release 1.2 takes two spares of group 5, next to the TAP, for the IDCODE
 version field. The spares left are given in the next table.
 

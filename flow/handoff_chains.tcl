@@ -172,7 +172,7 @@ if {[llength $shift_clocks] != 1} {
 set shift_clock [get_clocks [lindex $shift_clocks 0]]
 
 set file [open $::env(VIEW) w]
-puts $file "# Scan chains of $top, traced from $flow_dir/final/$top.odb"
+puts $file "# Scan chains of $top, traced from $handoff_db.odb"
 puts $file [format "%-12s %s" design $top]
 puts $file [format "%-12s %s %s" shift_clock [get_name $shift_clock] [format %g [get_property $shift_clock period]]]
 foreach {port value} $held {

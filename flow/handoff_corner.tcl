@@ -4,11 +4,12 @@
 # ============================================================================
 
 source flow/settings.tcl
+source flow/handoff_stage.tcl
 
 set corner   $::env(CORNER)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
-read_db $flow_dir/final/$top.odb
+read_db $handoff_db.odb
 
 # ----------------------------------------------------------------------------
 # Liberty of the corner

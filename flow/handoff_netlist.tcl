@@ -4,7 +4,8 @@
 # ============================================================================
 
 source flow/settings.tcl
+source flow/handoff_stage.tcl
 
-read_db $flow_dir/final/$top.odb
+read_db $handoff_db.odb
 
 write_verilog -include_pwr_gnd -remove_cells $filler_cells $::env(VIEW)

@@ -8,6 +8,7 @@
 # pads' bond pins, and its mode for timing put 0.23 ns more on the host clock
 # tree at the slow corner than sign-off's extraction (R17).
 source flow/settings.tcl
+source flow/handoff_stage.tcl
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 foreach name {
@@ -16,7 +17,7 @@ foreach name {
 } {
     read_lef [lindex [glob $platform/lef/$name.lef $kit/*/lef/$name.lef] 0]
 }
-read_def $flow_dir/final/$top.def
+read_def $handoff_db.def
 
 # ----------------------------------------------------------------------------
 # Via resistance

@@ -10,6 +10,7 @@ set_thread_count 4
 set def_file $::env(BIST_IR_DEF)
 set vcd_file $::env(BIST_IR_VCD)
 set sources  $::env(BIST_IR_SOURCES)
+set out_dir  $::env(BIST_IR_OUT)   ;# folder of the side reports
 foreach file [list $def_file $vcd_file $sources] {
     if {![file readable $file]} {
         puts "MISSING $file"
@@ -72,8 +73,8 @@ if {[info exists ::env(BIST_IR_CASE)] && $::env(BIST_IR_CASE) ne ""} {
     source $::env(BIST_IR_CASE)
 }
 
-file mkdir build/checks/bist_ir
-set report build/checks/bist_ir/power.txt
+file mkdir $out_dir
+set report $out_dir/power.txt
 report_power -digits 6 > $report
 set total ""
 foreach line [split [read [set channel [open $report]]] \n] {
@@ -127,7 +128,7 @@ foreach {rail voltage} [list VDD $supply VSS 0.0] {
         incr faults
         continue
     }
-    set vsrc build/checks/bist_ir/$rail.vsrc
+    set vsrc $out_dir/$rail.vsrc
     set channel [open $vsrc w]
     set count 0
     set off_rail 0
@@ -150,7 +151,7 @@ foreach {rail voltage} [list VDD $supply VSS 0.0] {
         continue
     }
 
-    set voltages build/checks/bist_ir/$rail.voltages.csv
+    set voltages $out_dir/$rail.voltages.csv
     set_pdnsim_net_voltage -net $rail -voltage $voltage
     analyze_power_grid -net $rail -vsrc $vsrc -voltage_file $voltages
 

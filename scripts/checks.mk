@@ -7,7 +7,7 @@ CHECKS        ?= build/checks
 CHECK_STAGE   ?= final
 CHECK_NETLIST ?= $(FLOW)/$(CHECK_STAGE)/$(TOP).v
 CHECK_DEF     ?= $(FLOW)/$(CHECK_STAGE)/$(TOP).def
-CHECK_CHAINS  ?= $(FLOW)/handoff/$(TOP).scan_chains.txt
+CHECK_CHAINS  ?= $(call chain_view,$(CHECK_STAGE))
 CHECK_SPEF    ?=
 CHECK_SPARES  ?= $(FLOW)/spares/spares.txt
 CHECK_USED    ?=
@@ -129,14 +129,14 @@ layout-figures-case: $(CHECK_DEF)
 # ----------------------------------------------------------------------------
 tdo-rising: $(CHECK_DEF)
 	mkdir -p $(CHECKS)/tdo
-	TDO_DEF=$(CHECK_DEF) TDO_SPEF=$(CHECK_SPEF) \
+	TDO_OUT=$(CHECKS)/tdo TDO_DEF=$(CHECK_DEF) TDO_SPEF=$(CHECK_SPEF) \
 	    $(OPENROAD_RUN) scripts/tdo_rising.tcl > $(CHECKS)/tdo/$(CHECK_STAGE).log 2>&1; \
 	status=$$?; grep -E $(LAYOUT_LINES) $(CHECKS)/tdo/$(CHECK_STAGE).log; exit $$status
 
 # A database whose TDO pad is cut off the TAP must fail.
 tdo-rising-case: $(CHECK_DEF)
 	mkdir -p $(CHECKS)/tdo
-	if TDO_DEF=$(CHECK_DEF) TDO_CASE=tests/cases/tdo_open.tcl \
+	if TDO_OUT=$(CHECKS)/tdo TDO_DEF=$(CHECK_DEF) TDO_CASE=tests/cases/tdo_open.tcl \
 	    $(OPENROAD_RUN) scripts/tdo_rising.tcl > $(CHECKS)/tdo/case.log 2>&1; then \
 	    echo "tdo figure passed a TDO pad cut off the TAP"; exit 1; \
 	elif grep -q '^MISSING no timed path to tdo' $(CHECKS)/tdo/case.log; then \
@@ -159,14 +159,14 @@ $(BIST_VCD): $(CHECK_NETLIST) $(BIST_BENCH)
 	    $(CHECK_NETLIST) $(BIST_BENCH) +channels=$$channels +vcd=$@
 
 bist-ir: $(CHECK_DEF) $(BIST_VCD) $(CHECK_SOURCES)
-	BIST_IR_DEF=$(CHECK_DEF) BIST_IR_VCD=$(BIST_VCD) BIST_IR_SOURCES=$(CHECK_SOURCES) \
+	BIST_IR_OUT=$(CHECKS)/bist_ir BIST_IR_DEF=$(CHECK_DEF) BIST_IR_VCD=$(BIST_VCD) BIST_IR_SOURCES=$(CHECK_SOURCES) \
 	    BIST_IR_SPEF=$(CHECK_SPEF) \
 	    $(OPENROAD_RUN) scripts/bist_ir.tcl > $(CHECKS)/bist_ir/$(CHECK_STAGE).log 2>&1; \
 	status=$$?; grep -E $(LAYOUT_LINES) $(CHECKS)/bist_ir/$(CHECK_STAGE).log; exit $$status
 
 # Half a watt in every macro must break the drop limit.
 bist-ir-case: $(CHECK_DEF) $(BIST_VCD) $(CHECK_SOURCES)
-	if BIST_IR_DEF=$(CHECK_DEF) BIST_IR_VCD=$(BIST_VCD) BIST_IR_SOURCES=$(CHECK_SOURCES) \
+	if BIST_IR_OUT=$(CHECKS)/bist_ir BIST_IR_DEF=$(CHECK_DEF) BIST_IR_VCD=$(BIST_VCD) BIST_IR_SOURCES=$(CHECK_SOURCES) \
 	    BIST_IR_CASE=tests/cases/bist_ir_hot_macros.tcl \
 	    $(OPENROAD_RUN) scripts/bist_ir.tcl > $(CHECKS)/bist_ir/case.log 2>&1; then \
 	    echo "BIST IR check passed macros at half a watt each"; exit 1; \

@@ -145,7 +145,7 @@ eco-checks: $(ECO_DIR)/$(TOP).v $(ECO_DIR)/spares_used.txt $(ECO_SRC)/stamp
 	    BIST_BENCH=$(ECO_SRC)/scripts/bist_tb.sv RESET_BENCH=$(ECO_SRC)/scripts/reset_known_tb.sv \
 	    CHECK_RTL="$(ECO_RTL)"
 
-eco-signoff: eco scan-chains
+eco-signoff: eco $(call chain_view,eco_metal)
 	status=0; \
 	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k eco-checks eco-layers || status=1; \

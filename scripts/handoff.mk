@@ -3,10 +3,20 @@
 # Hand-off views of the final database and their checks
 # ============================================================================
 
-HANDOFF       := $(FLOW)/handoff
-HANDOFF_LOG   := $(FLOW)/handoff_logs
-HANDOFF_CHECK := $(FLOW)/handoff_check
-FINAL         := $(FLOW)/final/$(TOP)
+# Release 1.2's layout is the metal-only ECO (stage eco_metal) on release
+# 1.1's (stage final); its views are the hand-off. HANDOFF_STAGE=final writes
+# and checks release 1.1's views instead, in a folder of their own.
+HANDOFF_STAGE ?= eco_metal
+ifeq ($(filter $(HANDOFF_STAGE),eco_metal final),)
+$(error HANDOFF_STAGE must be eco_metal or final)
+endif
+export HANDOFF_STAGE
+HANDOFF_RELEASE := $(if $(filter eco_metal,$(HANDOFF_STAGE)),1.2 (metal-only ECO on release 1.1),1.1)
+
+HANDOFF       := $(FLOW)/handoff/$(HANDOFF_STAGE)
+HANDOFF_LOG   := $(FLOW)/handoff_logs/$(HANDOFF_STAGE)
+HANDOFF_CHECK := $(FLOW)/handoff_check/$(HANDOFF_STAGE)
+FINAL         := $(FLOW)/$(HANDOFF_STAGE)/$(TOP)
 CORNERS       := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SHARED_SDC    := $(filter-out $(MODES:%=constraints/%.sdc),$(SDC))
 
@@ -24,6 +34,9 @@ handoff: $(HANDOFF)/MANIFEST.txt
 
 scan-chains: $(CHAIN_VIEW)
 
+# The scan chains of each release, for its own checks
+chain_view = $(FLOW)/handoff/$(1)/$(TOP).scan_chains.txt
+
 # ----------------------------------------------------------------------------
 # Layout and netlists
 # ----------------------------------------------------------------------------
@@ -35,11 +48,11 @@ $(HANDOFF)/$(TOP).v: $(FINAL).v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(TOP).pg.v: $(FINAL).odb flow/handoff_netlist.tcl flow/settings.tcl
+$(HANDOFF)/$(TOP).pg.v: $(FINAL).odb flow/handoff_netlist.tcl flow/handoff_stage.tcl flow/settings.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOG)
 	VIEW=$@ $(PNR_RUN) -log $(HANDOFF_LOG)/netlist.txt flow/handoff_netlist.tcl > /dev/null
 
-$(HANDOFF)/$(TOP).lef: $(FINAL).odb flow/handoff_lef.tcl flow/settings.tcl
+$(HANDOFF)/$(TOP).lef: $(FINAL).odb flow/handoff_lef.tcl flow/handoff_stage.tcl flow/settings.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOG)
 	VIEW=$@ $(PNR_RUN) -log $(HANDOFF_LOG)/lef.txt flow/handoff_lef.tcl > /dev/null
 
@@ -47,13 +60,13 @@ $(HANDOFF)/$(TOP).lef: $(FINAL).odb flow/handoff_lef.tcl flow/settings.tcl
 # Timing views
 # ----------------------------------------------------------------------------
 # One extraction, in OpenROAD on the final DEF, writes all three corners.
-$(SPEF_VIEWS) &: $(FINAL).def flow/handoff_spef.tcl flow/settings.tcl
+$(SPEF_VIEWS) &: $(FINAL).def flow/handoff_spef.tcl flow/handoff_stage.tcl flow/settings.tcl
 	@mkdir -p $(HANDOFF) $(HANDOFF_LOG)
 	$(foreach corner,$(CORNERS),SPEF_$(call rc_corner_name,$(corner))=$(HANDOFF)/$(TOP).$(corner).spef) \
 	    $(OPENROAD_RUN) flow/handoff_spef.tcl > $(HANDOFF_LOG)/spef.txt 2>&1
 
 $(LIBERTY_VIEWS): $(HANDOFF)/$(TOP).%.lib: $(HANDOFF)/$(TOP).%.spef $(FINAL).odb \
-                  flow/handoff_liberty.tcl flow/handoff_corner.tcl flow/settings.tcl \
+                  flow/handoff_liberty.tcl flow/handoff_corner.tcl flow/handoff_stage.tcl flow/settings.tcl \
                   constraints/func.sdc $(SHARED_SDC)
 	@mkdir -p $(@D) $(HANDOFF_LOG)
 	CORNER=$* SPEF=$< VIEW=$@ \
@@ -62,7 +75,7 @@ $(LIBERTY_VIEWS): $(HANDOFF)/$(TOP).%.lib: $(HANDOFF)/$(TOP).%.spef $(FINAL).odb
 # The constraints hold at every corner. The slow corner's libraries are read
 # for the cells that they name.
 $(SDC_VIEWS): $(HANDOFF)/$(TOP).%.sdc: constraints/%.sdc $(SHARED_SDC) $(FINAL).odb flow/handoff_sdc.tcl \
-              flow/handoff_corner.tcl flow/settings.tcl
+              flow/handoff_corner.tcl flow/handoff_stage.tcl flow/settings.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOG)
 	CORNER=$(firstword $(CORNERS)) MODE=$* VIEW=$@ \
 	    $(PNR_RUN) -log $(HANDOFF_LOG)/sdc_$*.txt flow/handoff_sdc.tcl > /dev/null
@@ -72,10 +85,10 @@ $(SDC_VIEWS): $(HANDOFF)/$(TOP).%.sdc: constraints/%.sdc $(SHARED_SDC) $(FINAL).
 # ----------------------------------------------------------------------------
 # Traced from the final database in shift mode, and read by the scan shift
 # simulation as well.
-$(CHAIN_VIEW): $(FINAL).odb flow/handoff_chains.tcl flow/handoff_corner.tcl flow/settings.tcl \
-               constraints/shift.sdc $(SHARED_SDC)
-	@mkdir -p $(@D) $(HANDOFF_LOG)
-	VIEW=$@ $(PNR_RUN) -log $(HANDOFF_LOG)/chains.txt flow/handoff_chains.tcl > /dev/null
+$(FLOW)/handoff/%/$(TOP).scan_chains.txt: $(FLOW)/%/$(TOP).odb flow/handoff_chains.tcl flow/handoff_corner.tcl \
+                                          flow/handoff_stage.tcl flow/settings.tcl constraints/shift.sdc $(SHARED_SDC)
+	@mkdir -p $(@D) $(FLOW)/handoff_logs/$*
+	HANDOFF_STAGE=$* VIEW=$@ $(PNR_RUN) -log $(FLOW)/handoff_logs/$*/chains.txt flow/handoff_chains.tcl > /dev/null
 
 # ----------------------------------------------------------------------------
 # Manifest
@@ -84,10 +97,11 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS)
 	{ \
 	    commit=$$(git rev-parse HEAD 2>/dev/null || echo "no git checkout"); \
 	    if [ -n "$$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then commit=$$commit-dirty; fi; \
-	    echo "Hand-off views of $(TOP), written by make handoff from the final database"; \
+	    echo "Hand-off views of $(TOP), written by make handoff from the database below"; \
 	    echo; \
 	    printf '%-10s %s\n' commit "$$commit"; \
-	    printf '%-10s %s\n' database "$(abspath $(FINAL)).odb, stage final"; \
+	    printf '%-10s %s\n' release "$(HANDOFF_RELEASE)"; \
+	    printf '%-10s %s\n' database "$(abspath $(FINAL)).odb, stage $(HANDOFF_STAGE)"; \
 	    printf '%-10s %s\n' written "$$(date -u -r $(FINAL).odb '+%Y-%m-%d %H:%M UTC') (database)"; \
 	    printf '%-10s %s\n' written "$$(date -u '+%Y-%m-%d %H:%M UTC') (views)"; \
 	    echo; \

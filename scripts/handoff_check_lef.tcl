@@ -4,8 +4,9 @@
 # ============================================================================
 
 source flow/settings.tcl
+source flow/handoff_stage.tcl
 
-read_db $flow_dir/final/$top.odb
+read_db $handoff_db.odb
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]

@@ -8,6 +8,7 @@ source flow/libraries.tcl
 set_thread_count 4
 
 set def_file $::env(TDO_DEF)
+set out_dir  $::env(TDO_OUT)   ;# folder of the side reports
 if {![file readable $def_file]} {
     puts "MISSING database $def_file"
     exit 1
@@ -49,14 +50,14 @@ if {[info exists ::env(TDO_SPEF)] && $::env(TDO_SPEF) ne ""} {
     set parasitics "parasitics estimated from placement"
 }
 
-file mkdir build/checks/tdo
+file mkdir $out_dir
 set falling_path [lindex [find_timing_paths -to [get_ports tdo] -path_delay max -group_path_count 1] 0]
 if {$falling_path eq ""} {
     puts "MISSING no timed path to tdo under the func constraints"
     exit 1
 }
 set falling_slack [get_property $falling_path slack]
-report_checks -to [get_ports tdo] -path_delay max -digits 3 > build/checks/tdo/falling.txt
+report_checks -to [get_ports tdo] -path_delay max -digits 3 > $out_dir/falling.txt
 
 # ----------------------------------------------------------------------------
 # Output delay against the rising edge
@@ -73,7 +74,7 @@ if {$rising_path eq ""} {
     exit 1
 }
 set rising_slack [get_property $rising_path slack]
-set report build/checks/tdo/rising.txt
+set report $out_dir/rising.txt
 report_checks -to [get_ports tdo] -path_delay max -digits 3 > $report
 
 # The report must show a launch on the falling edge at half the period, which
