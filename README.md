@@ -103,7 +103,7 @@ only its SIGNOFF PASS counts as signed off. The main targets are:
 | `make signoff` | every stage to release 1.1's final views, the metal-only ECO of `eco/` on them (`make eco`), then the sign-off command with the ECO's configuration and the project's own checks on the ECO's layout (`make eco-checks`), and the mask layers compared (`make eco-layers`) |
 | `make signoff-base` | every stage to release 1.1's final views, then the sign-off command and the project's own checks (`make checks`) on them |
 | `make checks`, `make checks-cases` | the own checks on the final netlist and database (scan shift, memory-port patterns, four-state reset, BIST, layout figures, tdo, BIST IR drop, macro clock nets, spare cells), and each check failing on its bad input |
-| `make handoff`, `make handoff-check` | the hand-off views (GDS, netlists, LEF, Liberty and SPEF for each corner, SDC for each mode, scan chain definition, manifest) and their checks against the final database |
+| `make handoff`, `make handoff-check` | the hand-off views of release 1.2, the ECO's layout (GDS, netlists, LEF, Liberty and SPEF for each corner, SDC for each mode, scan chain definition, manifest), and their checks against its database; with `HANDOFF_STAGE=final`, release 1.1's views |
 | `make mutant-proofs`, `make mutant-proofs-case` | proofs of the surviving mutants (the equivalence check, or sequential miters and a property proof where it gives no answer), and each proof failing on its bad input |
 | `make unit-tests-all` | the eight unit testbenches on the RTL (`make unit-tests-case` and `make unit-tests-back_end-case` show two of them failing on bad RTL) |
 | `make check-cases` | the committed testbench cases against the case generator (`make check-cases-case` shows it failing on a workload written at six channels) |
@@ -205,13 +205,14 @@ Open:
 
 - The sign-off routing check counts the chip's ports on the pads' TopMetal2
   bond pins as nets above Metal5. This is a fault of the check, seen again
-  with command version 1.6d (R29, R33, R34, and a rerun of the routing check
-  alone on R33, and R36): the item stays open with a reason
+  with command version 1.6d (R29, R33, R34, a rerun of the routing check
+  alone on R33, R36, R37 and R38): the item stays open with a reason
   starting 'tool:', and `make check-route-layers` stands in, which finds no
-  routed wire above Metal5. Release 1.0 fails the release bars on it alone.
+  routed wire above Metal5. Releases 1.0 and 1.1 fail the release bars on
+  it alone.
 - Scan wirelength 6.46% against 5% (R36; 6.45% in R33): the chain links
-  take 3.46% and the scan enable tree 3.00% of the routed signal wire, each near its floor
-  for 8,192 scan flops, after three attempts (link-cost chain order, an
+  take 3.46% and the scan enable tree 3.00% of the routed signal wire,
+  each near its floor for 8,192 scan flops, after three attempts (link-cost chain order, an
   unbalanced placement-driven enable tree, the order taken again after the
   clock tree). It stands in `signoff/pending`.
 - The kit's extra DRC rules are not run, as at any release over 10,000
