@@ -56,6 +56,13 @@ the same from commit 1da3fd6. R36 adds the spare cells to the layout of the
 frozen RTL, in the main build, with the sign-off checks that record figures.
 R37 is ``make signoff`` and the hand-off from a clean checkout of release 1.1
 (commit c915950), which rebuilt R36, and R38 the release bars on that build.
+R39 is the metal-only ECO of release 1.2 on R36's database, in the main
+build, with a partial sign-off run (design, structure, equivalence, bench
+and the frozen check) and the own checks; its timing row is release 1.1's,
+since the ECO changed only the TAP's register dr_shift[28] (setup 45.908
+ns). R40 is ``make signoff`` and the hand-off from a clean checkout of
+release 1.2 (commit 38c6cc7), which rebuilt R36 and applied the ECO, and R41
+the release bars on that build.
 
 ====== ================== ========= ========= ========= ========= ===== ============
 Run    Stage reached      WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   Area (um²)
@@ -96,6 +103,9 @@ R35    sign-off           +0.770    0.000     +0.039    0         0     1,021,35
 R36    sign-off, partial  +0.770    0.000     +0.069    1         0     1,026,205
 R37    sign-off           +0.770    0.000     +0.069    1         0     1,026,205
 R38    release bars       +0.770    0.000     +0.069    1         0     1,026,205
+R39    metal-only ECO     +0.770    0.000     +0.069    1         0     1,026,205
+R40    sign-off           +0.770    0.000     +0.069    1         0     1,026,205
+R41    release bars       +0.770    0.000     +0.069    1         0     1,026,205
 ====== ================== ========= ========= ========= ========= ===== ============
 
 Records
@@ -149,4 +159,8 @@ R30    ``r30_r33_closure.rst``             rail via stacks of two cut columns
 R36    ``r36_r38_release_1_1.rst``         cases at eight channels, spare
                                            cells, release 1.1 from a clean
                                            checkout
+R39    ``r39_r41_release_1_2.rst``         IDCODE version 0x1 as a metal-only
+                                           ECO on two spares, hand-off views
+                                           from the ECO's database, release
+                                           1.2 from a clean checkout
 ====== =================================== =======================================

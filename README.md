@@ -12,6 +12,10 @@ macros, 144 clock gates, scan, memory BIST and an IEEE 1149.1 TAP.
 
 ![Floorplan](doc/floorplan.png)
 
+The floorplan picture and `doc/layout.png` are of R36's layout, release 1.1
+(commit c915950); release 1.2 differs from it only in the wires of five nets
+next to the TAP.
+
 ## Status
 
 The design is **not signed off**: the sign-off command's one open item is a
@@ -35,21 +39,40 @@ The release bars (R38, `--release`) ended SIGNOFF FAIL on that same
 'tool:' item alone, since nothing may be open at a release. Release 1.1 is
 therefore **not signed off** (`runs/r36_r38_release_1_1.rst`).
 
-Release 1.2 (commit e2f6e3d) is a metal-only ECO on release 1.1's layout:
-the IDCODE version field becomes 0x1 (IDCODE 0x1A1D0001), made with two
-spare cells next to the TAP and new wires on Metal1 to Metal3, while `rtl/`
-and the flow stay frozen and the change is a patch in `eco/` (integration
-notes, Metal-only changes). From release 1.2 on, `make signoff` rebuilds
-release 1.1's layout, applies the ECO and signs off the ECO's layout with
-`signoff/alnwick_demod_eco.toml`; `make signoff-base` signs off release
-1.1's own layout. Its runs are recorded in `runs/r39_r40_release_1_2.rst`.
+Release 1.2 is commit 38c6cc7, the release that chip integration takes: a
+metal-only ECO on release 1.1's layout. The IDCODE version field becomes
+0x1 (IDCODE 0x1A1D0001), made with two spare cells of the group next to the
+TAP and new wires on Metal1 to Metal3, while `rtl/` and the flow stay
+frozen and the change is a patch in `eco/` (integration notes, Metal-only
+changes; the ECO stage came in with commit e2f6e3d, and commit a978bbc
+writes the hand-off views from the ECO's database). From release 1.2 on,
+`make signoff` rebuilds release 1.1's layout, applies the ECO and signs off
+the ECO's layout with `signoff/alnwick_demod_eco.toml`; `make signoff-base`
+signs off release 1.1's own layout. From a clean checkout with an empty
+build folder (R40), `make signoff` rebuilt release 1.1's layout (the same
+final netlist as R36 and R37), applied the ECO and ran the sign-off command
+in 69 minutes: SIGNOFF OPEN, 28 checks passed, the frozen check among them
+with no cell added, removed, resized or moved, and only the routing check's
+top-layer item is open, the same 'tool:' item as release 1.1's. The own
+checks on the ECO's layout gave release 1.1's figures, the BIST read the
+IDCODE as 0x1A1D0001 on the final netlist, and only the scan wirelength
+share misses, so `make signoff` exits with status 2. The mask layers that
+changed are Metal1, Via1, Metal2, Via2 and Metal3 (with the fill of Metal2
+and Metal3); every base layer and everything from Via3 up is the same.
+`make handoff handoff-check` passed 282 of 282 on the ECO's views. The
+release bars (R41, `signoff run signoff/alnwick_demod_eco.toml --release`)
+ended SIGNOFF FAIL on that 'tool:' item alone. Release 1.2 is therefore
+**not signed off** (`runs/r39_r41_release_1_2.rst`).
 
 Release 1.0 is commit 216bb12, with the layout of R27; from a clean
 checkout it ended SIGNOFF OPEN (R28) and failed the release bars (R29) on
 the same 'tool:' item. The open items stand in `signoff/pending` with their
 figures, and `runs/` has the records. The figures below are those of
 release 1.1, R36 in the main build and R37 from its clean checkout, which
-have the same final netlist, unless a row names another run.
+have the same final netlist, unless a row names another run. Release 1.2
+(R40) gave the same figure in every row, the synthesis reference of the
+equivalence check aside (`runs/r39_r41_release_1_2.rst`,
+R40).
 
 ## Targets and results
 
@@ -200,16 +223,22 @@ Closed:
 - 40 spare cell groups (560 cells, about 1% of the cells) stand near the
   units of likely fixes, outside the scan chains, held in place through the
   flow and checked by `make spare-report` (integration notes, Spare cells).
+- Release 1.2, the IDCODE version field as a metal-only ECO on release
+  1.1's spare cells: the scripted ECO stage (`make eco`), the frozen check
+  against release 1.1's layout as rebuilt (no cell added, removed, resized
+  or moved), the own checks and the hand-off views on the ECO's layout, the
+  mask layers compared (`make eco-layers`), and the release run from a
+  clean checkout (R40, R41), recorded in `runs/r39_r41_release_1_2.rst`.
 
 Open:
 
 - The sign-off routing check counts the chip's ports on the pads' TopMetal2
   bond pins as nets above Metal5. This is a fault of the check, seen again
   with command version 1.6d (R29, R33, R34, a rerun of the routing check
-  alone on R33, R36, R37 and R38): the item stays open with a reason
-  starting 'tool:', and `make check-route-layers` stands in, which finds no
-  routed wire above Metal5. Releases 1.0 and 1.1 fail the release bars on
-  it alone.
+  alone on R33, R36, R37 and R38, and on release 1.2's layout in R40 and
+  R41): the item stays open with a reason starting 'tool:', and `make
+  check-route-layers` stands in, which finds no routed wire above Metal5.
+  Releases 1.0, 1.1 and 1.2 fail the release bars on it alone.
 - Scan wirelength 6.46% against 5% (R36; 6.45% in R33): the chain links
   take 3.46% and the scan enable tree 3.00% of the routed signal wire,
   each near its floor for 8,192 scan flops, after three attempts (link-cost chain order, an
@@ -224,6 +253,14 @@ Open:
   `g_channel[6]`, although channel 6 now carries traffic: it shows only when
   a reset falls in the cycle in which a channel's buffer holds a word, which
   no run times. The sample buffer's unit bench kills it.
-- Global routing of R36 ends one track over the adjusted capacity on one
-  Metal1 edge, where the router still has free tracks; detailed routing
-  ends with no violation.
+- Global routing of R36 (and of its rebuilds, R37 and R40) ends one track
+  over the adjusted capacity on one Metal1 edge, where the router still has
+  free tracks; detailed routing ends with no violation.
+- The ECO's design file (`eco/design.json`) names the build folder's paths
+  (`build/flow/...`), so the ECO's sign-off runs only with the default
+  build folder.
+- The sign-off command's frozen check counts six nets rerouted by the ECO,
+  where the ECO stage changed the wiring of five nets in the DEF; the sixth
+  was not identified.
+- The hand-off views of release 1.2 are built and checked (R40), but the
+  layout pictures in `doc/` are release 1.1's.
