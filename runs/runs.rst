@@ -61,8 +61,9 @@ build, with a partial sign-off run (design, structure, equivalence, bench
 and the frozen check) and the own checks; its timing row is release 1.1's,
 since the ECO changed only the TAP's register dr_shift[28] (setup 45.908
 ns). R40 is ``make signoff`` and the hand-off from a clean checkout of
-release 1.2 (commit 38c6cc7), which rebuilt R36 and applied the ECO, and R41
-the release bars on that build.
+release 1.2 (commit 38c6cc7), which rebuilt R36 and applied the ECO, R41
+the release bars on that build with the ECO's configuration, and R42 those
+with release 1.1's configuration on its rebuilt base.
 
 ====== ================== ========= ========= ========= ========= ===== ============
 Run    Stage reached      WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   Area (um²)
@@ -106,6 +107,7 @@ R38    release bars       +0.770    0.000     +0.069    1         0     1,026,20
 R39    metal-only ECO     +0.770    0.000     +0.069    1         0     1,026,205
 R40    sign-off           +0.770    0.000     +0.069    1         0     1,026,205
 R41    release bars       +0.770    0.000     +0.069    1         0     1,026,205
+R42    release bars       +0.770    0.000     +0.069    1         0     1,026,205
 ====== ================== ========= ========= ========= ========= ===== ============
 
 Records
@@ -159,8 +161,9 @@ R30    ``r30_r33_closure.rst``             rail via stacks of two cut columns
 R36    ``r36_r38_release_1_1.rst``         cases at eight channels, spare
                                            cells, release 1.1 from a clean
                                            checkout
-R39    ``r39_r41_release_1_2.rst``         IDCODE version 0x1 as a metal-only
+R39    ``r39_r42_release_1_2.rst``         IDCODE version 0x1 as a metal-only
                                            ECO on two spares, hand-off views
                                            from the ECO's database, release
-                                           1.2 from a clean checkout
+                                           1.2 from a clean checkout, its
+                                           release bars (R41, R42)
 ====== =================================== =======================================

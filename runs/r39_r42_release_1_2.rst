@@ -1,11 +1,11 @@
 ..
    ============================================================================
-   r39_r41_release_1_2.rst
+   r39_r42_release_1_2.rst
    Release 1.2, the metal-only IDCODE change
    ============================================================================
 
 ===============================================
-R39 to R41: release 1.2, a metal-only ECO
+R39 to R42: release 1.2, a metal-only ECO
 ===============================================
 
 .. sectnum::
@@ -274,3 +274,27 @@ equal by ``make mutant-proofs``) and ``smp_buffer.sv:60`` in
 patched copy of the sources. Release 1.2 is therefore not signed off; its
 open items are the 'tool:' routing row and the scan wirelength share, both
 in ``signoff/pending``, as for release 1.1.
+
+R42: release bars on release 1.1's configuration
+=================================================
+
+R42 ran ``signoff run signoff/alnwick_demod.toml --release`` in the same
+clean checkout, on release 1.1's layout as R40 rebuilt it, with command
+version 1.6d, after R41 had ended. It took 64 minutes, beside CI of commit
+cb3dde8 for its first 23. The verdict was SIGNOFF FAIL on the routing
+check's top-layer item alone, as in R38:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 1528 s
+           fail top_layer: 32 nets above Metal5: clk on TopMetal2 at 2497.000
+           2725.500 um, host_clk on TopMetal2 at 2725.500 1237.000 um, ...
+   PASS  lvs          26 of 26 items passed, 2971 s
+   PASS  drc          3 of 3 items passed, 3812 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL alnwick_demod (not signed off): 28 passed; failed: routing;
+   not applicable: lock, frozen, rebuilt, levels, faults
+
+The record check found R36's figures again on the rebuilt base, so release
+1.2's base layers are release 1.1's as recorded.

@@ -61,8 +61,9 @@ changed are Metal1, Via1, Metal2, Via2 and Metal3 (with the fill of Metal2
 and Metal3); every base layer and everything from Via3 up is the same.
 `make handoff handoff-check` passed 282 of 282 on the ECO's views. The
 release bars (R41, `signoff run signoff/alnwick_demod_eco.toml --release`)
-ended SIGNOFF FAIL on that 'tool:' item alone. Release 1.2 is therefore
-**not signed off** (`runs/r39_r41_release_1_2.rst`).
+ended SIGNOFF FAIL on that 'tool:' item alone, as did those of release
+1.1's configuration on the rebuilt base (R42). Release 1.2 is therefore
+**not signed off** (`runs/r39_r42_release_1_2.rst`).
 
 Release 1.0 is commit 216bb12, with the layout of R27; from a clean
 checkout it ended SIGNOFF OPEN (R28) and failed the release bars (R29) on
@@ -71,7 +72,7 @@ figures, and `runs/` has the records. The figures below are those of
 release 1.1, R36 in the main build and R37 from its clean checkout, which
 have the same final netlist, unless a row names another run. Release 1.2
 (R40) gave the same figure in every row, the synthesis reference of the
-equivalence check aside (`runs/r39_r41_release_1_2.rst`,
+equivalence check aside (`runs/r39_r42_release_1_2.rst`,
 R40).
 
 ## Targets and results
@@ -228,15 +229,15 @@ Closed:
   against release 1.1's layout as rebuilt (no cell added, removed, resized
   or moved), the own checks and the hand-off views on the ECO's layout, the
   mask layers compared (`make eco-layers`), and the release run from a
-  clean checkout (R40, R41), recorded in `runs/r39_r41_release_1_2.rst`.
+  clean checkout (R40 to R42), recorded in `runs/r39_r42_release_1_2.rst`.
 
 Open:
 
 - The sign-off routing check counts the chip's ports on the pads' TopMetal2
   bond pins as nets above Metal5. This is a fault of the check, seen again
   with command version 1.6d (R29, R33, R34, a rerun of the routing check
-  alone on R33, R36, R37 and R38, and on release 1.2's layout in R40 and
-  R41): the item stays open with a reason starting 'tool:', and `make
+  alone on R33, R36, R37 and R38, on release 1.2's layout in R40 and R41,
+  and on its rebuilt base in R42): the item stays open with a reason starting 'tool:', and `make
   check-route-layers` stands in, which finds no routed wire above Metal5.
   Releases 1.0, 1.1 and 1.2 fail the release bars on it alone.
 - Scan wirelength 6.46% against 5% (R36; 6.45% in R33): the chain links
