@@ -23,6 +23,11 @@ module demod_core
   input  logic       trst_n,
   output logic       tdo,
   output logic       tdo_en,
+  output logic       boundary_capture,
+  output logic       boundary_shift,
+  output logic       boundary_update,
+  output logic       boundary_drive,
+  input  logic       boundary_tdo,
   input  logic       pps,
   output logic       irq
 );
@@ -507,17 +512,23 @@ module demod_core
   logic [11:0] bist_fail;
 
   tap u_tap (
-    .tck          (tck),
-    .trst_n       (trst_n),
-    .tms          (tms),
-    .tdi          (tdi),
-    .tdo          (tdo),
-    .tdo_en       (tdo_en),
-    .bist_req     (bist_req),
-    .bist_ack     (bist_ack),
-    .bist_running (bist_running),
-    .bist_done    (bist_done),
-    .bist_fail    (bist_fail)
+    .tck              (tck),
+    .trst_n           (trst_n),
+    .tms              (tms),
+    .tdi              (tdi),
+    .tdo              (tdo),
+    .tdo_en           (tdo_en),
+    .test_mode        (test_mode),
+    .boundary_capture (boundary_capture),
+    .boundary_shift   (boundary_shift),
+    .boundary_update  (boundary_update),
+    .boundary_drive   (boundary_drive),
+    .boundary_tdo     (boundary_tdo),
+    .bist_req         (bist_req),
+    .bist_ack         (bist_ack),
+    .bist_running     (bist_running),
+    .bist_done        (bist_done),
+    .bist_fail        (bist_fail)
   );
 
   mbist u_mbist (

@@ -12,6 +12,13 @@ module tap
   input  logic        tdi,
   output logic        tdo,
   output logic        tdo_en,
+  input  logic        test_mode,
+
+  output logic        boundary_capture,
+  output logic        boundary_shift,
+  output logic        boundary_update,
+  output logic        boundary_drive,
+  input  logic        boundary_tdo,
 
   output logic        bist_req,
   input  logic        bist_ack,
@@ -23,11 +30,14 @@ module tap
   // ---------------------------------------------------------------------------
   // Instructions
   // ---------------------------------------------------------------------------
-  localparam logic [3:0]  IR_IDCODE       = 4'b0001;
-  localparam logic [3:0]  IR_MBIST_CTRL   = 4'b1000;
-  localparam logic [3:0]  IR_MBIST_STATUS = 4'b1001;
-  localparam logic [3:0]  IR_CAPTURE      = 4'b0001;
-  localparam logic [31:0] IDCODE          = 32'h0A1D_0001;
+  localparam logic [3:0]  IR_EXTEST         = 4'b0000;
+  localparam logic [3:0]  IR_IDCODE         = 4'b0001;
+  localparam logic [3:0]  IR_SAMPLE_PRELOAD = 4'b0010;
+  localparam logic [3:0]  IR_CLAMP          = 4'b0011;
+  localparam logic [3:0]  IR_MBIST_CTRL     = 4'b1000;
+  localparam logic [3:0]  IR_MBIST_STATUS   = 4'b1001;
+  localparam logic [3:0]  IR_CAPTURE        = 4'b0001;
+  localparam logic [31:0] IDCODE            = 32'h2A1D_0001;
 
   // ---------------------------------------------------------------------------
   // Controller
@@ -89,7 +99,9 @@ module tap
   logic [3:0] ir;
   logic [3:0] ir_shift;
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The instruction changes on the falling edge, so that the edge which
+  // follows entry to Test-Logic-Reset restores IDCODE even if tck stops there.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir <= IR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -106,6 +118,34 @@ module tap
       ir_shift <= {tdi, ir_shift[3:1]};
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Boundary-scan control
+  // ---------------------------------------------------------------------------
+  // The output select is a register of its own, decoded from the shifted
+  // instruction, so that it changes only at Update-IR and Test-Logic-Reset and
+  // cannot glitch the host clock multiplexer. test_mode gives the pins back to
+  // the core for scan test.
+  logic boundary_select;
+  logic boundary_dr;
+
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      boundary_select <= 1'b0;
+    end else if (state == TEST_LOGIC_RESET) begin
+      boundary_select <= 1'b0;
+    end else if (state == UPDATE_IR) begin
+      boundary_select <= (ir_shift == IR_EXTEST) || (ir_shift == IR_CLAMP);
+    end
+  end
+
+  assign boundary_drive = boundary_select && !test_mode;
+
+  // CLAMP drives the pins but shifts through the bypass bit
+  assign boundary_dr      = (ir == IR_EXTEST) || (ir == IR_SAMPLE_PRELOAD);
+  assign boundary_capture = boundary_dr && (state == CAPTURE_DR);
+  assign boundary_shift   = boundary_dr && (state == SHIFT_DR);
+  assign boundary_update  = boundary_dr && (state == UPDATE_DR);
 
   // ---------------------------------------------------------------------------
   // BIST status from the core clock
@@ -145,8 +185,9 @@ module tap
   // ---------------------------------------------------------------------------
   // Data registers
   // ---------------------------------------------------------------------------
-  // One shift register serves every data register. Shift-in enters at the
-  // last bit of the selected length and every register shifts out of bit 0.
+  // One shift register serves every data register but the boundary-scan
+  // register, which stands at the chip top. Shift-in enters at the last bit
+  // of the selected length and every register shifts out of bit 0.
   logic [31:0] dr_shift;
   logic [31:0] capture_word;
 
@@ -202,7 +243,7 @@ module tap
       if (state == SHIFT_IR) begin
         tdo <= ir_shift[0];
       end else if (state == SHIFT_DR) begin
-        tdo <= dr_shift[0];
+        tdo <= boundary_dr ? boundary_tdo : dr_shift[0];
       end
       tdo_en <= (state == SHIFT_IR) || (state == SHIFT_DR);
     end
