@@ -113,3 +113,44 @@ status.
                                                                                   0.5 ns it is aimed at 0.15 to 0.25 ns; delay cells mend
                                                                                   the remaining hold.
    =====  ========  ===========================================================  ===========================================================  ==========================================================
+
+Review of the boundary scan
+===========================
+
+The change that adds the boundary-scan register for release 2.0 was reviewed
+in the same way before its design work. The five cases below were raised and
+are entered with their fixes and the runs that cover them.
+
+.. table:: Findings on the boundary scan
+
+   =====  ========  ===========================================================  ===========================================================  ==========================================================
+   ID     Severity  Failing case                                                 Fix                                                          Covered by
+   =====  ========  ===========================================================  ===========================================================  ==========================================================
+   DR-24  high      Pins would take the clock-level bounds into the new capture  Each path into a capture stage is a crossing into tck,       Sign-off timing in every mode, extest included (release
+                    stages. In shift mode smp_data, smp_frame and host_ready     bounded at half a tck period (25 ns) without clock latency   2.0 run record).
+                    arrive about 12.6 ns after clk against the 8.695 ns          and with no hold check, found by query and set ahead of the
+                    clk-to-tck bound of the BIST handshake, and in func and      clock-level bounds. SAMPLE of a moving pin has no defined
+                    bist hclk and host_clk against tck would be timed as         value, as the interface specification states.
+                    related clocks with edges within 20 ps, so host_ready
+                    misses by about 16 ns.
+   DR-25  high      With EXTEST loaded, five tck cycles with tms high from       The instruction register's output stage changes on the       Gate-level check make boundary-tms-reset: EXTEST, five
+                    Pause-DR reach Test-Logic-Reset, but the TAP loaded IDCODE   falling edge of tck in Update-IR, and is set to IDCODE on    tms-high cycles from Pause-DR, tck stopped, every output
+                    only on a rising edge taken in that state. If tck then       the falling edge in Test-Logic-Reset and by trst_n, as IEEE  back to the core.
+                    stops, the outputs stay on the update stages and rst_n       1149.1 gives.
+                    cannot free them.
+   DR-26  high      A board that does not use the TAP leaves trst_n high and     trst_n must be low from power-up until rst_n is released,    make reset-known-trst-high (four-state reset check with
+                    tck low. The instruction and the select power up at random,  and tied low where the TAP is unused. The board carries      trst_n high and tck low), its outcome stated, beside the
+                    and a value that decodes to EXTEST hands host_* and irq to   pull-ups on tms, tdi and trst_n. The reset table, the        check as before.
+                    update stages with no reset. The kit has no input pad with   integration notes and the BSDL description state both as a
+                    a pull-up, so tms, tdi and trst_n do not read 1 when         departure from IEEE 1149.1.
+                    undriven.
+   DR-27  medium    The next device in a board chain captures tdo on the rising  tdo keeps its 22 ns against the falling strobe in every      Sign-off timing on tdo, and the rising-edge figure of make
+                    edge, 25 ns after the falling-edge launch. About 6.3 ns of   mode. The specification and the BSDL description give the    tdo-rising in the run record.
+                    that are inside this part and 0.3 ns go to clock             board budget left at 20 MHz and the highest tck at which 22
+                    uncertainty, which leaves about 18.4 ns for the board at 20  ns hold, about 17.5 MHz.
+                    MHz, while sign-off times the 22 ns against the falling
+                    strobe.
+   DR-28  medium    A TAP reset while clk runs switches host_clk at a tck edge   The exit order is rst_n low, TAP reset, rst_n high. With     Top-level bench run boundary_exit: host_ready held low
+                    unrelated to hclk, which can give a runt pulse, and hands    rst_n low host_clk is held low and host_valid is 0. The      during EXTEST, the exit in that order, then every record
+                    the host a record from its middle.                           outcome of the other order is stated.                        of the following traffic checked.
+   =====  ========  ===========================================================  ===========================================================  ==========================================================

@@ -12,7 +12,7 @@ takes up to eight channels of complex baseband from a down-converter on a
 50 MHz source-synchronous byte link and sends decoded packet records to a host
 on a valid/ready byte link. The chip is one flat level, ``alnwick_demod``,
 with a core clock of 115 MHz and a ring of 52 pads. Scan, memory BIST and an
-IEEE 1149.1 TAP are built in.
+IEEE 1149.1 TAP with a boundary-scan register are built in.
 
 The sizing parameter ``CHANNELS`` is 8, which gives twelve SRAM macros. The
 layout figures in this document come from run R36, the layout of the frozen
@@ -78,6 +78,11 @@ The function of each signal pin is given in the interface specification,
 section Pins. In test mode smp_data[7:0] carries scan-in and host_data[7:0]
 scan-out of chains 0 to 7.
 
+The kit's input pads have no pull-up, so the board must carry pull-ups on
+tms, tdi and trst_n. IEEE 1149.1 asks the part itself to read 1 at these
+pins when undriven, so this is a departure from the standard, and the BSDL
+description states it too.
+
 Clocks and board timing
 =======================
 
@@ -123,9 +128,17 @@ meet in functional mode.
    =========================  ==================  ============================================================
 
 tdo leaves the chip on the falling edge of tck, as IEEE 1149.1 requires, and
-is valid after that edge within the delay given in the layout figures table.
-A following device in a board chain that samples on the rising edge has half
-a tck period less that delay and the board delay.
+its 22 ns hold against the next falling edge in every mode. A following
+device in a board chain that samples on the rising edge has 25 ns from the
+launch, of which about 6.6 ns are taken inside the part with clock
+uncertainty (run R36). That leaves about 18.4 ns for the board and the next
+device at 20 MHz. A board that needs the full 22 ns against the rising edge
+must run tck at about 17.5 MHz or less.
+
+In a board test under EXTEST the pins with a boundary-scan cell are timed
+against tck. An input may change 0 to 20 ns after the falling edge of tck and
+is captured on the next rising edge. An output is valid within 15 ns of the
+falling edge, which leaves 10 ns before the next rising edge.
 
 In scan shift and capture the tester drives smp_frame, smp_data and host_ready
 between 10% and 30% of the clk period after the rising edge of clk, and
@@ -151,6 +164,14 @@ A domain whose clock is stopped stays in reset until its clock runs. In
 functional use test_mode and scan_en must be held low. Holding trst_n low
 keeps the TAP in Test-Logic-Reset.
 
+trst_n must stay low from power-up until rst_n is released, and be tied low
+where the TAP is unused. The instruction register and the select of the
+boundary-scan output multiplexers have no other reset before tck runs. With
+trst_n high and tck low, a random value that selects EXTEST or CLAMP would
+hold host_clk, host_valid, host_data and irq on update stages that have no
+reset. The pull-up on trst_n serves a test controller that has released the
+pin, so the board's reset source must drive trst_n low over it at power-up.
+
 Each reset alone
 ----------------
 
@@ -164,8 +185,9 @@ are in the interface specification, section Resets.
    ==============  ====================================================================
    rst_n           resets the core clock, sample-link and host-link domains and stops
                    any BIST run, while the TAP keeps its state
-   trst_n          resets the TAP to Test-Logic-Reset with IDCODE selected, while the
-                   functional logic and a BIST run go on and the BIST result is kept
+   trst_n          resets the TAP to Test-Logic-Reset with IDCODE selected and gives the
+                   output pins back to the core, while the functional logic and a BIST
+                   run go on and the BIST result is kept
    BIST run        acts as rst_n on every functional unit from its start to its end,
                    but resets neither the TAP nor the BIST sequencer
    ==============  ====================================================================
@@ -220,6 +242,9 @@ capture. The TAP is not scanned.
    bist       0          0        115 MHz   memory BIST through the TAP
    =========  =========  =======  ========  ==========================================
 
+A board test under EXTEST is timed as a fifth mode, extest, which the TAP
+enters with test_mode and scan_en low (section on boundary scan).
+
 Scan
 ----
 
@@ -256,6 +281,35 @@ sequence. It tests all twelve macros in 30,748 core clock cycles from start
 to done, against the specification's 50,000, and reports one fail bit for
 each macro. The BIST testbench on the eight-channel RTL reads done 30,865
 clk cycles after its start, polls included, with all twelve macros passing.
+
+Boundary scan
+-------------
+
+The boundary-scan register has 26 cells, one at each signal pin except
+test_mode and the TAP's own pins. The interface specification, section Test
+access port, gives the cells, the instructions and the outcome wherever the
+boundary scan meets another event. The hand-off views include the BSDL
+description of the part, which is generated from the same pin list as the
+specification's cell table. It names test_mode as the compliance-enable pin,
+held at 0, and states the board pull-ups and the trst_n rule.
+
+A board test preloads the update stages with SAMPLE/PRELOAD before it loads
+EXTEST or CLAMP, and holds test_mode at 0. Every input pin reaches the core
+under every instruction, so the core's state after EXTEST is not defined.
+Before functional use the board test must leave EXTEST or CLAMP in this
+order:
+
+#. rst_n low, which holds host_clk low and host_valid, host_data and irq at 0
+   in the core.
+#. A TAP reset, by trst_n low or by five tck cycles with tms high, once rst_n
+   has been low for at least 50 ns. The pins return to the core's values.
+#. rst_n high. The core leaves reset, and its configuration is written as
+   after power-up.
+
+A TAP reset while the core runs switches host_clk at a tck edge that is
+unrelated to the host clock, which can give the host a runt pulse, and it can
+hand the host a record from its middle. That order must not be used before
+functional traffic.
 
 Spare cells
 -----------
@@ -445,7 +499,8 @@ in the next table with their figures.
    tied macro data pins                   context memory DIN[63:58] and soft-value memory DIN[31:30] are tied
                                           low, so their stuck-at-0 faults cannot be tested
    extra DRC rules                        the kit's extra DRC rules were not run
-   boundary scan                          none, so the chip cannot take part in a board interconnect test
+   TAP pull-ups                           the kit's input pads have no pull-up, so tms, tdi and trst_n need
+                                          board pull-ups, a departure from IEEE 1149.1
    IDCODE                                 the manufacturer field is 0, not an assigned JEDEC code
    cell count                             41,815 cells after synthesis, against the 33,000 estimated; the
                                           specification's count is corrected to the measured one

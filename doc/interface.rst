@@ -8,7 +8,8 @@ Pins
 ====
 
 The chip has 32 signal pads. Every input is sampled on the rising edge of its
-clock unless the table says otherwise.
+clock unless the table says otherwise. Every signal pin except tck, tms, tdi,
+tdo, trst_n and test_mode has a boundary-scan cell (section Test access port).
 
 .. table:: Signal pins
 
@@ -31,7 +32,7 @@ clock unless the table says otherwise.
    tdo             south   out (tri)  tck       test data out, changes on the falling edge
    trst_n          south   in         async     test reset, active low
    rst_n           south   in         async     chip reset, active low
-   test_mode       south   in         static    1 selects scan test
+   test_mode       south   in         static    1 selects scan test, 0 for IEEE 1149.1 operation
    scan_en         south   in         static    1 selects scan shift
    ==============  ======  =========  ========  ==================================================
 
@@ -39,7 +40,20 @@ The pad timing budgets are those of the specification. The sample link has 0
 to 9 ns of input delay against smp_clk. The host outputs have 0 to 15 ns of
 output delay and host_ready 0 to 16 ns of input delay against host_clk. tdi and
 tms have 0 to 20 ns against the rising edge of tck, and tdo 0 to 22 ns against
-the falling edge that follows its launch, where the tester strobes it.
+the falling edge that follows its launch, where the tester strobes it. The tdo
+budget holds in every mode.
+
+A next device in a board chain that captures tdo on the rising edge of tck has
+25 ns after the falling edge that launches it. About 6.3 ns of them are taken
+inside this part and 0.3 ns by clock uncertainty (run R36), which leaves about
+18.4 ns for the board and the next device at 20 MHz. A board budget of 22 ns
+against that rising edge holds up to about 17.5 MHz.
+
+In EXTEST the pins with a boundary-scan cell are timed against tck as a board
+test drives them. An input may change 0 to 20 ns after the falling edge of
+tck and is captured on the next rising edge. An output changes within 15 ns
+of the falling edge of tck, which leaves 10 ns before the next rising edge for
+the board and the receiving device.
 
 Sample link
 ===========
@@ -343,56 +357,89 @@ flag is 1.
 Test access port
 ================
 
-The TAP follows IEEE 1149.1 for its state machine, BYPASS and IDCODE. It has no
-boundary-scan register. trst_n resets the TAP alone, and the TAP also resets
-after five tck cycles with tms high. tdi and tms are sampled on the rising edge
-of tck. tdo is enabled only in Shift-IR and Shift-DR and changes on the falling
-edge of tck. Every register shifts out least significant bit first.
+The TAP follows IEEE 1149.1, with the boundary-scan register, the
+instructions SAMPLE/PRELOAD, EXTEST, CLAMP, BYPASS and IDCODE, and two
+instructions of its own for the memory BIST. trst_n resets the TAP alone, and
+the TAP also resets after five tck cycles with tms high. tdi and tms are
+sampled on the rising edge of tck. tdo is enabled only in Shift-IR and
+Shift-DR and changes on the falling edge of tck. Every register shifts out
+least significant bit first.
+
+The kit's input pads have no pull-up, so tms, tdi and trst_n do not read 1
+when they are left undriven. The board must carry pull-ups on these three
+pins, which is a departure from IEEE 1149.1, since the standard asks the part
+itself to read 1 at an undriven tms, tdi or trst_n.
+trst_n must also be low from power-up until rst_n is released (section
+Resets).
 
 Instruction register
 --------------------
 
-The instruction register is 4 bits wide. Capture-IR loads 0b0001, so Shift-IR
-puts out 1, 0, 0, 0. A new instruction takes effect on Update-IR, and a TAP
-reset sets IDCODE. The instructions are given in the next table.
+The instruction register is 4 bits wide. Its shift stage takes 0b0001 in
+Capture-IR, so Shift-IR puts out 1, 0, 0, 0. Its output stage, which holds
+the instruction in force, changes on the falling edge of tck in Update-IR. It
+is set to IDCODE on the falling edge of tck in Test-Logic-Reset, and at once
+while trst_n is low. The instructions are given in the next table, where the
+column Pins gives the source of the output pins' values.
 
 .. table:: Instructions
 
-   ======  =============  =============  ======  =================================================
-   Code    Name           Data register  Length  Function
-   ======  =============  =============  ======  =================================================
-   0001    IDCODE         IDCODE         32      reads the identification code
-   1000    MBIST_CTRL     MBIST_CTRL     1       starts a BIST run on Update-DR
-   1001    MBIST_STATUS   MBIST_STATUS   16      reads the BIST status
-   1111    BYPASS         BYPASS         1       bypass
-   other   BYPASS         BYPASS         1       as 1111
-   ======  =============  =============  ======  =================================================
+   ======  ==============  =============  ======  =============  ==============================================
+   Code    Name            Data register  Length  Pins           Function
+   ======  ==============  =============  ======  =============  ==============================================
+   0000    EXTEST          boundary-scan  26      update stages  drives the outputs and captures the inputs
+   0001    IDCODE          IDCODE         32      core           reads the identification code
+   0010    SAMPLE/PRELOAD  boundary-scan  26      core           captures the pins and loads the update stages
+   0011    CLAMP           BYPASS         1       update stages  holds the outputs with the bypass selected
+   1000    MBIST_CTRL      MBIST_CTRL     1       core           starts a BIST run on Update-DR
+   1001    MBIST_STATUS    MBIST_STATUS   16      core           reads the BIST status
+   1111    BYPASS          BYPASS         1       core           bypass
+   other   BYPASS          BYPASS         1       core           as 1111
+   ======  ==============  =============  ======  =============  ==============================================
+
+The output pins take either the core's values or those of the update stages,
+as a select register gives. The select is loaded on the falling edge of tck
+in Update-IR, with 1 when the new instruction is EXTEST or CLAMP and 0 for any
+other. It is cleared on the falling edge of tck in Test-Logic-Reset, and at
+once while trst_n is low, so the pins change source at those edges only.
+While test_mode is 1 the pins carry the core's values whatever the select
+holds, so scan-out on host_data is not disturbed.
 
 Data registers
 --------------
 
-Capture-DR loads the selected register's value, and Shift-DR moves it towards
-tdo while tdi enters at its most significant bit. Only MBIST_CTRL acts on
-Update-DR. The reset column gives the value captured after rst_n and trst_n
-have both been released and before any BIST run.
+Capture-DR loads the selected register's value on the rising edge of tck
+that leaves it, and Shift-DR moves it towards tdo while tdi enters at its most
+significant bit. MBIST_CTRL and the boundary-scan register act on Update-DR.
+The reset column gives the value captured after rst_n and trst_n have both
+been released and before any BIST run.
 
-The identification code is 0x1A1D0001, with the fields of the next table. The
-version field gives the metal revision of the part: 0x0 for the first masks
-(releases 1.0 and 1.1, which read 0x0A1D0001) and 0x1 for release 1.2, the
-first metal-only change on the base layers of release 1.1. The manufacturer
-field is 0, which is not an assigned JEDEC code, so a board tool must
-identify the part by its part number.
+The identification code is 0x2A1D0001, with the fields of the next table. The
+manufacturer field is 0, which is not an assigned JEDEC code, so a board tool
+must identify the part by its part number.
 
 .. table:: IDCODE
 
    ========  ====================  ========
    Bits      Field                 Value
    ========  ====================  ========
-   [31:28]   version               0x1
+   [31:28]   version               0x2
    [27:12]   part number           0xA1D0
    [11:1]    manufacturer          0x000
    [0]       fixed                 1
    ========  ====================  ========
+
+The version field marks the revision of the masks, as the next table gives.
+
+.. table:: IDCODE versions
+
+   =======  ==========  ==========  ==========================================================
+   Version  IDCODE      Release     Masks
+   =======  ==========  ==========  ==========================================================
+   0x0      0x0A1D0001  1.0, 1.1    first masks
+   0x1      0x1A1D0001  1.2         metal-only change on the base layers of release 1.1
+   0x2      0x2A1D0001  2.0         all layers, with the boundary-scan register added
+   =======  ==========  ==========  ==========================================================
 
 MBIST_CTRL is one bit wide, as the next table gives. A start takes effect on
 the rising edge of tck that leaves Update-DR, called the Update-DR edge below.
@@ -432,6 +479,157 @@ the core clock domain by two to three tck cycles. The fail bits are read
 straight from the core clock domain, where they are loaded one cycle before
 done rises and then held. The BIST result is kept in the core clock domain,
 so a TAP reset does not clear it.
+
+Boundary-scan register
+----------------------
+
+The boundary-scan register has 26 cells, one at each system pin. It runs from
+tdi through cell 25 down to cell 0 and on to tdo, in the order of the pads
+around the die. The cells are given in the next table, which is the pin list
+that the BSDL description of the hand-off views is generated from. Cell is the
+bit of the register, so cell 0 leaves first on tdo. Pad is the pad that the
+cell stands next to. Function and Type are the cell's function and cell type
+as BSDL names them. Safe is the value to preload into an output cell before
+EXTEST or CLAMP, and X means that any value will do.
+
+.. csv-table:: Boundary-scan cells
+   :file: boundary_scan.csv
+   :header-rows: 1
+
+An input cell (BC_4) has a capture stage alone. It captures the pin, and the
+pin reaches the core directly in every instruction, so the core sees what the
+board drives while EXTEST is loaded. The cells at clk and smp_clk are input
+cells with the function clock, which observe the clock pin and leave the clock
+as it is. An output cell (BC_1, output2) has a capture stage, an update stage,
+and a multiplexer in front of the pad that passes the core's value or the
+update stage's. It captures the core's value, not the pin's, under
+SAMPLE/PRELOAD and under EXTEST alike. The multiplexer of host_clk is a clock
+multiplexer. No stage of a cell has a reset, so the update stages hold random
+values from power-up until they are preloaded.
+
+The capture stages load on the rising edge of tck that leaves Capture-DR and
+shift on each rising edge in Shift-DR. The update stages load on the falling
+edge of tck in Update-DR, under EXTEST and SAMPLE/PRELOAD alone. The pin
+timing in EXTEST is given in the section Pins.
+
+SAMPLE takes each value at the rising edge of tck that leaves Capture-DR. A
+pin or a core output that changes within half a tck period (25 ns) of that
+edge has no defined captured value, and neither has the level of clk or
+smp_clk while that clock runs.
+
+The pins of the next table have no cell.
+
+.. table:: Pins without a boundary-scan cell
+
+   ===========================  ==================================================================
+   Pin                          Reason
+   ===========================  ==================================================================
+   tck, tms, tdi, tdo, trst_n   the TAP's own pins
+   test_mode                    compliance-enable pin, 0 for IEEE 1149.1 operation, and at 1 the
+                                outputs carry the core's values for scan test
+   ===========================  ==================================================================
+
+The output pads have no enable, so the register has no control cell and the
+TAP offers no HIGHZ. The tri-state pad of tdo belongs to the TAP.
+
+Board test
+----------
+
+A board test loads SAMPLE/PRELOAD and shifts the safe values, or its first
+pattern, into the update stages before it loads EXTEST or CLAMP, because the
+update stages drive the pins as soon as either takes effect at Update-IR.
+test_mode must be 0 throughout. Every input pin reaches the core under every
+instruction, so a pattern on rst_n, scan_en, clk or smp_clk acts on the core
+as it would in functional use, and the core's state after EXTEST is not
+defined.
+
+After EXTEST or CLAMP, and before functional use, the board test must leave
+in the order of the next table. Step 2 starts after rst_n has been low for at
+least 50 ns, and rst_n stays low until step 2 has ended.
+
+.. table:: Leaving EXTEST or CLAMP
+
+   ====  =========================================  ============================================================
+   Step  Action                                     Seen at the pins
+   ====  =========================================  ============================================================
+   1     rst_n low                                  the update stages' values, while the core is reset and holds
+                                                    host_clk low and host_valid, host_data and irq at 0
+   2     trst_n low, or five tck cycles with tms    the core's values from the falling edge of tck in
+         high                                       Test-Logic-Reset, or at once with trst_n, so host_clk is low
+                                                    and host_valid, host_data and irq are 0
+   3     rst_n high                                 the core leaves reset as the section Resets gives, and the
+                                                    host link starts with the first byte of a record
+   ====  =========================================  ============================================================
+
+With rst_n low, host_clk is held low and host_valid is 0, so the host link is
+handed back clean. In the other order, a TAP reset while the core runs,
+host_clk changes source at a tck edge that is unrelated to hclk and can give
+the host a runt pulse, and the host link, which went on sending while the
+pins were held, can hand the host a record from its middle. That order must
+not be used before functional traffic.
+
+The outcome where the boundary scan meets another event is given in the next
+table.
+
+.. table:: Boundary scan against other events
+
+   ==============================================  ================================================================
+   Event                                           Outcome
+   ==============================================  ================================================================
+   SAMPLE/PRELOAD in mid-traffic                   the pins and the core go on undisturbed, and Update-DR loads
+                                                   the update stages alone
+   EXTEST or CLAMP loaded with records in flight   the pins leave the core at the falling edge of tck in Update-IR,
+                                                   which is unrelated to hclk, so host_clk can give a runt pulse
+                                                   and the host sees a record cut short. The core goes on, and
+                                                   each byte that it transfers against host_ready at the pin is
+                                                   lost to the host
+   EXTEST or CLAMP loaded with host_ready low      as above, and the host link holds its byte while the record
+                                                   FIFO fills, after which records are dropped and counted in
+                                                   RECORDS_DROPPED
+   EXTEST or CLAMP loaded with no PRELOAD          the pins take the update stages' values, which are random
+   since power-up                                  after power-up
+   EXTEST or CLAMP left by another instruction     the pins return to the core at the falling edge of tck in
+   or a TAP reset while the core runs              Update-IR or Test-Logic-Reset, with the runt pulse and the cut
+                                                   record of the exit in the wrong order
+   TAP reset in EXTEST                             IDCODE and the core's values at the pins from the falling edge
+                                                   of tck in Test-Logic-Reset, or at once with trst_n. The update
+                                                   stages keep their values and the core is not affected
+   five tck cycles with tms high from Shift-DR     the controller passes Update-DR, where the update stages take
+   or Pause-DR in EXTEST                           the shift stages' contents and drive them for three tck cycles,
+                                                   and the pins return to the core at the falling edge of tck in
+                                                   Test-Logic-Reset. They stay there if tck then stops low, and
+                                                   a tck stopped high before that edge leaves them on the update
+                                                   stages until it falls
+   rst_n low in EXTEST or CLAMP                    the core clock, sample-link and host-link domains are reset and
+                                                   a BIST run stops. The TAP, the instruction and the boundary-scan
+                                                   register are not affected, the pins stay on the update stages,
+                                                   and the output cells capture the core's reset values
+   test_mode 1 with EXTEST or CLAMP loaded         the pins carry the core's values, and the register captures,
+                                                   shifts and updates as before. When test_mode returns to 0 the
+                                                   pins take the update stages' values at once, unrelated to tck
+   BIST run and EXTEST or CLAMP                    a run started before EXTEST or CLAMP is loaded goes on, on the
+                                                   core clock, and its result is kept for MBIST_STATUS. The pins
+                                                   show the update stages throughout. While the run holds the
+                                                   core in reset, the output cells capture host_valid, host_data
+                                                   and irq at 0 and host_clk still running.
+                                                   No run can be started while EXTEST or CLAMP is loaded, because a
+                                                   start needs MBIST_CTRL loaded. A start held while rst_n is low
+                                                   begins when the core leaves reset, whatever is loaded then
+   trst_n rises                                    tms must be high across the release and the first rising edge
+                                                   of tck after it. The TAP is in Test-Logic-Reset with IDCODE and
+                                                   the pins carry the core's values. The first rising edge of tck
+                                                   with tms low enters Run-Test/Idle, and the core sees nothing
+   Test-Logic-Reset reached by tms                 the pins carry the core's values from the falling edge of tck
+                                                   in that state, and the first rising edge with tms low enters
+                                                   Run-Test/Idle. The core is not reset, and its first clk cycle
+                                                   after is as any other
+   rst_n rises in EXTEST or CLAMP                  the core leaves reset as the section Resets gives and runs on
+                                                   what the board drives at its inputs, while the pins stay on the
+                                                   update stages. rst_n does not reach the TAP, so the first tck
+                                                   after it is as any other
+   a BIST run ends in EXTEST or CLAMP              the functional units leave reset as after rst_n, and the pins
+                                                   stay on the update stages
+   ==============================================  ================================================================
 
 BIST run
 --------
@@ -489,7 +687,7 @@ every macro's BIST port off.
    ====  ==========================================================  ==========================================
    1     trst_n low, or five tck cycles with tms high, then          IR holds IDCODE
          Run-Test/Idle
-   2     scan 32 bits of DR                                          0x1A1D0001
+   2     scan 32 bits of DR                                          0x2A1D0001
    3     scan 1000 into IR                                           captured IR 0001
    4     scan 1 bit of DR with 1, through Update-DR to               captured 0 (no run in progress)
          Run-Test/Idle
@@ -575,7 +773,8 @@ the logic behind it is in reset.
    ===========================  ================================================================================
    Event                        Outcome
    ===========================  ================================================================================
-   rst_n low                    core clock, sample-link and host-link domains reset at once; the TAP does not
+   rst_n low                    core clock, sample-link and host-link domains reset at once, and neither the TAP
+                                nor the boundary-scan register
    rst_n high, clk running      the core clock domain leaves reset on the second rising clk edge
    clk stopped                  the core clock domain stays in reset until clk runs, and holds the sample-link
                                 domain in reset with it
@@ -585,6 +784,11 @@ the logic behind it is in reset.
                                 accepted; a frame already in progress at release is ignored whole and not counted
    first register access        a register frame is applied as soon as it leaves the queue; the context memory
                                 clear (64 cycles) delays only window scheduling
-   trst_n low                   TAP in Test-Logic-Reset, IR = IDCODE; BIST and functional logic unaffected
+   power-up                     trst_n must be low from power-up until rst_n is released, and tied low where the
+                                TAP is unused. With trst_n high and tck low, the instruction and the output
+                                select power up at random, and a value that selects EXTEST or CLAMP holds
+                                host_clk, host_valid, host_data and irq on update stages that have no reset
+   trst_n low                   TAP in Test-Logic-Reset, IR = IDCODE, output pins with the core; the
+                                boundary-scan register, BIST and functional logic unaffected
    BIST run                     as rst_n for every functional unit, from start to end
    ===========================  ================================================================================

@@ -121,7 +121,7 @@ that scan controls it.
 Modes
 -----
 
-The design has four modes, each with its own constraint file.
+The design has five modes, each with its own constraint file.
 
 .. table:: Modes
 
@@ -132,13 +132,16 @@ The design has four modes, each with its own constraint file.
    shift      1          1        off       clk at 40 ns, tck
    capture    1          0        off       clk, tck
    bist       0          0        on        as func, with the macros' BIST ports selected
+   extest     0          0        off       as func, with the boundary-scan pins against tck
    =========  =========  =======  ========  ============================================
 
 In test mode, clock multiplexers in front of the sample-link domain and behind
 the hclk divider select clk, so every scanned flop is clocked from the clk pad.
 The multiplexers are resolved by case analysis. In capture mode the
 sample-link and host-link units run at 8.695 ns, so they are synthesized for
-that period.
+that period. The select of the boundary-scan output multiplexers is set by
+case analysis too, to 1 in extest, where the pins take the update stages,
+and to 0 in the other four modes, where they take the core.
 
 Signal processing
 =================
@@ -289,6 +292,7 @@ reset multiplexers and synchronizers sit behind wrappers.
    host_tx           clk/hclk  64-byte record FIFO and the host link
    ctrl              clk       registers, scheduler, timestamp, interrupt
    tap               tck       IEEE 1149.1 TAP
+   boundary cells    tck       26 boundary-scan cells at the chip top, each next to its pad
    mbist             clk       March C- sequencer, three groups; one collar per macro
    ================  ========  ====================================================================
 
@@ -470,10 +474,56 @@ uncertainty and derates.
    ==================  ============  ==========  ==============  =====================================
 
 tdo is launched on the falling edge of tck, as IEEE 1149.1 requires, and its
-22 ns are taken against the next falling edge, where the tester strobes it.
-Against the rising edge half a period would leave 3 ns, while the tck input
-pad, the TDO flop and the tri-state pad take about 3.7 ns at the slow corner.
-The run records also give the tdo figure against the rising edge.
+22 ns are taken in every mode against the next falling edge, where the tester
+strobes it. A next device in a board chain captures tdo on the rising edge
+instead, 25 ns after the launch. The path from the tck pin through its pad and
+tree, the TDO flop and the tri-state pad takes about 6.3 ns at the slow
+corner in run R36, and clock uncertainty takes 0.3 ns, which leaves about
+18.4 ns for the board at 20 MHz. The 22 ns hold against the rising edge
+while half a period is at least 22 + 6.6 ns, that is up to about 17.5 MHz.
+The run records give the rising-edge figure of each layout.
+
+Boundary-scan budgets
+---------------------
+
+In the extest mode tck runs at 50 ns and the pins with a boundary-scan cell
+are timed as a board test drives them. The other devices on the board change
+their outputs on the falling edge of tck and capture on the rising edge, as
+this part does, so every pin path has half a period, 25 ns, from launch to
+capture. The next table shares it out.
+
+.. table:: Boundary-scan pin budgets in extest
+
+   ====================  ====================  ====================  ========  ============================================
+   Path                  Launch                Capture               Outside   Inside this part
+   ====================  ====================  ====================  ========  ============================================
+   pin to capture stage  tck falling, board    tck rising            20 ns     5 ns for the input pad, the wire to the
+                                                                               cell, setup and 0.3 ns of uncertainty
+   update stage to pin   tck falling           tck rising, board     10 ns     15 ns for the tck tree to the update
+                                                                               stage, the stage, the multiplexer and
+                                                                               the pad into 5 pF
+   ====================  ====================  ====================  ========  ============================================
+
+The input side is the tight one. The kit's slow-corner library gives the input
+pad about 0.2 ns, so most of the 5 ns are left for the wire from the pad to
+its cell, which is why each cell stands next to its pad. The insertion delay
+of tck at the capture stage adds to them. On the output side the same library
+gives the pad about 3.4 ns into 5 pF, which leaves over 11 ns for the tck
+tree, the update stage and the multiplexer. Launch and capture lie half a
+period apart, so hold has about 25 ns of margin at inputs and outputs.
+
+In the other modes the select is 0, so the output multiplexers pass the core
+and the host link keeps its budgets against the forwarded host_clk through
+them. The paths from the pins and from the core's outputs into the capture
+stages then start on clk, smp_clk, hclk or host_clk and end on tck, which is
+asynchronous to all of them. Each is bounded as a crossing into tck at half a
+tck period, 25 ns, without clock latency and with no hold check. The bound is
+set on the paths found by query, ahead of the clock-level bounds between clk
+and tck, which serve the BIST handshake and would hold a pin path to one core
+period. The observe cells at clk and smp_clk take a clock as data, and that
+crossing is bounded the same way. A pin that moves within the half period
+before the capture edge has no defined captured value, and SAMPLE of such a
+pin is not defined (interface specification, section Test access port).
 
 Floorplan
 =========
@@ -773,10 +823,10 @@ Scan uses the kit's scan flop (sg13g2_sdfrbpq_1), swapped in after the
 floorplan and stitched by location after the first global placement. There are
 eight chains within one flop of each other in length, from smp_data[i] to
 host_data[i]. A lockup latch (sg13g2_dllrq_1) stands wherever a chain changes
-clock tree. The TAP is not scanned, and no chain ends on a synchronizer's first
-stage. Every chain ends on a flop of the host tree next to its scan-out pad,
-because the scan-out path is timed in capture mode against the tester's
-strobe at 90% of the period.
+clock tree. The TAP and the boundary-scan cells are not scanned, and no chain
+ends on a synchronizer's first stage. Every chain ends on a flop of the host
+tree next to its scan-out pad, because the scan-out path is timed in capture
+mode against the tester's strobe at 90% of the period.
 
 The chains are ordered to keep the scan wiring short. A link from a flop to
 the next one costs the distance from the next flop's scan input to the
@@ -834,8 +884,12 @@ TAP
 ---
 
 The TAP starts the BIST and reads one fail bit for each macro and a done bit.
-It has BYPASS, IDCODE and the two BIST instructions, and no boundary-scan
-register. The register map is in the interface specification.
+It follows IEEE 1149.1 with a boundary-scan register of 26 cells, one at each
+system pin, and the instructions SAMPLE/PRELOAD, EXTEST, CLAMP, BYPASS and
+IDCODE beside the two BIST instructions. The cells are built at the chip top
+from the pin list, next to their pads and in pad order around the die. The
+register map, the cell order and the board test's rules are in the interface
+specification.
 
 Flow and sign-off
 =================
@@ -862,19 +916,27 @@ not read them as memories written on a clock gate an entry (run R23). A
 later RTL change needs a reason from a report, a review or a failing test.
 The eight-channel cases of release 1.1 found no fault, so the freeze stands.
 
+For release 2.0 the RTL was opened again, with the boundary-scan register as
+the written reason. The specification asks for an IEEE 1149.1 TAP, and the
+standard makes the boundary-scan register and SAMPLE, PRELOAD and EXTEST
+mandatory, which the TAP of releases 1.0 to 1.2 did not have. Release 1.2's
+IDCODE change is folded into the RTL with it, at version 0x2. The RTL is
+frozen again for release 2.0 as of (commit given in the README).
+
 Metal-only changes
 ------------------
 
-After release 1.1 the RTL in ``rtl/`` and the flow stay frozen, so that
-they rebuild release 1.1's layout, and a change is made as a metal-only ECO
+After a release the RTL in ``rtl/`` and the flow stay frozen, so that
+they rebuild that release's layout, and a change is made as a metal-only ECO
 on its spare cells. The change to the RTL and to the tests is a patch in
 ``eco/``, applied to a copy of the sources, and the ECO has its own sign-off
 configuration with the same limits, a frozen table and goals of its own.
-Release 1.2 is the first such change: the IDCODE version field, bits
-[31:28], goes from 0x0 to 0x1 to mark the metal revision, and nothing else
-in the function changes. Only the capture of IDCODE bit 28 into the TAP's
-shift register differs, and it takes a spare NOR2 and a spare inverter of
-the group next to the TAP. The integration notes describe the ECO stage.
+Release 1.2 was the first such change, on release 1.1's base: the IDCODE
+version field, bits [31:28], went from 0x0 to 0x1 to mark the metal revision,
+and nothing else in the function changed. Only the capture of IDCODE bit 28
+into the TAP's shift register differed, and it took a spare NOR2 and a spare
+inverter of the group next to the TAP. Release 2.0 changes every layer and carries that
+change in its RTL. The integration notes describe the ECO stage.
 
 Sign-off
 --------
