@@ -36,6 +36,13 @@ module boundary_output_cell (
     end
   end
 
-  assign pin = drive ? update_stage : core;
+  // A kit multiplexer, so that synthesis cannot merge the select into the
+  // core's logic and the timer can hold it by case analysis.
+  boundary_mux u_mux (
+    .core   (core),
+    .test   (update_stage),
+    .select (drive),
+    .pin    (pin)
+  );
 
 endmodule
