@@ -9,6 +9,7 @@ set core_period 8.695
 # Clocks and interfaces
 # ----------------------------------------------------------------------------
 source constraints/core_clock.sdc
+source constraints/boundary_scan.sdc
 source constraints/tap.sdc
 source constraints/margins.sdc
 
@@ -19,6 +20,8 @@ source constraints/margins.sdc
 set_case_analysis 1 [get_ports test_mode]
 # Scan flops capture their functional data
 set_case_analysis 0 [get_ports scan_en]
+# Outputs show the core's values in the capture cycles too
+set_case_analysis 0 [get_pins u_core.u_tap.boundary_select*/Q]
 
 # ----------------------------------------------------------------------------
 # Board, tester and asynchronous inputs

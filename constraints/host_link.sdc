@@ -1,17 +1,14 @@
 # ============================================================================
 # host_link.sdc
-# Divided host clock, its forwarded copy and the host ports
+# Forwarded host clock and the host ports
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Clocks
+# Forwarded clock
 # ----------------------------------------------------------------------------
-# Divided clock on the buffer behind the divider, since the tree builder stops on a register output
-create_generated_clock -name hclk \
-    -source [get_ports clk] -divide_by 4 \
-    [get_pins u_core.u_hclk_buf.u_cell/X]
-
-# Forwarded copy of hclk on its own pad, from whose edge the host budgets count
+# Copy of hclk on its own pad, from whose edge the host budgets count. It
+# passes the clock multiplexer of the boundary cell at host_clk, which the
+# mode holds on the core side.
 create_generated_clock -name host_clk \
     -source [get_pins u_core.u_hclk_buf.u_cell/X] -master_clock hclk \
     -divide_by 1 [get_ports host_clk]

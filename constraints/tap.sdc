@@ -24,6 +24,16 @@ set_output_delay -clock tck -clock_fall -max 22.0 [get_ports tdo]
 set_output_delay -clock tck -clock_fall -min 0.0  [get_ports tdo]
 
 # ----------------------------------------------------------------------------
+# TAP reset
+# ----------------------------------------------------------------------------
+set reset_bound 8.695
+
+# TAP reset, asynchronous to tck as IEEE 1149.1 has it
+set_max_delay -ignore_clock_latency -from [get_ports trst_n] $reset_bound
+# An asynchronous reset has no hold relation to tck
+set_false_path -hold -from [get_ports trst_n]
+
+# ----------------------------------------------------------------------------
 # Crossings with the core clock
 # ----------------------------------------------------------------------------
 # The data behind each request and acknowledge is held while the request is

@@ -64,6 +64,15 @@ modes = ["func", "shift", "capture", "bist"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.3]
 
+# tck in the boundary-scan mode, where the design has one (extest)
+
+[[timing.clock]]
+name = "tck"
+modes = ["extest"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.3]
+optional = true
+
 [[timing.clock]]
 name = "*"
 modes = ["func", "capture", "bist"]
@@ -123,6 +132,29 @@ name = "tdo"
 modes = ["func", "shift", "capture", "bist"]
 output_ns = [0.0, 22.0]
 against = "pin"
+
+# TAP in the boundary-scan mode, where the design has one (extest)
+
+[[timing.port]]
+name = "tdi"
+modes = ["extest"]
+input_ns = [0.0, 20.0]
+against = "pin"
+optional = true
+
+[[timing.port]]
+name = "tms"
+modes = ["extest"]
+input_ns = [0.0, 20.0]
+against = "pin"
+optional = true
+
+[[timing.port]]
+name = "tdo"
+modes = ["extest"]
+output_ns = [0.0, 22.0]
+against = "pin"
+optional = true
 
 # Throughput, from the sustained workload
 

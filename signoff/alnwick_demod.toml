@@ -77,6 +77,10 @@ sdc  = ["constraints/capture.sdc"]
 name = "bist"
 sdc  = ["constraints/bist.sdc"]
 
+[[mode]]
+name = "extest"
+sdc  = ["constraints/extest.sdc"]
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
@@ -101,6 +105,42 @@ input_pct = [10.0, 30.0]
 name       = ["host_clk", "host_valid", "host_data*", "irq"]
 modes      = ["shift", "capture"]
 output_pct = [0.0, 10.0]
+
+# ----------------------------------------------------------------------------
+# Board test
+# ----------------------------------------------------------------------------
+# The core keeps its clocks in extest, where the locked limits give tck alone,
+# so the specification's limits of the core, sample-link and host clocks are
+# given again for that mode.
+[[timing.clock]]
+name           = "clk"
+modes          = ["extest"]
+period_ns      = 8.695
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name           = "smp_clk"
+modes          = ["extest"]
+period_ns      = 20.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name           = "hclk"
+modes          = ["extest"]
+period_ns      = 34.78
+uncertainty_ns = [0.05, 0.3]
+
+# Pins with a boundary-scan cell against tck, as a board test drives them
+# (interface specification, section Pins)
+[[timing.port]]
+name     = ["smp_data*", "smp_frame", "host_ready", "pps", "rst_n"]
+modes    = ["extest"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name      = ["host_clk", "host_valid", "host_data*", "irq"]
+modes     = ["extest"]
+output_ns = [0.0, 10.0]
 
 # ----------------------------------------------------------------------------
 # Board loads on the output pads
@@ -130,6 +170,18 @@ reason = "lockup latches where a scan chain changes clock tree"
 # ----------------------------------------------------------------------------
 # Crossings and asynchronous inputs
 # ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from   = ["clk", "smp_clk", "smp_frame", "smp_data", "host_ready", "pps", "rst_n", "u_core.u_host_tx.host_data", "u_core.u_host_tx.host_valid", "u_core.u_ctrl.irq", "u_core.hclk_count[1]"]
+to     = ["u_bsc_*.capture_stage"]
+reason = "boundary-scan capture stages sample their pins and the core's outputs on tck, and a value that moves near that edge has no defined captured value (interface specification, section Test access port)"
+
+[[crossing]]
+scheme = "other"
+from   = ["smp_frame", "smp_data", "host_ready"]
+modes  = ["extest"]
+reason = "in a board test the pins carry the test's values, which the core takes without use, and the core is reset before functional use"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["pps"]
@@ -163,7 +215,7 @@ reason = "BIST fail bits, held while the TAP reads them behind the synchronized 
 [[crossing]]
 scheme   = "reset"
 from     = ["rst_n"]
-modes    = ["func", "bist"]
+modes    = ["func", "bist", "extest"]
 gated_by = ["u_core.u_mbist.running"]
 reason   = "chip reset, asserted at once and released through one synchronizer a domain, and held while the BIST runs"
 
