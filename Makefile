@@ -10,7 +10,7 @@ FLOW      ?= build/flow
 SIGNOFF   := signoff/$(TOP).toml
 RTL       := rtl/demod_pkg.sv $(filter-out rtl/demod_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC       := $(sort $(wildcard constraints/*.sdc))
-MODES     := func shift capture bist
+MODES     := func shift capture bist extest
 LIBRARIES := flow/settings.tcl flow/libraries.tcl
 TIMED     := flow/timing.tcl flow/corners.tcl flow/report.tcl $(SDC)
 
@@ -207,8 +207,7 @@ ci:
 	$(MAKE) check-cases
 	$(MAKE) check-cases-case
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
-	$(MAKE) eco-sources
-	signoff run $(ECO_SIGNOFF) --only design,bench
+	$(MAKE) eco-ci
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -224,18 +223,19 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# From a clean checkout: every stage to release 1.1's final views, the
-# metal-only ECO on them, the sign-off command on the ECO's layout, then the
-# project's own checks on it. A failure of either is reported, and the own
-# checks run even after the command has failed. signoff-base does the same
-# for release 1.1's layout itself.
+# From a clean checkout: every stage to the final views, the sign-off
+# command on them, then the project's own checks. While eco/ holds a patch,
+# the metal-only ECO runs on those views and both are run on the ECO's layout
+# instead (eco-signoff); signoff-base still signs off the layout below it. A
+# failure of either is reported, and the own checks run even after the
+# command has failed.
 SIGNOFF_FLAGS ?=
 
-signoff: eco-signoff
+signoff: $(if $(wildcard eco/*.patch),eco-signoff,signoff-base)
 
 signoff-base: final $(call chain_view,final)
 	status=0; \
-	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF) -D flow=$(FLOW) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

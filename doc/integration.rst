@@ -385,15 +385,17 @@ R36, whose utilization is 52.46%.
 Metal-only changes
 ------------------
 
-A change after the masks of release 1.1 is made in metal and vias alone, on
-the spare cells, and the base layers keep release 1.1's cells, places and
-fill. The frozen RTL and the flow stay as they are, so that they rebuild
-release 1.1's layout, and the change lives in ``eco/``: patches to the RTL
-and to the tests, which make applies to a copy of the sources. ``make eco``
-then runs the ECO stage on release 1.1's final database:
+A change after the masks of a release is made in metal and vias alone, on
+the spare cells, and the base layers keep the release's cells, places and
+fill. The RTL and the flow stay as the release froze them, so that they
+rebuild its layout, and the change lives in ``eco/``: a patch to the RTL and
+one that brings the benches to the new function, which make applies to a
+copy of the sources. The copy's design file is written by make from
+``design.json`` into the build folder. ``make eco`` then runs the ECO stage
+on the final database that ``make final`` builds in the same build folder:
 
 #. The patched copy is synthesized, and ``scripts/eco_diff.py`` compares
-   release 1.1's synthesized and final netlists with it by random
+   the release's synthesized and final netlists with it by random
    simulation, with scan_en and test_mode held low. It lists the registers
    whose next state differs and, for each, a term on an existing net that
    the new next state takes in by OR or AND. The two comparisons must name
@@ -402,44 +404,71 @@ then runs the ECO stage on release 1.1's final database:
    NAND2 with a spare inverter behind it, cuts their inputs from the tie net
    and connects them. The changed nets are routed on Metal1 to Metal3 in a
    scratch copy of the database in which the nets around them are held as
-   they are, and the new wires are copied into release 1.1's database. Only
+   they are, and the new wires are copied into the release's database. Only
    the metal fill that the new wires touch is removed. If a route does not
-   close, the next spare pair is tried.
+   close, the next spare pair is tried. A change that needs more than one
+   existing net, an inverted net or an exclusive OR stops the stage with a
+   message, and is then made by hand.
 #. Setup and hold of the changed registers are reported before and after,
-   in every mode and corner, and the GDS is merged as for release 1.1.
+   in every mode and corner, and the GDS is merged as for the release.
 
-``make signoff`` rebuilds release 1.1's layout, applies the ECO and runs the
-sign-off command with ``signoff/alnwick_demod_eco.toml``, whose frozen table
-holds the base layers, the pins, their order, the outline and every layer
-from Via3 up to release 1.1's layout, and whose goals allow no cell to be
-added, removed, resized or moved. The project's own checks then run on the
-ECO's netlist and database (``make eco-checks``), and ``make eco-layers``
-compares every GDS layer of the two releases. ``make signoff-base`` signs
-off release 1.1's own layout.
+While ``eco/`` holds a patch, ``make signoff`` builds the release's layout,
+applies the ECO and runs the sign-off command with
+``signoff/alnwick_demod_eco.toml``, whose frozen table holds the base
+layers, the pins, their order, the outline and every layer from Via3 up to
+the release's layout, and whose goals allow no cell to be added, removed,
+resized or moved. The project's own checks then run on the ECO's netlist
+and database (``make eco-checks``), and ``make eco-layers`` compares every
+GDS layer of the two layouts. With no patch in ``eco/``, ``make signoff``
+runs ``make signoff-base``, which signs off the release's own layout, and
+the ECO stage is not run.
 
-The hand-off views are those of the ECO's layout: ``make handoff`` writes
-them from the ECO's database into ``build/flow/handoff/eco_metal`` and
-``make handoff-check`` checks them against it, and the manifest names the
-release and the database. ``make handoff handoff-check HANDOFF_STAGE=final``
-writes and checks release 1.1's views in ``build/flow/handoff/final``.
+With an ECO, ``make handoff handoff-check HANDOFF_STAGE=eco_metal`` writes
+the hand-off views from the ECO's database into
+``build/flow/handoff/eco_metal`` and checks them against it, and the
+manifest names the release and the database. ``HANDOFF_STAGE=final``
+writes and checks the views of the release's own layout in
+``build/flow/handoff/final``.
 
-Release 1.2 takes two spares of group 5, next to the TAP, for the IDCODE
-version field. The spares left are given in the next table.
+A patch can be tried without putting it into ``eco/``. ``make eco-trial``
+copies the synthesized netlist and the final database of ``build/flow`` into
+``build/eco_trial``, runs the ECO stage there with the patches that
+``ECO_TRIAL`` names, and then runs the frozen check alone:
 
-.. table:: Spare cells left after release 1.2
+.. code-block:: text
 
-   ===============  ============  =======  ==========================================
-   Cell             In 40 groups  Used     Left
-   ===============  ============  =======  ==========================================
-   sg13g2_inv_2     80            1        79 (one in group 5)
+   signoff run signoff/alnwick_demod_eco.toml -D flow=build/eco_trial --only frozen --out build/eco_trial/signoff
+
+By default ``ECO_TRIAL`` names ``tests/cases/eco_trial_idcode_v3_rtl.patch``
+and ``tests/cases/eco_trial_idcode_v3_tests.patch``, which change the IDCODE
+version field from 0x2 to 0x3. They are a test of the stage and not part of
+a release. ``ECO_TRIAL_FROM`` and ``ECO_TRIAL_FLOW`` choose the folder of
+the base and the folder of the trial.
+
+Release 1.2 took two spares of group 5 of release 1.1's layout for the
+IDCODE version field. Its patches are in ``eco/`` at commit 38c6cc7, from
+which ``make signoff`` rebuilds release 1.2. Release 2.0 is an all-layer
+revision whose RTL carries that change, so ``eco/`` holds no patch and no
+spare of release 2.0's layout is in use: all 40 groups, 560 cells, are
+free. The 560 cells include 120 tie cells (sg13g2_tielo), three a group,
+which hold the inputs of the others. The spare report counts the spares in
+use on the layout in the build folder (``make spare-report``). The free
+spares are given in the next table.
+
+.. table:: Spare cells free on release 2.0's base
+
+   ===============  ============  =======  =======
+   Cell             In 40 groups  Used     Free
+   ===============  ============  =======  =======
+   sg13g2_inv_2     80            0        80
    sg13g2_nand2_2   80            0        80
-   sg13g2_nor2_2    80            1        79 (one in group 5)
+   sg13g2_nor2_2    80            0        80
    sg13g2_mux2_1    40            0        40
    sg13g2_a21o_1    40            0        40
    sg13g2_o21ai_1   40            0        40
    sg13g2_buf_2     40            0        40
    sg13g2_dfrbpq_1  40            0        40
-   ===============  ============  =======  ==========================================
+   ===============  ============  =======  =======
 
 Figures and open items
 ======================

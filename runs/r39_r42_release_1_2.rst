@@ -112,9 +112,9 @@ check, passed them:
    PASS  frozen       13 of 13 items passed, 153 s
 
 The frozen check counted 0 cells added, removed, resized or moved and 6
-nets rerouted, one more than the five that the ECO stage lists; the sixth
-was not identified. Its goals item
-failed only because that partial run measured no die area. The own checks
+nets rerouted: the five that the ECO stage lists and the metal fill, which
+the count takes as one net (section Rerouted nets). Its goals item failed
+only because that partial run measured no die area. The own checks
 on the ECO's netlist gave release 1.1's figures: eight chains of 1,024
 flops shift, 12 of 12 macros pass the memory-port patterns, no control
 output is unknown after reset, the BIST passes all twelve macros in 30,865
@@ -195,9 +195,10 @@ of the patched RTL. The routing check's top-layer item, tried again, failed
 as in every run since R14 on the pads' bond pins, and stays the 'tool:'
 row of ``signoff/pending``. The frozen check counted 0 cells added,
 removed, resized or moved and 6 nets rerouted, against release 1.1's
-layout as rebuilt; the ECO stage changed the wiring of five nets in the
-DEF (``_32051_``, ``_32099_``, ``eco_dr_shift_28``, ``eco_dr_shift_28_n``,
-``spare_05_low_0``), and the command's sixth net was not identified.
+layout as rebuilt: the five nets whose wiring the ECO stage changed
+(``_32051_``, ``_32099_``, ``eco_dr_shift_28``, ``eco_dr_shift_28_n``,
+``spare_05_low_0``) and the metal fill, counted as one net (section
+Rerouted nets).
 
 .. table:: Figures of release 1.2 (R40) against release 1.1 (R37)
 
@@ -242,6 +243,39 @@ release 1.2 and commit 38c6cc7.
 Via2 and Metal3 changed, with the fill of Metal2 and Metal3 (20 and 36 um²
 less), and every other layer of the GDS is the same, Via3 and above, the
 base layers and Metal1's fill among them.
+
+Rerouted nets
+=============
+
+After R42 the final DEFs of R40's build, release 1.1's
+(``build/flow/final``) and the ECO's (``build/flow/eco_metal``), were
+compared section by section with a one-off script that the project does
+not keep: nets by name and wiring, and fill shapes by layer and rectangle.
+The header, with the die area, rows and tracks, is equal line for line.
+
+.. table:: Release 1.1's final DEF against the ECO's (R40)
+
+   ===============  ===========  ===========  ============================================
+   Section          Release 1.1  ECO          Difference
+   ===============  ===========  ===========  ============================================
+   COMPONENTS       228,691      228,691      none
+   PINS             32           32           none
+   VIAS             25           25           none
+   SPECIALNETS      36           36           none
+   BLOCKAGES        48           48           none
+   NONDEFAULTRULES  2            2            none
+   NETS             58,107       58,109       ``_32051_``, ``_32099_`` and
+                                              ``spare_05_low_0`` rewired,
+                                              ``eco_dr_shift_28`` and
+                                              ``eco_dr_shift_28_n`` added
+   FILLS            1,132,203    1,132,181    22 shapes removed, 11 on Metal2 and 11 on
+                                              Metal3, none added
+   ===============  ===========  ===========  ============================================
+
+The two DEFs that the frozen check wrote into its own folder in R40 gave
+the same differences. Only the five nets and the fill differ, so the sixth
+net of the count is the metal fill, taken as one net: the 22 shapes that
+the ECO stage's apply phase reports as removed.
 
 R41: release bars
 =================

@@ -1,14 +1,17 @@
 # ============================================================================
 # eco.mk
-# Metal-only ECO on the release 1.1 layout
+# Metal-only ECO on the current release's layout
 # ============================================================================
 
-# The frozen RTL and the flow build release 1.1's layout in $(FLOW) as they
-# always have. The ECO's RTL and test changes are the patches in eco/,
-# applied to a copy, and the ECO stage rewires spare cells of that layout.
+# The RTL and the flow build the current release's layout in $(FLOW). A
+# metal-only change on it is a set of patches in eco/, applied to a copy of
+# the sources, and the ECO stage rewires spare cells of that layout. With no
+# patch in eco/ there is no ECO, and make signoff signs off the layout itself.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_BASE    := $(FLOW)/final
 ECO_SRC     := $(FLOW)/eco_src
 ECO_RTL     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_DESIGN  := $(ECO_SRC)/design.json
 ECO_SYNTH   := $(FLOW)/eco_synth/$(TOP).v
 ECO_DIR     := $(FLOW)/eco_metal
 ECO_SIGNOFF := signoff/$(TOP)_eco.toml
@@ -20,21 +23,25 @@ ECO_LIBERTY := $(foreach file,sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.
                    sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib, \
                    --liberty $(KIT_REF)/$(file))
 ECO_HOLD    := --hold scan_en=0 --hold test_mode=0
-ECO_RUN      = ECO_BASE=$(FLOW)/final ECO_PATCH=$(ECO_DIR)/patch.tcl $(PNR_RUN)
+ECO_RUN      = ECO_BASE=$(ECO_BASE) ECO_PATCH=$(ECO_DIR)/patch.tcl $(PNR_RUN)
 
-.PHONY: eco eco-sources eco-timing eco-checks eco-signoff
+.PHONY: eco eco-layout eco-sources eco-timing eco-checks eco-signoff eco-layers eco-ci eco-trial
 
-eco: $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/$(TOP).v $(ECO_DIR)/spares_used.txt eco-timing
+eco: eco-layout $(ECO_DIR)/$(TOP).gds
+
+eco-layout: $(ECO_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).v $(ECO_DIR)/spares_used.txt eco-timing
 
 # ----------------------------------------------------------------------------
 # Patched sources
 # ----------------------------------------------------------------------------
+# The design file of the copy is design.json with its RTL and bench files
+# taken from the copy, so that it follows the release's own.
 eco-sources: $(ECO_SRC)/stamp
 
 ECO_SCRIPTS := scripts/bist_tb.sv scripts/reset_known_tb.sv
 
-$(ECO_SRC)/stamp: $(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv) $(ECO_SCRIPTS)
-	test -n "$(ECO_PATCHES)"
+$(ECO_SRC)/stamp: $(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv) $(ECO_SCRIPTS) design.json
+	@test -n "$(ECO_PATCHES)" || { echo "eco/ holds no patch, so there is no ECO to make"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/scripts
 	cp -r rtl tb $(ECO_SRC)/
@@ -42,9 +49,10 @@ $(ECO_SRC)/stamp: $(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv) $(ECO_SCRIPTS)
 	for patch in $(ECO_PATCHES); do \
 	    patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
+	sed -E 's#"(rtl|tb)/#"$(ECO_SRC)/\1/#' design.json > $(ECO_DESIGN)
 	touch $@
 
-$(ECO_RTL): $(ECO_SRC)/stamp
+$(ECO_RTL) $(ECO_DESIGN): $(ECO_SRC)/stamp
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -59,15 +67,15 @@ $(ECO_SYNTH): $(FLOW)/eco_synth/inputs.sha
 # Patch
 # ----------------------------------------------------------------------------
 # The two synthesized netlists give the registers whose next state changed.
-# The patch itself is found on the routed release 1.1 netlist, whose net
-# names the ECO stage uses, and the two lists of registers must agree.
+# The patch itself is found on the base's routed netlist, whose net names
+# the ECO stage uses, and the two lists of registers must agree.
 $(ECO_DIR)/inputs.sha: flow/eco_metal.tcl $(LIBRARIES) scripts/eco_diff.py $(ECO_SYNTH) $(FLOW)/synth/$(TOP).v \
-                       $(FLOW)/final/$(TOP).def $(FLOW)/final/$(TOP).odb $(FLOW)/final/$(TOP).v
+                       $(ECO_BASE)/$(TOP).def $(ECO_BASE)/$(TOP).odb $(ECO_BASE)/$(TOP).v
 
 $(ECO_DIR)/patch.tcl: $(ECO_DIR)/inputs.sha
 	python3 scripts/eco_diff.py $(ECO_LIBERTY) $(ECO_HOLD) --base $(FLOW)/synth/$(TOP).v \
 	    --revised $(ECO_SYNTH) > $(ECO_DIR)/diff_synth.txt
-	python3 scripts/eco_diff.py $(ECO_LIBERTY) $(ECO_HOLD) --base $(FLOW)/final/$(TOP).v \
+	python3 scripts/eco_diff.py $(ECO_LIBERTY) $(ECO_HOLD) --base $(ECO_BASE)/$(TOP).v \
 	    --revised $(ECO_SYNTH) --patch $@.new > $(ECO_DIR)/diff_layout.txt
 	grep -o '^differs: [^ ]*' $(ECO_DIR)/diff_synth.txt > $(ECO_DIR)/differs_synth.txt
 	grep -o '^differs: [^ ]*' $(ECO_DIR)/diff_layout.txt > $(ECO_DIR)/differs_layout.txt
@@ -78,8 +86,8 @@ $(ECO_DIR)/patch.tcl: $(ECO_DIR)/inputs.sha
 # ECO stage
 # ----------------------------------------------------------------------------
 # The patched nets are routed in a scratch copy read from the DEF, and their
-# wiring is then copied into the release 1.1 database. Where the route does
-# not close at one pair of spares, the next try takes other ones.
+# wiring is then copied into the base database. Where the route does not
+# close at one pair of spares, the next try takes other ones.
 ECO_TRIES := 0 1 2 3 4 5
 
 $(ECO_DIR)/wires.tcl: $(ECO_DIR)/patch.tcl
@@ -98,7 +106,7 @@ $(ECO_DIR)/$(TOP).odb $(ECO_DIR)/$(TOP).v: $(ECO_DIR)/$(TOP).def
 eco-timing: $(ECO_DIR)/timing_base.txt $(ECO_DIR)/timing_eco.txt
 
 $(ECO_DIR)/timing_base.txt: $(ECO_DIR)/patch.tcl $(TIMED)
-	ECO_PHASE=timing ECO_TIMED=$(FLOW)/final/$(TOP).odb ECO_LABEL=base $(ECO_RUN) \
+	ECO_PHASE=timing ECO_TIMED=$(ECO_BASE)/$(TOP).odb ECO_LABEL=base $(ECO_RUN) \
 	    -log $(ECO_DIR)/timing_base_log.txt flow/eco_metal.tcl > /dev/null
 
 $(ECO_DIR)/timing_eco.txt: $(ECO_DIR)/$(TOP).odb $(TIMED)
@@ -127,11 +135,11 @@ $(ECO_DIR)/spares_used.txt: $(ECO_DIR)/$(TOP).def
 	awk '$$2 ~ /^spare_/ {print $$2}' $(ECO_DIR)/changes.txt | sort -u > $@
 	test -s $@
 
-# Every layer of release 1.1's GDS against the ECO's
+# Every layer of the base's GDS against the ECO's
 eco-layers: $(ECO_DIR)/layers.txt
 
-$(ECO_DIR)/layers.txt: $(FLOW)/final/$(TOP).gds $(ECO_DIR)/$(TOP).gds scripts/gds_layers.py
-	python3 scripts/gds_layers.py $(FLOW)/final/$(TOP).gds $(ECO_DIR)/$(TOP).gds > $@.new
+$(ECO_DIR)/layers.txt: $(ECO_BASE)/$(TOP).gds $(ECO_DIR)/$(TOP).gds scripts/gds_layers.py
+	python3 scripts/gds_layers.py $(ECO_BASE)/$(TOP).gds $(ECO_DIR)/$(TOP).gds > $@.new
 	mv $@.new $@
 	tail -2 $@
 
@@ -147,6 +155,45 @@ eco-checks: $(ECO_DIR)/$(TOP).v $(ECO_DIR)/spares_used.txt $(ECO_SRC)/stamp
 
 eco-signoff: eco $(call chain_view,eco_metal)
 	status=0; \
-	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_SIGNOFF) -D flow=$(FLOW) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k eco-checks eco-layers || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+# The design file and the bench of the patched sources, while eco/ holds a
+# patch
+eco-ci:
+ifeq ($(ECO_PATCHES),)
+	@echo "eco/ holds no patch, so there are no patched sources to check"
+else
+	$(MAKE) eco-sources
+	signoff run $(ECO_SIGNOFF) -D flow=$(FLOW) --only design,bench --out build/signoff/$(TOP)_eco_sources
+endif
+
+# ----------------------------------------------------------------------------
+# Trial on a copy of the base
+# ----------------------------------------------------------------------------
+# A trial patch, kept out of eco/, goes through the ECO stage and the frozen
+# check in a flow folder of its own. That folder starts from copies of the
+# base's synthesized netlist and final database, which make takes as old
+# files, so that no stage of the flow runs again there.
+ECO_TRIAL      ?= tests/cases/eco_trial_idcode_v3_rtl.patch tests/cases/eco_trial_idcode_v3_tests.patch
+ECO_TRIAL_FROM ?= $(FLOW)
+ECO_TRIAL_FLOW ?= build/eco_trial
+ECO_TRIAL_BASE := synth/$(TOP).v final/$(TOP).def final/$(TOP).odb final/$(TOP).v
+
+eco-trial:
+	@test "$(abspath $(ECO_TRIAL_FLOW))" != "$(abspath $(ECO_TRIAL_FROM))" || \
+	    { echo "ECO_TRIAL_FLOW must not be the folder of the base"; exit 1; }
+	rm -rf $(ECO_TRIAL_FLOW)
+	for file in $(ECO_TRIAL_BASE); do \
+	    mkdir -p $(ECO_TRIAL_FLOW)/$$(dirname $$file) && cp $(ECO_TRIAL_FROM)/$$file $(ECO_TRIAL_FLOW)/$$file || exit 1; \
+	done
+	$(MAKE) eco-layout FLOW=$(ECO_TRIAL_FLOW) ECO_PATCHES="$(ECO_TRIAL)" $(addprefix -o $(ECO_TRIAL_FLOW)/,$(ECO_TRIAL_BASE))
+	tail -n +2 $(ECO_TRIAL_FLOW)/eco_metal/changes.txt
+	signoff run $(ECO_SIGNOFF) -D flow=$(ECO_TRIAL_FLOW) -j $(THREADS) --only frozen --out $(ECO_TRIAL_FLOW)/signoff
+	python3 -c 'import json, sys; check = json.load(open(sys.argv[1]))["checks"]["frozen"]; \
+	    print("frozen figures:", ", ".join("%s %s" % (name, figure["value"]) for name, figure in check["figures"].items()))' \
+	    $(ECO_TRIAL_FLOW)/signoff/report.json

@@ -3,15 +3,15 @@
 # Hand-off views of the final database and their checks
 # ============================================================================
 
-# Release 1.2's layout is the metal-only ECO (stage eco_metal) on release
-# 1.1's (stage final); its views are the hand-off. HANDOFF_STAGE=final writes
-# and checks release 1.1's views instead, in a folder of their own.
-HANDOFF_STAGE ?= eco_metal
+# The hand-off is the final database of the release, or the metal-only ECO
+# on it (stage eco_metal) while eco/ holds a patch. HANDOFF_STAGE=final
+# writes and checks the base's views in a folder of their own.
+HANDOFF_STAGE ?= $(if $(wildcard eco/*.patch),eco_metal,final)
 ifeq ($(filter $(HANDOFF_STAGE),eco_metal final),)
 $(error HANDOFF_STAGE must be eco_metal or final)
 endif
 export HANDOFF_STAGE
-HANDOFF_RELEASE := $(if $(filter eco_metal,$(HANDOFF_STAGE)),1.2 (metal-only ECO on release 1.1),1.1)
+HANDOFF_RELEASE := $(if $(filter eco_metal,$(HANDOFF_STAGE)),2.0 with the metal-only ECO of eco/,2.0)
 
 HANDOFF       := $(FLOW)/handoff/$(HANDOFF_STAGE)
 HANDOFF_LOG   := $(FLOW)/handoff_logs/$(HANDOFF_STAGE)
