@@ -123,7 +123,7 @@ check-route-layers: $(FLOW)/final/$(TOP).def
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
-.PHONY: signoff-base handoff scan-chains handoff-check handoff-check-lef handoff-check-liberty handoff-check-sdc \
+.PHONY: signoff-base handoff scan-chains handoff-check handoff-check-lef handoff-check-liberty handoff-check-sdc handoff-check-bsdl \
         handoff-check-case
 
 include scripts/handoff.mk
@@ -217,6 +217,8 @@ ci:
 	$(MAKE) unit-tests-all
 	$(MAKE) unit-tests-case
 	$(MAKE) unit-tests-back_end-case
+	$(MAKE) unit-tests-boundary_cells-case
+	$(MAKE) bsdl-params
 	$(MAKE) -j4 mutant-proofs
 	$(MAKE) -j4 mutant-proofs-case
 
@@ -243,6 +245,7 @@ clean:
 	rm -rf $(FLOW)
 
 include scripts/checks.mk
+include scripts/boundary.mk
 include scripts/pictures.mk
 include scripts/figures.mk
 include scripts/memport.mk

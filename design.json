@@ -3,6 +3,10 @@
   "files": [
     "rtl/demod_pkg.sv",
     "rtl/alnwick_demod.sv",
+    "rtl/boundary_clock_cell.sv",
+    "rtl/boundary_input_cell.sv",
+    "rtl/boundary_mux.sv",
+    "rtl/boundary_output_cell.sv",
     "rtl/clock_buf.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
@@ -100,8 +104,8 @@
       "+test=resets",
       "+test=backpressure",
       "+test=bist",
-      "+test=queue_overflow",
-      "+test=read_burst"
+      "+test=queue_overflow,read_burst",
+      "+test=boundary_sample,boundary_extest,boundary_reset,boundary_exit"
     ],
     "timescale": "1ns/1ps"
   },

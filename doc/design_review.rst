@@ -133,12 +133,12 @@ are entered with their fixes and the runs that cover them.
                     bist hclk and host_clk against tck would be timed as         value, as the interface specification states.
                     related clocks with edges within 20 ps, so host_ready
                     misses by about 16 ns.
-   DR-25  high      With EXTEST loaded, five tck cycles with tms high from       The instruction register's output stage changes on the       Gate-level check make boundary-tms-reset: EXTEST, five
-                    Pause-DR reach Test-Logic-Reset, but the TAP loaded IDCODE   falling edge of tck in Update-IR, and is set to IDCODE on    tms-high cycles from Pause-DR, tck stopped, every output
-                    only on a rising edge taken in that state. If tck then       the falling edge in Test-Logic-Reset and by trst_n, as IEEE  back to the core.
+   DR-25  high      With EXTEST loaded, five tck cycles with tms high from       The instruction register's output stage changes on the       make boundary-extest on the final netlist and the bench
+                    Pause-DR reach Test-Logic-Reset, but the TAP loaded IDCODE   falling edge of tck in Update-IR, and is set to IDCODE on    run boundary_reset: EXTEST, five tms-high cycles from
+                    only on a rising edge taken in that state. If tck then       the falling edge in Test-Logic-Reset and by trst_n, as IEEE  Pause-DR, tck stopped, every output back to the core.
                     stops, the outputs stay on the update stages and rst_n       1149.1 gives.
                     cannot free them.
-   DR-26  high      A board that does not use the TAP leaves trst_n high and     trst_n must be low from power-up until rst_n is released,    make reset-known-trst-high (four-state reset check with
+   DR-26  high      A board that does not use the TAP leaves trst_n high and     trst_n must be low from power-up until rst_n is released,    make reset-known-tap-unused (four-state reset check with
                     tck low. The instruction and the select power up at random,  and tied low where the TAP is unused. The board carries      trst_n high and tck low), its outcome stated, beside the
                     and a value that decodes to EXTEST hands host_* and irq to   pull-ups on tms, tdi and trst_n. The reset table, the        check as before.
                     update stages with no reset. The kit has no input pad with   integration notes and the BSDL description state both as a

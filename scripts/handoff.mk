@@ -27,8 +27,9 @@ LIBERTY_VIEWS := $(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP).$(corner).lib)
 SPEF_VIEWS    := $(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP).$(corner).spef)
 SDC_VIEWS     := $(foreach mode,$(MODES),$(HANDOFF)/$(TOP).$(mode).sdc)
 CHAIN_VIEW    := $(HANDOFF)/$(TOP).scan_chains.txt
+BSDL_VIEW     := $(HANDOFF)/$(TOP).bsd
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).pg.v $(HANDOFF)/$(TOP).lef \
-                 $(LIBERTY_VIEWS) $(SPEF_VIEWS) $(SDC_VIEWS) $(CHAIN_VIEW)
+                 $(LIBERTY_VIEWS) $(SPEF_VIEWS) $(SDC_VIEWS) $(CHAIN_VIEW) $(BSDL_VIEW)
 
 handoff: $(HANDOFF)/MANIFEST.txt
 
@@ -91,6 +92,14 @@ $(FLOW)/handoff/%/$(TOP).scan_chains.txt: $(FLOW)/%/$(TOP).odb flow/handoff_chai
 	HANDOFF_STAGE=$* VIEW=$@ $(PNR_RUN) -log $(FLOW)/handoff_logs/$*/chains.txt flow/handoff_chains.tcl > /dev/null
 
 # ----------------------------------------------------------------------------
+# BSDL description
+# ----------------------------------------------------------------------------
+# Generated from the pin list by make bsdl (scripts/boundary.mk)
+$(BSDL_VIEW): $(FLOW)/bsdl/$(TOP).bsd
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
 # Manifest
 # ----------------------------------------------------------------------------
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS)
@@ -120,6 +129,7 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS)
 	        view $(TOP).$$mode.sdc "constraints of $$mode mode, flat, propagated clocks"; \
 	    done; \
 	    view $(TOP).scan_chains.txt "scan chains, in the format of the interface specification"; \
+	    view $(TOP).bsd "BSDL description of the boundary-scan register and the TAP"; \
 	    echo; \
 	    echo "The kit's extraction rules from its reference extractor hold one RC model, the"; \
 	    echo "nominal one. RC max and RC min are that model with its capacitance scaled by 1.12"; \
@@ -141,7 +151,21 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS)
 # what interpolation in its tables left on the R17 layout.
 HANDOFF_TOLERANCE := 0.02
 
-handoff-check: handoff-check-lef handoff-check-liberty handoff-check-sdc
+handoff-check: handoff-check-lef handoff-check-liberty handoff-check-sdc handoff-check-bsdl
+
+# The description is parsed, and the EXTEST run takes the register's length,
+# cell order, opcodes and IDCODE from it on the hand-off netlist.
+handoff-check-bsdl: $(BSDL_VIEW) $(HANDOFF)/$(TOP).v scripts/bsdl.py scripts/boundary_tb.sv
+	@mkdir -p $(HANDOFF_CHECK)
+	status=0; \
+	python3 scripts/bsdl.py params $(BSDL_VIEW) $(HANDOFF_CHECK)/bsdl_params.txt || status=1; \
+	if [ $$status -eq 0 ]; then \
+	    $(SIM_RUN) $(HANDOFF_CHECK)/bsdl.txt boundary_tb $(HANDOFF)/$(TOP).v scripts/boundary_tb.sv \
+	        +params=$(HANDOFF_CHECK)/bsdl_params.txt > /dev/null || status=1; \
+	fi; \
+	if [ $$status -eq 0 ]; then echo "PASS bsdl: description parsed, EXTEST on the hand-off netlist"; \
+	else echo "FAIL bsdl: see $(HANDOFF_CHECK)/bsdl.txt"; fi; \
+	exit $$status
 
 handoff-check-lef: $(HANDOFF)/$(TOP).lef $(FINAL).odb
 	@mkdir -p $(HANDOFF_CHECK)

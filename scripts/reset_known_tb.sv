@@ -13,7 +13,7 @@ module reset_known_tb;
   localparam int      RESET_CYCLES    = 8;
   localparam int      SETTLE_CYCLES   = 16;
   localparam int      CHECKED_CYCLES  = 512;
-  localparam logic [31:0] IDCODE      = 32'h0A1D_0001;
+  localparam logic [31:0] IDCODE      = 32'h2A1D_0001;
 
   // ---------------------------------------------------------------------------
   // Chip
@@ -29,7 +29,7 @@ module reset_known_tb;
   logic       tck = 1'b0;
   logic       tms = 1'b1;
   logic       tdi = 1'b0;
-  logic       trst_n = 1'b0;
+  logic       trst_n;
   logic       pps = 1'b0;
   wire        host_clk;
   wire        host_valid;
@@ -62,9 +62,21 @@ module reset_known_tb;
   // the pad, whose instance name the RTL and the netlist share.
   wire tdo_en = dut.u_pad_tdo.c2p_en;
 
+  // With +tap_unused the board leaves the TAP alone: trst_n high from
+  // power-up and tck low throughout. trst_n has no initial value, so that
+  // it rises from unknown and no falling edge resets the TAP.
+  bit tap_unused = 1'b0;
+
+  initial begin
+    tap_unused = $test$plusargs("tap_unused");
+    trst_n = tap_unused;
+  end
+
   always #(CLK_HALF_NS) clk = ~clk;
   always #(SMP_HALF_NS) smp_clk = ~smp_clk;
-  always #(TCK_HALF_NS) tck = ~tck;
+  always #(TCK_HALF_NS) begin
+    if (!tap_unused) tck = ~tck;
+  end
 
   // ---------------------------------------------------------------------------
   // Resets
@@ -100,17 +112,21 @@ module reset_known_tb;
   initial begin
     logic unused;
     wait (released);
-    repeat (5) tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-    tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-    for (int i = 0; i < 32; i++) begin
-      tap_step(i == 31, 1'b0, idcode_read[i]);
+    if (tap_unused) begin
+      tap_done = 1'b1;
+    end else begin
+      repeat (5) tap_step(1'b1, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      tap_step(1'b1, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      for (int i = 0; i < 32; i++) begin
+        tap_step(i == 31, 1'b0, idcode_read[i]);
+      end
+      tap_step(1'b1, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      tap_done = 1'b1;
     end
-    tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-    tap_done = 1'b1;
   end
 
   // ---------------------------------------------------------------------------
@@ -153,6 +169,20 @@ module reset_known_tb;
     int faults;
     wait (released);
     wait (cycle >= CHECKED_CYCLES && tap_done);
+
+    // Without trst_n the outcome is reported, and the run ends normally
+    if (tap_unused) begin
+      $display("reset with the TAP unused (trst_n high, tck low): %0d unknown samples from cycle %0d to %0d after release",
+               late_unknown, SETTLE_CYCLES, cycle);
+      $display("reset with the TAP unused: unknown at the end:%s%s", unknown_outputs(),
+               $isunknown(host_data) ? " host_data" : "");
+      if (late_unknown != 0) begin
+        $display("reset with the TAP unused: outcome UNKNOWN OUTPUTS, so trst_n must be held low from power-up");
+      end else begin
+        $display("reset with the TAP unused: outcome every control output known");
+      end
+      $finish;
+    end
 
     faults = late_unknown;
     $display("reset check from cycle %0d to %0d after release, %0d unknown samples", SETTLE_CYCLES, cycle,

@@ -10,10 +10,11 @@ SMP_RTL         := rtl/demod_pkg.sv rtl/clock_gate.sv rtl/mbist_collar.sv rtl/sr
                    rtl/smp_buffer.sv
 SMP_MUTANT_SED  ?= tests/cases/mutant_smp_buffer_60.sed
 SMP_MUTANT      := $(UNIT)/smp_buffer_60
-UNIT_BENCHES    := back_end ctrl dechirp fft_engine host_tx smp_rx tap_mbist
+UNIT_BENCHES    := back_end boundary_cells ctrl dechirp fft_engine host_tx smp_rx tap_mbist
 UNIT_TARGETS    := $(addprefix unit-tests-,$(UNIT_BENCHES))
 
-.PHONY: unit-tests unit-tests-case unit-tests-all unit-tests-back_end-case $(UNIT_TARGETS)
+.PHONY: unit-tests unit-tests-case unit-tests-all unit-tests-back_end-case unit-tests-boundary_cells-case \
+        $(UNIT_TARGETS)
 
 # ----------------------------------------------------------------------------
 # Sample buffer on the RTL
@@ -77,4 +78,29 @@ unit-tests-back_end-case: $(RTL) tests/unit/back_end_tb.sv tests/cases/readback_
 	    echo "back-end bench failed the readback queue of two, as it must"; \
 	else \
 	    echo "back-end bench failed, but not on the readback burst: see $(BACK_END_CASE)/sim.log"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Boundary output cell updating on the rising edge
+# ----------------------------------------------------------------------------
+# The update stage must load on the falling edge of tck in Update-DR. Moved
+# to the rising edge, a driven pin changes half a period late and the cell
+# bench must fail.
+BOUNDARY_CASE := $(UNIT)/boundary_update_rising
+
+unit-tests-boundary_cells-case: $(RTL) tests/unit/boundary_cells_tb.sv tests/cases/boundary_update_rising.sed
+	rm -rf $(BOUNDARY_CASE)
+	mkdir -p $(BOUNDARY_CASE)
+	cp -r rtl $(BOUNDARY_CASE)/rtl
+	sed -f tests/cases/boundary_update_rising.sed rtl/boundary_output_cell.sv \
+	    > $(BOUNDARY_CASE)/rtl/boundary_output_cell.sv
+	if cmp -s rtl/boundary_output_cell.sv $(BOUNDARY_CASE)/rtl/boundary_output_cell.sv; then \
+	    echo "boundary_update_rising.sed changes nothing in rtl/boundary_output_cell.sv"; exit 1; fi
+	if $(SIM_RUN) $(BOUNDARY_CASE)/sim.log boundary_cells_tb $(addprefix $(BOUNDARY_CASE)/,$(RTL)) \
+	    tests/unit/boundary_cells_tb.sv; then \
+	    echo "boundary cell bench passed an update stage that loads on the rising edge"; exit 1; \
+	elif grep -q '^ERROR .*output pin after the falling edge' $(BOUNDARY_CASE)/sim.log; then \
+	    echo "boundary cell bench failed the update stage that loads on the rising edge, as it must"; \
+	else \
+	    echo "boundary cell bench did not fail on the update edge: see $(BOUNDARY_CASE)/sim.log"; exit 1; \
 	fi

@@ -9,6 +9,8 @@ module alnwick_demod_tb;
   import bench_log_pkg::*;
   import demod_case_pkg::*;
 
+  typedef string string_queue_t[$];
+
   // --------------------------------------------------------------------------
   // Register map
   // --------------------------------------------------------------------------
@@ -36,9 +38,12 @@ module alnwick_demod_tb;
   localparam bit [7:0] LAST_REGISTER   = 8'h1A;
 
   localparam bit [31:0] ID_VALUE       = 32'h414C_4E01;
-  localparam bit [31:0] IDCODE_VALUE   = 32'h0A1D_0001;
+  localparam bit [31:0] IDCODE_VALUE   = 32'h2A1D_0001;
 
+  localparam bit [3:0]  IR_EXTEST       = 4'b0000;
   localparam bit [3:0]  IR_IDCODE       = 4'b0001;
+  localparam bit [3:0]  IR_SAMPLE       = 4'b0010;
+  localparam bit [3:0]  IR_CLAMP        = 4'b0011;
   localparam bit [3:0]  IR_MBIST_CTRL   = 4'b1000;
   localparam bit [3:0]  IR_MBIST_STATUS = 4'b1001;
   localparam bit [3:0]  IR_BYPASS       = 4'b1111;
@@ -89,11 +94,11 @@ module alnwick_demod_tb;
   logic       test_mode = 0;
   logic       scan_en = 0;
   logic       smp_clk = 0;
-  logic       smp_frame;
-  logic [7:0] smp_data;
+  wire        smp_frame;
+  wire  [7:0] smp_data;
   logic       host_clk;
   logic       host_valid;
-  logic       host_ready;
+  wire        host_ready;
   logic [7:0] host_data;
   logic       tck;
   logic       tms;
@@ -148,18 +153,33 @@ module alnwick_demod_tb;
     .irq        (irq)
   );
 
+  logic       link_frame;
+  logic [7:0] link_data;
+  logic       monitor_ready;
+
   link_driver u_link (
     .smp_clk   (smp_clk),
-    .smp_frame (smp_frame),
-    .smp_data  (smp_data)
+    .smp_frame (link_frame),
+    .smp_data  (link_data)
   );
 
   host_monitor u_host (
     .host_clk   (host_clk),
     .host_valid (host_valid),
     .host_data  (host_data),
-    .host_ready (host_ready)
+    .host_ready (monitor_ready)
   );
+
+  // In the boundary-scan tests the bench drives these inputs itself, as the
+  // other devices on a board would
+  bit         board_drive = 0;
+  logic       board_frame = 0;
+  logic [7:0] board_data = 0;
+  logic       board_ready = 0;
+
+  assign smp_frame  = board_drive ? board_frame : link_frame;
+  assign smp_data   = board_drive ? board_data : link_data;
+  assign host_ready = board_drive ? board_ready : monitor_ready;
 
   tap_driver u_tap (
     .tck    (tck),
@@ -1704,8 +1724,10 @@ module alnwick_demod_tb;
     check_idcode("after trst_n");
     tap_instruction(IR_BYPASS);
     check_bypass("with 1111");
+    // EXTEST, SAMPLE/PRELOAD and CLAMP have tests of their own
     for (int code = 0; code < 15; code++) begin
       if (code == IR_IDCODE || code == IR_MBIST_CTRL || code == IR_MBIST_STATUS) continue;
+      if (code == IR_EXTEST || code == IR_SAMPLE || code == IR_CLAMP) continue;
       tap_instruction(4'(code));
       check_bypass($sformatf("with %04b", code));
     end
@@ -1860,11 +1882,655 @@ module alnwick_demod_tb;
   endtask
 
 
+  // ==========================================================================
+  // Boundary scan
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Register and pins
+  // --------------------------------------------------------------------------
+
+  // Cell 0 stands next to tdo, so it is the first bit out and the last in
+  localparam int BOUNDARY_LENGTH = 26;
+  localparam bit [BOUNDARY_LENGTH-1:0] OUTPUT_CELLS = 26'h000_5EFC;
+  localparam int  PATTERNS  = 10;
+  localparam real MOVING_NS = 25.0;
+
+  typedef logic [BOUNDARY_LENGTH-1:0] cells_t;
+
+  string cell_port [BOUNDARY_LENGTH] = '{
+    "rst_n", "scan_en", "host_data[0]", "host_data[1]", "host_data[2]", "host_data[3]", "host_clk",
+    "host_valid", "host_ready", "host_data[4]", "host_data[5]", "host_data[6]", "host_data[7]", "clk",
+    "irq", "pps", "smp_data[7]", "smp_data[6]", "smp_data[5]", "smp_data[4]", "smp_frame", "smp_clk",
+    "smp_data[3]", "smp_data[2]", "smp_data[1]", "smp_data[0]"};
+
+  wire [BOUNDARY_LENGTH-1:0] pins = {
+    smp_data[0], smp_data[1], smp_data[2], smp_data[3], smp_clk, smp_frame, smp_data[4], smp_data[5],
+    smp_data[6], smp_data[7], pps, irq, clk, host_data[7], host_data[6], host_data[5], host_data[4],
+    host_ready, host_valid, host_clk, host_data[3], host_data[2], host_data[1], host_data[0], scan_en,
+    rst_n};
+
+  // Time of the last change at each pin
+  realtime pin_changed [BOUNDARY_LENGTH];
+  cells_t  pins_before = 'x;
+
+  initial begin
+    for (int i = 0; i < BOUNDARY_LENGTH; i++) pin_changed[i] = 0;
+  end
+
+  always @(pins) begin
+    for (int i = 0; i < BOUNDARY_LENGTH; i++)
+      if (pins[i] !== pins_before[i]) pin_changed[i] = $realtime;
+    pins_before = pins;
+  end
+
+  // --------------------------------------------------------------------------
+  // host_clk pulse widths
+  // --------------------------------------------------------------------------
+
+  // Every high and low phase of host_clk lasts two core clock periods. A
+  // phase counts only when its first edge was seen while watching.
+  bit      runt_watch = 0;
+  realtime host_clk_edge = -1;
+  realtime shortest_phase = 0;
+  int      host_clk_phases = 0;
+
+  function automatic void watch_host_clock(bit enable);
+    runt_watch = enable;
+    host_clk_edge = -1;
+    host_clk_phases = 0;
+    shortest_phase = 0;
+  endfunction
+
+  always @(host_clk) begin
+    if (runt_watch && host_clk_edge >= 0) begin
+      if (host_clk_phases == 0 || $realtime - host_clk_edge < shortest_phase)
+        shortest_phase = $realtime - host_clk_edge;
+      host_clk_phases++;
+      if ($realtime - host_clk_edge < 2.0 * period_ns - 0.01)
+        error($sformatf("host_clk phase of %0.3f ns ending in %b, shorter than two core clock periods",
+                        $realtime - host_clk_edge, host_clk));
+    end
+    host_clk_edge = runt_watch ? $realtime : -1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Board drive
+  // --------------------------------------------------------------------------
+
+  // Both clocks stop low, the link idle, and the bench takes every input pin
+  task automatic board_take_pins();
+    pps_enable = 0;
+    u_host.enabled = 0;
+    pause_link();
+    stop_core_clock();
+    @(posedge smp_clk);
+    #1 smp_clk_enable = 0;
+    #(clk_high_ns + 11.0);
+    board_frame = link_frame;
+    board_data = link_data;
+    board_ready = monitor_ready;
+    board_drive = 1;
+  endtask
+
+  task automatic board_release_pins();
+    board_drive = 0;
+    scan_en = 0;
+    pps = 0;
+    clk = 0;
+    smp_clk = 0;
+    smp_clk_enable = 1;
+    -> smp_clk_start;
+    start_core_clock();
+    u_link.paused = 0;
+  endtask
+
+  task automatic drive_inputs(cells_t value);
+    rst_n = value[0];
+    scan_en = value[1];
+    board_ready = value[8];
+    clk = value[13];
+    pps = value[15];
+    board_data[7] = value[16];
+    board_data[6] = value[17];
+    board_data[5] = value[18];
+    board_data[4] = value[19];
+    board_frame = value[20];
+    smp_clk = value[21];
+    board_data[3] = value[22];
+    board_data[2] = value[23];
+    board_data[1] = value[24];
+    board_data[0] = value[25];
+  endtask
+
+  // Counting sequence: cell c carries the five bits of c + 1 and then their
+  // complements, so every pin has a code of its own and sees both levels
+  function automatic cells_t interconnect_pattern(int index);
+    cells_t value;
+    bit [4:0] code;
+    for (int c = 0; c < BOUNDARY_LENGTH; c++) begin
+      code = 5'(c + 1);
+      value[c] = index < 5 ? code[index] : !code[index - 5];
+    end
+    return value;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Scans and checks
+  // --------------------------------------------------------------------------
+
+  cells_t captured;
+  cells_t capture_pins;
+  cells_t capture_stable;
+
+  // The pins are read MOVING_NS after the capture edge. A pin that changes
+  // within half a tck period of that edge has no defined captured value.
+  task automatic boundary_scan(cells_t data_in);
+    logic [63:0] data_out;
+    fork
+      begin
+        @(u_tap.dr_capture_edge);
+        #(MOVING_NS);
+        capture_pins = pins;
+        for (int i = 0; i < BOUNDARY_LENGTH; i++)
+          capture_stable[i] = pin_changed[i] < u_tap.last_capture_time - MOVING_NS;
+      end
+    join_none
+    u_tap.dr_capture();
+    u_tap.dr_finish(BOUNDARY_LENGTH, 64'(data_in), data_out);
+    captured = data_out[BOUNDARY_LENGTH-1:0];
+  endtask
+
+  function automatic void check_outputs(cells_t expected, string when, cells_t mask = OUTPUT_CELLS);
+    for (int i = 0; i < BOUNDARY_LENGTH; i++)
+      if (mask[i] && pins[i] !== expected[i])
+        error($sformatf("%s is %b %s, expected %b", cell_port[i], pins[i], when, expected[i]));
+  endfunction
+
+  // Every output that changed since before did so at time at
+  function automatic void check_output_edges(cells_t earlier, realtime at, string when);
+    for (int i = 0; i < BOUNDARY_LENGTH; i++)
+      if (OUTPUT_CELLS[i] && pins[i] !== earlier[i] &&
+          (pin_changed[i] < at - 0.001 || pin_changed[i] > at + 0.001))
+        error($sformatf("%s changed at %0.3f ns, expected at %0.3f ns %s", cell_port[i], pin_changed[i], at, when));
+  endfunction
+
+  function automatic void check_outputs_still(realtime since, string when);
+    for (int i = 0; i < BOUNDARY_LENGTH; i++)
+      if (OUTPUT_CELLS[i] && pin_changed[i] > since + 0.001)
+        error($sformatf("%s moved at %0.3f ns %s", cell_port[i], pin_changed[i], when));
+  endfunction
+
+  // SAMPLE/PRELOAD loads value into the update stages, then EXTEST drives it
+  task automatic enter_extest(cells_t value, bit core_still);
+    logic [63:0] data_out;
+    cells_t earlier;
+    u_host.enabled = 0;
+    tap_instruction(IR_SAMPLE);
+    tap_data(BOUNDARY_LENGTH, 64'(value), data_out);
+    earlier = pins;
+    tap_instruction(IR_EXTEST);
+    check_outputs(value, "once EXTEST is loaded");
+    if (core_still) check_output_edges(earlier, u_tap.last_update_time, "at the falling edge in Update-IR");
+  endtask
+
+  // The specified exit: rst_n low, TAP reset, rst_n high
+  task automatic leave_by_reset();
+    rst_n = 0;
+    enter_reset();
+    #100;
+    u_tap.pulse_trst();
+    if (board_drive) board_release_pins();
+    u_host.enabled = 1;
+    repeat (20) @(posedge clk);
+    #2 rst_n = 1;
+    wait_releases();
+    check_host_clock();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // SAMPLE in mid-traffic
+  // --------------------------------------------------------------------------
+
+  task automatic test_boundary_sample();
+    demod_case traffic;
+    int captures;
+    int compared [BOUNDARY_LENGTH];
+    int excluded [BOUNDARY_LENGTH];
+    int seen_high [BOUNDARY_LENGTH];
+    bit clock_stopped;
+    realtime spacing;
+    realtime deadline;
+    realtime stopped_at;
+    string one_level;
+
+    traffic = load_case(pick_case("back_to_back"));
+    set_watchdog(traffic, 1, 0);
+    u_tap.idle(1);
+    if (!$value$plusargs("captures=%d", captures)) captures = 24;
+    for (int i = 0; i < BOUNDARY_LENGTH; i++) begin
+      compared[i] = 0;
+      excluded[i] = 0;
+      seen_high[i] = 0;
+    end
+
+    // irq rises with the first status record, host_ready follows a pattern
+    u_host.ready_pattern = 1;
+    reg_write(IRQ_ENABLE, 32'h01);
+    tap_instruction(IR_SAMPLE);
+    start_case(traffic);
+    spacing = traffic.duration_ns() / (captures + 1);
+    while (u_link.sample_frames_sent == 0) #100;
+
+    // The captures step 5.3 ns further each time against the even spacing,
+    // so that they fall at every phase of the clocks. clk stops for every
+    // second one, which leaves the core's outputs still.
+    for (int n = 0; n < captures; n++) begin
+      if (u_link.play_start + (n + 1) * spacing + n * 5.3 > $realtime)
+        #(u_link.play_start + (n + 1) * spacing + n * 5.3 - $realtime);
+      if (n % 4 == 2) begin
+        pps = 1;
+        last_pps_time = $realtime;
+        u_host.pps_sent++;
+      end
+
+      // one capture with a record held by the host, so host_valid is high
+      if (n == captures / 2) begin
+        deadline = $realtime + 400_000.0;
+        while (u_host.record_bytes.size() == 0 && $realtime < deadline) #20;
+        u_host.ready_hold_low = 1;
+        deadline = $realtime + 10_000.0;
+        while (!(host_ready === 1'b0 && host_valid === 1'b1) && $realtime < deadline) #20;
+        if (host_valid !== 1'b1) error("bench: no record was held for a capture");
+      end
+
+      clock_stopped = n % 2 == 1;
+      if (clock_stopped) begin
+        stop_core_clock();
+        #(clk_high_ns);
+        stopped_at = $realtime;
+      end
+      boundary_scan(cells_t'($urandom));
+      if (clock_stopped) begin
+        check_outputs_still(stopped_at, "with clk stopped through a SAMPLE/PRELOAD scan");
+        start_core_clock();
+      end
+      pps = 0;
+      u_host.ready_hold_low = 0;
+
+      // the level of a running clock is not defined at the capture edge
+      for (int i = 0; i < BOUNDARY_LENGTH; i++) begin
+        if (!capture_stable[i] || i == 21 || (i == 13 && !clock_stopped)) begin
+          excluded[i]++;
+        end else begin
+          compared[i]++;
+          if (capture_pins[i] === 1'b1) seen_high[i]++;
+          if (captured[i] !== capture_pins[i])
+            error($sformatf("SAMPLE %0d: cell %0d (%s) captured %b, the pin was %b at the capture edge",
+                            n, i, cell_port[i], captured[i], capture_pins[i]));
+        end
+      end
+    end
+
+    // the captures left the traffic alone
+    drain_case();
+    check_all_records(traffic);
+    check_case_counters(traffic, 0, traffic.counter_value("PACKETS_REFUSED", 0));
+
+    one_level = "";
+    for (int i = 0; i < BOUNDARY_LENGTH; i++) begin
+      note($sformatf("SAMPLE cell %0d %s: compared %0d times (%0d high), left out %0d times",
+                     i, cell_port[i], compared[i], seen_high[i], excluded[i]));
+      if (compared[i] == 0 && i != 21)
+        error($sformatf("SAMPLE never found %s still at a capture edge", cell_port[i]));
+      else if (seen_high[i] == 0 || seen_high[i] == compared[i])
+        one_level = {one_level, " ", cell_port[i]};
+    end
+    note($sformatf("SAMPLE left out a pin that moved within %0.1f ns of the capture edge, and smp_clk and a running clk",
+                   MOVING_NS));
+    if (one_level != "") note($sformatf("SAMPLE saw these pins at one level only:%s", one_level));
+    reg_write(IRQ_ENABLE, 0);
+    wait_reads();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // PRELOAD and EXTEST as an interconnect test, CLAMP and test_mode
+  // --------------------------------------------------------------------------
+
+  task automatic test_boundary_extest();
+    cells_t core_values;
+    cells_t pattern;
+    cells_t next;
+    cells_t earlier;
+    logic [63:0] data_out;
+    logic [63:0] marker;
+    int mismatches;
+
+    watchdog_ns = $realtime + 3_000_000.0;
+
+    // identification, bypass and the instruction register's capture
+    u_tap.idle(1);
+    check_idcode("after trst_n");
+    tap_instruction(IR_BYPASS);
+    check_bypass("with 1111");
+    for (int code = 4; code < 15; code++) begin
+      if (code == IR_MBIST_CTRL || code == IR_MBIST_STATUS) continue;
+      tap_instruction(4'(code));
+      check_bypass($sformatf("with %04b", code));
+    end
+    tap_instruction(IR_IDCODE);
+    check_idcode("with 0001");
+
+    // Capture-IR straight to Update-IR loads the captured 0001
+    tap_instruction(IR_BYPASS);
+    u_tap.capture_only(1);
+    check_idcode("after Capture-IR went straight to Update-IR");
+    u_tap.capture_only(0);
+    check_idcode("after Capture-DR went straight to Update-DR");
+
+    // a marker leaves the register after exactly its length
+    marker = 64'h0000_0000_C5A3_96E1;
+    tap_instruction(IR_SAMPLE);
+    tap_data(BOUNDARY_LENGTH + 32, marker, data_out);
+    if (data_out[BOUNDARY_LENGTH +: 32] !== marker[31:0])
+      error($sformatf("marker %08h left the boundary register as %08h after %0d bits",
+                      marker[31:0], data_out[BOUNDARY_LENGTH +: 32], BOUNDARY_LENGTH));
+
+    // PRELOAD under SAMPLE leaves the pins with the core
+    board_take_pins();
+    core_values = pins;
+    pattern = interconnect_pattern(0);
+    drive_inputs(pattern);
+    #10;
+    boundary_scan(pattern);
+    check_outputs(core_values, "after PRELOAD");
+    for (int c = 0; c < BOUNDARY_LENGTH; c++)
+      if (!OUTPUT_CELLS[c] && captured[c] !== pattern[c])
+        error($sformatf("SAMPLE: cell %0d (%s) captured %b, driven %b", c, cell_port[c], captured[c], pattern[c]));
+    earlier = pins;
+    tap_instruction(IR_EXTEST);
+    check_outputs(pattern, "once EXTEST is loaded");
+    check_output_edges(earlier, u_tap.last_update_time, "at the falling edge in Update-IR");
+
+    // each scan captures the inputs of one pattern and updates the next
+    mismatches = 0;
+    for (int index = 0; index < PATTERNS; index++) begin
+      pattern = interconnect_pattern(index);
+      next = interconnect_pattern((index + 1) % PATTERNS);
+      drive_inputs(pattern);
+      #10;
+      earlier = pins;
+      boundary_scan(next);
+      for (int c = 0; c < BOUNDARY_LENGTH; c++)
+        if (!OUTPUT_CELLS[c] && captured[c] !== pattern[c]) begin
+          mismatches++;
+          error($sformatf("EXTEST pattern %0d: cell %0d (%s) captured %b, driven %b",
+                          index, c, cell_port[c], captured[c], pattern[c]));
+        end
+      check_outputs(next, $sformatf("after pattern %0d was updated", (index + 1) % PATTERNS));
+      check_output_edges(earlier, u_tap.last_update_time, "at the falling edge in Update-DR");
+    end
+    note($sformatf("EXTEST: %0d patterns over %0d cells, %0d captures wrong", PATTERNS, BOUNDARY_LENGTH, mismatches));
+
+    // CLAMP drives the update stages with BYPASS as its data register
+    pattern = interconnect_pattern(3);
+    tap_instruction(IR_SAMPLE);
+    boundary_scan(pattern);
+    tap_instruction(IR_CLAMP);
+    check_outputs(pattern, "once CLAMP is loaded");
+    check_bypass("with CLAMP");
+    check_outputs(pattern, "after a BYPASS scan under CLAMP");
+
+    // test_mode at 1 gives the outputs back to the core under EXTEST, with
+    // the core held in reset so that its outputs stay still
+    drive_inputs('0);
+    #10;
+    test_mode = 1;
+    #10;
+    tap_instruction(IR_EXTEST);
+    boundary_scan(pins);
+    core_values = captured;
+    check_outputs(core_values, "with test_mode at 1 under EXTEST, against the core's captured values");
+    boundary_scan(~core_values);
+    check_outputs(core_values, "with test_mode at 1 after an update of their complements");
+    test_mode = 0;
+    #10;
+    check_outputs(~core_values, "under EXTEST once test_mode fell");
+    test_mode = 1;
+    #10;
+    check_outputs(core_values, "under EXTEST once test_mode rose again");
+
+    // and under CLAMP
+    tap_instruction(IR_SAMPLE);
+    boundary_scan(~core_values);
+    tap_instruction(IR_CLAMP);
+    check_outputs(core_values, "with test_mode at 1 under CLAMP");
+    test_mode = 0;
+    #10;
+    check_outputs(~core_values, "under CLAMP once test_mode fell");
+    test_mode = 1;
+    #10;
+    check_outputs(core_values, "under CLAMP once test_mode rose again");
+    test_mode = 0;
+    note("EXTEST, CLAMP and test_mode at 1 checked at the output pins");
+
+    // leave as specified, then the chip works
+    leave_by_reset();
+    check_reset_values();
+    reg_check(ID, ID_VALUE);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // TAP resets and rst_n in EXTEST
+  // --------------------------------------------------------------------------
+
+  task automatic test_boundary_reset();
+    demod_case traffic;
+    cells_t core_values;
+    cells_t driven;
+    realtime reset_time;
+    cells_t in_reset;
+
+    traffic = load_case(pick_case("back_to_back"));
+    set_watchdog(traffic, 1, 2_000_000.0);
+    u_tap.idle(1);
+
+    // clk stopped, so the core's outputs are known and still
+    u_host.enabled = 0;
+    stop_core_clock();
+    #(clk_high_ns + 1.0);
+    core_values = pins;
+
+    // trst_n gives the outputs back at once
+    enter_extest(~core_values, 1);
+    #100;
+    u_tap.trst_n = 0;
+    reset_time = $realtime;
+    #1;
+    check_outputs(core_values, "once trst_n fell in EXTEST");
+    check_output_edges(~core_values, reset_time, "when trst_n fell");
+    u_tap.tms = 1;
+    #100 u_tap.trst_n = 1;
+    #100;
+    u_tap.idle(1);
+    check_idcode("after trst_n in EXTEST");
+    check_outputs(core_values, "after trst_n in EXTEST and an IDCODE scan");
+
+    // five tck cycles with tms high from Pause-DR, then tck stopped
+    enter_extest(~core_values, 1);
+    u_tap.dr_pause_then_reset(BOUNDARY_LENGTH, 64'(~core_values));
+    check_outputs(core_values, "after five tck cycles with tms high from Pause-DR");
+    check_output_edges(~core_values, u_tap.reset_fall_time, "at the falling edge in Test-Logic-Reset");
+    #2000;
+    check_outputs(core_values, "2 us later with tck stopped");
+    u_tap.idle(1);
+    check_idcode("after five tck cycles with tms high in EXTEST");
+    note("outputs back with the core at trst_n and at the falling edge in Test-Logic-Reset");
+
+    // rst_n low in EXTEST: the pins keep the register's values and the
+    // core goes into reset behind them
+    start_core_clock();
+    driven = OUTPUT_CELLS;
+    enter_extest(driven, 0);
+    @(posedge clk);
+    #(clk_high_ns + 1.0);
+    rst_n = 0;
+    reset_time = $realtime;
+    enter_reset();
+    repeat (20) @(posedge clk);
+    check_outputs(driven, "with rst_n low in EXTEST");
+    check_outputs_still(reset_time, "after rst_n fell in EXTEST");
+    // the output cells capture the core's reset values, all 0
+    boundary_scan(driven);
+    in_reset = OUTPUT_CELLS;
+    in_reset[0] = 1;
+    for (int c = 0; c < BOUNDARY_LENGTH; c++)
+      if (in_reset[c] && captured[c] !== 1'b0)
+        error($sformatf("EXTEST with rst_n low: cell %0d (%s) captured %b, expected 0", c, cell_port[c], captured[c]));
+    check_outputs(driven, "after an EXTEST scan with rst_n low");
+
+    // TAP reset with rst_n still low: the core's reset values appear
+    u_tap.pulse_trst();
+    check_outputs(26'h0, "after trst_n with rst_n low");
+    u_host.enabled = 1;
+    repeat (4) @(posedge clk);
+    #2 rst_n = 1;
+    wait_releases();
+    check_host_clock();
+    note("rst_n low in EXTEST checked, left by trst_n and then rst_n");
+
+    // functional traffic afterwards
+    run_whole_case(traffic);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Leaving EXTEST with the host link stalled
+  // --------------------------------------------------------------------------
+
+  task automatic test_boundary_exit();
+    demod_case traffic;
+    cells_t safe;
+    realtime entry_time;
+    realtime deadline;
+    logic [63:0] data_out;
+    int taken;
+
+    traffic = load_case(pick_case("back_to_back"));
+    set_watchdog(traffic, 2, 2_000_000.0);
+    u_tap.idle(1);
+
+    // a record under way when the host stalls
+    start_case(traffic);
+    deadline = $realtime + traffic.duration_ns();
+    while (u_host.record_bytes.size() < 2 && $realtime < deadline) #20;
+    u_host.ready_hold_low = 1;
+    deadline = $realtime + 10_000.0;
+    while (!(host_ready === 1'b0 && host_valid === 1'b1) && $realtime < deadline) #20;
+    if (host_ready !== 1'b0 || host_valid !== 1'b1)
+      error("bench: no record was offered with host_ready low");
+    taken = u_host.record_bytes.size();
+    note($sformatf("host link stalled with %0d bytes of a record taken", taken));
+
+    // EXTEST with the pin list's safe values while the core goes on
+    safe = '0;
+    tap_instruction(IR_SAMPLE);
+    tap_data(BOUNDARY_LENGTH, 64'(safe), data_out);
+    tap_instruction(IR_EXTEST);
+    entry_time = u_tap.last_update_time;
+    watch_host_clock(1);
+    check_outputs(safe, "once EXTEST is loaded");
+    #50_000;
+    check_outputs(safe, "50 us into EXTEST");
+    check_outputs_still(entry_time, "in EXTEST");
+
+    // leave in the specified order
+    u_link.stop_play();
+    @(posedge clk);
+    #(clk_high_ns + 1.0);
+    rst_n = 0;
+    enter_reset();
+    #100;
+    u_tap.reset_by_tms();
+    check_outputs(26'h0, "after the TAP reset with rst_n low");
+    repeat (10) @(posedge clk);
+    u_host.ready_hold_low = 0;
+    #2 rst_n = 1;
+    wait_releases();
+    check_host_clock();
+
+    // every record of the next traffic
+    u_link.paused = 0;
+    run_whole_case(traffic);
+    note($sformatf("host_clk: %0d phases after EXTEST was entered, the shortest %0.3f ns",
+                   host_clk_phases, shortest_phase));
+    if (host_clk_phases == 0) error("bench: no host_clk phase was measured after EXTEST");
+    watch_host_clock(0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Tests in one run
+  // --------------------------------------------------------------------------
+
+  // A run may name several tests, separated by commas, with a chip and TAP
+  // reset between them
+  task automatic between_tests();
+    u_link.stop_play();
+    u_host.disarm();
+    u_host.ready_pattern = 0;
+    u_host.ready_hold_low = 0;
+    u_host.read_drops_allowed = 0;
+    u_host.abort_allowed = 0;
+    pps_enable = 0;
+    expected_link_errors = 0;
+    watch_host_clock(0);
+    u_tap.pulse_trst();
+    chip_reset(20);
+    u_link.paused = 0;
+    u_tap.idle(1);
+  endtask
+
+
   // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
+  function automatic string_queue_t split_tests(string text);
+    string_queue_t names;
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.getc(i) == 8'h2C) begin
+        if (i > start) names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    return names;
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":        test_workload();
+      "decode_sf7_sf8":  test_decode("decode_sf7_sf8");
+      "decode_sf9_sf10": test_decode("decode_sf9_sf10");
+      "back_to_back":    test_back_to_back();
+      "read_burst":      test_read_burst();
+      "in_flight":       test_in_flight();
+      "registers":       test_registers();
+      "framing":         test_framing();
+      "resets":          test_resets();
+      "backpressure":    test_backpressure();
+      "bist":            test_bist();
+      "queue_overflow":  test_queue_overflow();
+      "boundary_sample": test_boundary_sample();
+      "boundary_extest": test_boundary_extest();
+      "boundary_reset":  test_boundary_reset();
+      "boundary_exit":   test_boundary_exit();
+      default:           error($sformatf("unknown test '%s'", name));
+    endcase
+  endtask
+
   initial begin : main
+    string_queue_t tests;
     real period_argument;
     if ($value$plusargs("period_ns=%f", period_argument)) period_ns = period_argument;
     clk_high_ns = $rtoi(period_ns * 500.0) / 1000.0;
@@ -1889,21 +2555,13 @@ module alnwick_demod_tb;
     chip_reset(20);
     check_host_clock();
 
-    case (test_name)
-      "workload":        test_workload();
-      "decode_sf7_sf8":  test_decode("decode_sf7_sf8");
-      "decode_sf9_sf10": test_decode("decode_sf9_sf10");
-      "back_to_back":    test_back_to_back();
-      "read_burst":      test_read_burst();
-      "in_flight":       test_in_flight();
-      "registers":       test_registers();
-      "framing":         test_framing();
-      "resets":          test_resets();
-      "backpressure":    test_backpressure();
-      "bist":            test_bist();
-      "queue_overflow":  test_queue_overflow();
-      default:           error($sformatf("unknown test '%s'", test_name));
-    endcase
+    tests = split_tests(test_name);
+    if (tests.size() == 0) error("no test named (+test=NAME[,NAME...])");
+    foreach (tests[i]) begin
+      if (i > 0) between_tests();
+      note($sformatf("test %s", tests[i]));
+      run_test(tests[i]);
+    end
 
     finish_run();
   end

@@ -184,15 +184,66 @@ module tap_driver
   endtask
 
   task automatic dr_scan(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    dr_capture();
+    dr_finish(length, data_in, data_out);
+  endtask
+
+  // A DR scan in two halves, so that the pins can be read between them.
+  // dr_capture_edge marks the rising edge that leaves Capture-DR.
+  event dr_capture_edge;
+
+  task automatic dr_capture();
+    logic unused;
+    align();
+    step(1, 0, unused);
+    step(0, 0, unused);
+    tms = 0;
+    tdi = 0;
+    @(posedge tck);
+    last_capture_time = $realtime;
+    -> dr_capture_edge;
+    #(HOLD_NS);
+  endtask
+
+  task automatic dr_finish(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    logic unused;
+    shift(length, data_in, data_out);
+    step(1, 0, unused);
+    last_update_time = $realtime - HOLD_NS + HALF_NS;
+    step(0, 0, unused);
+    stop_clock();
+  endtask
+
+  // Shifts some bits of a DR scan, rests in Pause-DR, then leaves by five
+  // cycles with tms high, through Update-DR to Test-Logic-Reset. tck stops
+  // low after the fifth, and reset_fall_time is its falling edge.
+  realtime reset_fall_time = 0;
+
+  task automatic dr_pause_then_reset(input int bits, input logic [63:0] data_in);
     logic unused;
     align();
     step(1, 0, unused);
     step(0, 0, unused);
     step(0, 0, unused);
-    last_capture_time = $realtime - HOLD_NS;
-    shift(length, data_in, data_out);
+    for (int i = 0; i < bits; i++) step(i == bits - 1, data_in[i], unused);
+    step(0, 0, unused);
+    step(0, 0, unused);
+    repeat (5) step(1, 0, unused);
+    reset_fall_time = $realtime - HOLD_NS + HALF_NS;
+    stop_clock();
+    #(HALF_NS);
+  endtask
+
+  // Capture-IR or Capture-DR, then straight to Update through Exit1 with no
+  // shift
+  task automatic capture_only(bit instruction_register);
+    logic unused;
+    align();
     step(1, 0, unused);
-    last_update_time = $realtime - HOLD_NS + HALF_NS;
+    if (instruction_register) step(1, 0, unused);
+    step(0, 0, unused);
+    step(1, 0, unused);
+    step(1, 0, unused);
     step(0, 0, unused);
     stop_clock();
   endtask
@@ -248,10 +299,13 @@ module tap_driver
   // Reset pin
   // --------------------------------------------------------------------------
 
+  // tms stays high across the release and the next rising edge, so the
+  // controller waits in Test-Logic-Reset for idle() or reset_by_tms()
   task automatic pulse_trst();
     start_clock();
     @(posedge tck);
     #(HALF_NS) trst_n = 0;
+    tms = 1;
     repeat (2) @(posedge tck);
     #(HALF_NS) trst_n = 1;
     stop_clock();

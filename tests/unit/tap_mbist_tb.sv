@@ -488,7 +488,7 @@ module tap_mbist_tb;
   task automatic check_idcode(input string when);
     logic [31:0] captured;
     dr_scan(32'h0, 32, captured);
-    if (captured !== 32'h0A1D_0001) begin
+    if (captured !== 32'h2A1D_0001) begin
       fail_check($sformatf("IDCODE %h %s", captured, when));
     end
   endtask
