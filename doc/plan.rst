@@ -763,6 +763,10 @@ packet in every one of them, as the next table gives.
    bist
    queue_overflow,   none                 none                                         readback queue and record FIFO limits
    read_burst
+   boundary_sample,  4         100        SF7 on channel 4                             SAMPLE in traffic, EXTEST interconnect test,
+   boundary_extest,                                                                    CLAMP, TAP resets and rst_n in EXTEST, exit
+   boundary_reset,                                                                     with the host link stalled
+   boundary_exit
    ================  ========  =========  ==========================================  ==============================================
 
 The decode_sf9_sf10 run keeps the engine near the load of the workload, since
