@@ -52,8 +52,27 @@ proc output_net {inst} {
     return "NULL"
 }
 
-set net   [[[$block findInst u_pad_clk] findITerm p2c] getNet]
-set trunk {}
+# Cells through which a clock passes on to a net of its own. Any other load
+# of a clock net takes the clock as data, as the boundary-scan observe cells
+# at clk, smp_clk and host_clk do.
+set sink_pins {CLK GATE GATE_N A_CLK A_BIST_CLK}
+
+proc is_clock_gate {inst} {
+    string match $::clock_gate_cells [[$inst getMaster] getName]
+}
+
+proc passes_clock {term} {
+    expr {[[$term getMTerm] getName] in {A A0 A1}
+          && [regexp {^sg13g2_(buf|inv|mux2)_} [[[$term getInst] getMaster] getName]]}
+}
+
+proc is_clock_load {term} {
+    expr {[[$term getMTerm] getName] in $::sink_pins || [is_clock_gate [$term getInst]] || [passes_clock $term]}
+}
+
+set pad_net [[[$block findInst u_pad_clk] findITerm p2c] getNet]
+set net     $pad_net
+set trunk   {}
 for {set index 0} {$index <= $steps} {incr index} {
     set at [point_along $waypoints [expr {$length * $index / $steps}]]
     set name [get_full_name [insert_buffer -buffer_cell $trunk_buffer -net [$net getName] \
@@ -63,6 +82,15 @@ for {set index 0} {$index <= $steps} {incr index} {
     set net [output_net $inst]
 }
 set tap_net $net
+
+# The trunk took every load of the pad. The observe cell's gate goes back to
+# the pad side, where the cell stands.
+foreach term [$tap_net getITerms] {
+    if {![$term isOutputSignal] && ![is_clock_load $term]} {
+        $term disconnect
+        $term connect $pad_net
+    }
+}
 
 foreach inst $trunk {
     $inst setDoNotTouch 1
@@ -80,12 +108,6 @@ puts [format "Clock trunk: %d buffers over %.0f um to the tap at (%.0f, %.0f)" \
 # its own when it reaches sinks.
 # A clock gate is a sink of the net in front of it, and its gated clock
 # gets a tree of its own, which the tree builder balances against the rest.
-set sink_pins {CLK GATE GATE_N A_CLK A_BIST_CLK}
-
-proc is_clock_gate {inst} {
-    string match $::clock_gate_cells [[$inst getMaster] getName]
-}
-
 proc tree_nets {net} {
     global sink_pins
     set found {}
@@ -104,7 +126,7 @@ proc tree_nets {net} {
             continue
         }
         set next [output_net [$term getInst]]
-        if {$next ne "NULL"} {
+        if {$next ne "NULL" && [passes_clock $term]} {
             lappend found {*}[tree_nets $next]
         }
     }
@@ -200,6 +222,42 @@ foreach macro $placed_macros {
         odb::dbNet_destroy $old
     }
     puts "Macro [$macro getName]: A_BIST_CLK joined to the A_CLK net"
+}
+
+# ----------------------------------------------------------------------------
+# Falling edge of tck
+# ----------------------------------------------------------------------------
+# The update stages of the boundary-scan register and the TAP's falling-edge
+# flops hang behind an inverter, half a tck period from the rising-edge
+# sinks, so the root tree need not balance them against those. The inverter
+# takes its clock from the pad net instead of a leaf of the root tree, which
+# takes the root tree's latency off the falling edge: the update stages at
+# the far pads came to 3.4 ns of insertion delay otherwise.
+proc inverters_below {net} {
+    set found {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] || ![passes_clock $term]} {
+            continue
+        }
+        set inst [$term getInst]
+        if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+            lappend found $term
+        } else {
+            lappend found {*}[inverters_below [output_net $inst]]
+        }
+    }
+    return $found
+}
+
+set tck_net [[[$block findInst u_pad_tck] findITerm p2c] getNet]
+foreach term [inverters_below $tck_net] {
+    set leaf [$term getNet]
+    if {$leaf eq $tck_net} {
+        continue
+    }
+    $term disconnect
+    $term connect $tck_net
+    puts "Clock inverter [[$term getInst] getName]: fed from the tck pad net instead of [$leaf getName]"
 }
 
 set_propagated_clock [all_clocks]
@@ -323,7 +381,7 @@ proc sinks_below {net} {
             lappend found {*}[sinks_below [output_net $inst]]
         } elseif {[[$term getMTerm] getName] in $sink_pins} {
             lappend found "[$inst getName]/[[$term getMTerm] getName]"
-        } elseif {![string match *_mux* [$inst getName]] && [output_net $inst] ne "NULL"} {
+        } elseif {![string match *_mux* [$inst getName]] && [passes_clock $term] && [output_net $inst] ne "NULL"} {
             lappend found {*}[sinks_below [output_net $inst]]
         }
     }
@@ -411,13 +469,29 @@ foreach mux [$block getInsts] {
         lappend spur [$block findInst $name]
         set load "$name/A"
     }
+    $from_net setDoNotTouch $held
+    estimate_parasitics -placement
+    set after [mean_arrival $branch capture_slow]
+
+    # Spur buffers stand closer together than trunk buffers, so each is faster
+    # than a trunk stage and a long spur lands early (0.13 to 0.22 ns in R33
+    # and R36). Buffers are added in front of the multiplexer until the branch
+    # is within half a trunk stage of the core mean.
+    set added 0
+    while {$after < $core_mean - $stage_delay / 2 && $added < $spur_extra_stages} {
+        lassign [[$mux findITerm A1] getAvgXY] found pin_x pin_y
+        set name [get_full_name [insert_buffer -buffer_cell $trunk_buffer -load_pins "[$mux getName]/A1" \
+            -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+            -buffer_name clk_spur_end_$added -net_name clk_spur_end_net_$added]]
+        lappend spur [$block findInst $name]
+        estimate_parasitics -placement
+        set after [mean_arrival $branch capture_slow]
+        incr added
+        incr count
+    }
     foreach inst $spur {
         $inst setDoNotTouch 1
     }
-    $from_net setDoNotTouch $held
-
-    estimate_parasitics -placement
-    set after [mean_arrival $branch capture_slow]
     puts $balance_report [format "%-40s %9.3f %9.3f %9.3f %9.3f %6d %s" [$mux getName] $core_mean $before $best $after $count [$from_net getName]]
 }
 close $balance_report
@@ -480,6 +554,25 @@ proc trim {macro index} {
     estimate_parasitics -placement
 }
 
+# A lift gains one level of the tree, 0.11 to 0.25 ns on this estimate, more
+# than the window is wide, and the macros are the earliest sinks, so a lift
+# past the window's minimum goes straight into the skew. A lift is taken only
+# where it brings the lead nearer the minimum. Its gain is read ahead from the
+# arrival at the leaf buffer's input, which is where the lift takes the pins.
+proc lift_gain {macro} {
+    set pin    "[$macro getName]/A_CLK"
+    set driver [driver_of [[$macro findITerm A_CLK] getNet]]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+        return ""
+    }
+    set now   [clock_arrival $pin func_slow]
+    set above [clock_arrival "[$driver getName]/A" func_slow]
+    if {$now eq "" || $above eq ""} {
+        return ""
+    }
+    expr {$now - $above}
+}
+
 set lead_report [open $flow_dir/cts/macro_lead.txt w]
 puts $lead_report [format "%-56s %8s %8s %6s %6s" macro lead_ns before lifts trims]
 set trim_count 0
@@ -489,8 +582,14 @@ foreach macro $placed_macros {
     set before [macro_lead $macro $registers]
     set lead   $before
     set lifts  0
-    while {$lead ne "" && $lead < $macro_lead_min + $macro_lead_margin && $lifts < $macro_lift_levels
-           && [lift $clock_pins]} {
+    while {$lead ne "" && $lead < $macro_lead_min + $macro_lead_margin && $lifts < $macro_lift_levels} {
+        set gain [lift_gain $macro]
+        if {$gain ne "" && $lead + $gain - $macro_lead_min > $macro_lead_min - $lead} {
+            break
+        }
+        if {![lift $clock_pins]} {
+            break
+        }
         set lead [macro_lead $macro $registers]
         incr lifts
     }

@@ -16,9 +16,10 @@ source flow/scan_clocks.tcl
 # ----------------------------------------------------------------------------
 # Swap
 # ----------------------------------------------------------------------------
-# Flops of the TAP stay plain, because the TAP controls test and is not
-# scanned. The scan enable goes to every swapped flop, and the scan data
-# inputs stay open until the chains are stitched after placement.
+# Flops of the TAP and of the boundary-scan register stay plain, because
+# they control and carry the board test and are not scanned. The scan enable
+# goes to every swapped flop, and the scan data inputs stay open until the
+# chains are stitched after placement.
 set scan_master [$db findMaster $scan_flop]
 set scan_enable [[$block findInst u_pad_scan_en] findITerm p2c]
 set enable_net  [$scan_enable getNet]
@@ -32,7 +33,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set root [clock_root [[$inst findITerm CLK] getNet]]
-    if {$root eq "u_pad_tck"} {
+    if {$root eq "u_pad_tck" || [string match u_bsc_* [$inst getName]]} {
         incr kept
         continue
     }
@@ -51,7 +52,7 @@ foreach inst [$block getInsts] {
     [$scan findITerm SCE] connect $enable_net
     incr swapped
 }
-puts "Scan swap: $swapped flops to $scan_flop, $kept TAP flops left plain"
+puts "Scan swap: $swapped flops to $scan_flop, $kept TAP and boundary-scan flops left plain"
 
 # ----------------------------------------------------------------------------
 # Save

@@ -85,7 +85,7 @@ set macro_strap_offset 2.0
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set all_modes       {func capture shift bist}
+set all_modes       {func capture shift bist extest}
 set place_density   0.60
 set place_seed      1
 set setup_margin    0.0

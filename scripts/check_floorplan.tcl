@@ -124,6 +124,53 @@ foreach inst [$block getInsts] {
 result [expr {[llength $nearer] == 0}] "clk pad next to the north-east corner"
 
 # ----------------------------------------------------------------------------
+# Boundary-scan cells
+# ----------------------------------------------------------------------------
+# Every flop and multiplexer of a boundary-scan cell stands in front of its
+# pad's core-side pin: the 43 um from the pin to the core edge and the 40 um
+# edge strip, rounded up. Its flops stay plain.
+set boundary_reach 100.0
+set boundary_cells {}
+set boundary_far   {}
+set boundary_scan  0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_bsc_([^.]+)\.} [$inst getName] -> port]} {
+        continue
+    }
+    dict set boundary_cells $port 1
+    if {[string match $scan_flops [[$inst getMaster] getName]]} {
+        incr boundary_scan
+    }
+    set pad [$block findInst u_pad_$port]
+    set pin "NULL"
+    if {$pad ne "NULL"} {
+        foreach name {c2p p2c} {
+            set term [$pad findITerm $name]
+            if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+                set pin $term
+                break
+            }
+        }
+    }
+    if {$pin eq "NULL"} {
+        lappend boundary_far "[$inst getName] (no pad pin)"
+        continue
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    lassign [$inst getLocation] x y
+    set distance [um [expr {abs($x + [[$inst getMaster] getWidth] / 2 - $pin_x)
+                            + abs($y + [[$inst getMaster] getHeight] / 2 - $pin_y)}]]
+    if {$distance > $boundary_reach} {
+        lappend boundary_far [format "%s (%.0f um)" [$inst getName] $distance]
+    }
+}
+result [expr {[dict size $boundary_cells] == 26 && ![llength $boundary_far]}] \
+    [format "26 boundary-scan cells within %.0f um of their pad pins (%d found, %d instances farther%s)" \
+        $boundary_reach [dict size $boundary_cells] [llength $boundary_far] \
+        [expr {[llength $boundary_far] ? ", first [lindex $boundary_far 0]" : ""}]]
+result [expr {$boundary_scan == 0}] "boundary-scan flops left plain ($boundary_scan scan flops found)"
+
+# ----------------------------------------------------------------------------
 # Macros: orientation, pin edges and halos
 # ----------------------------------------------------------------------------
 # A macro's pins lie on its bottom edge, which faces down in R0 and up in MX.

@@ -635,7 +635,12 @@ if {$widest > $leaf_limit} {
         read_spef $::env(FIGURES_SPEF)
         set parasitics "parasitics from $::env(FIGURES_SPEF)"
     } elseif {$routed} {
+        # The extractor keeps its result in the database, where timing does
+        # not see it, so it is read back as SPEF.
         extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+        file mkdir $output_dir
+        write_spef $output_dir/extracted.spef
+        read_spef $output_dir/extracted.spef
         set parasitics "parasitics extracted from the routed wires"
     } else {
         source $platform/setRC.tcl
@@ -643,6 +648,25 @@ if {$widest > $leaf_limit} {
         set parasitics "parasitics estimated from placement"
     }
     puts "clock trees: $parasitics, slow corner, modes [join $modes {, }]"
+
+    # Nets without parasitics would be timed as ideal wires. Spare cells
+    # leave a few hundred outputs open, so a twentieth is allowed.
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set annotation [sta::redirect_string_end]
+    set drivers 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK}} {
+            incr drivers
+        }
+    }
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+        missing "parasitics: no annotation report"
+    } elseif {$unannotated > $drivers / 20} {
+        missing "parasitics: $unannotated drivers without them, against $drivers signal and clock nets"
+    } else {
+        puts "clock trees: $unannotated drivers without parasitics, against $drivers signal and clock nets"
+    }
 
     # Every clock pin of a register, latch or macro in the design. Spare
     # flops have their clock pin tied low until an ECO uses them, so they are
