@@ -42,12 +42,31 @@ if {[info exists ::env(TDO_SPEF)] && $::env(TDO_SPEF) ne ""} {
     read_spef $::env(TDO_SPEF)
     set parasitics "parasitics from $::env(TDO_SPEF)"
 } elseif {$wired > $signal_nets / 2} {
+    # The extractor keeps its result in the database, where timing does not
+    # see it, so it is read back as SPEF.
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    file mkdir $out_dir
+    write_spef $out_dir/extracted.spef
+    read_spef $out_dir/extracted.spef
     set parasitics "parasitics extracted from the routed wires"
 } else {
     source $platform/setRC.tcl
     estimate_parasitics -placement
     set parasitics "parasitics estimated from placement"
+}
+
+# Nets without parasitics would be timed as ideal wires. Spare cells leave a
+# few hundred outputs open, so a twentieth is allowed.
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    puts "MISSING no parasitic annotation report"
+    exit 1
+}
+if {$unannotated > $signal_nets / 20} {
+    puts "MISSING parasitics: $unannotated drivers without them, against $signal_nets signal nets"
+    exit 1
 }
 
 file mkdir $out_dir
