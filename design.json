@@ -37,6 +37,7 @@
     "rtl/reset_mux.sv",
     "rtl/reset_sync.sv",
     "rtl/scan_tail.sv",
+    "rtl/scan_out_mux.sv",
     "rtl/smp_buffer.sv",
     "rtl/smp_rx.sv",
     "rtl/smp_rx_event.sv",

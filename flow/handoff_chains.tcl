@@ -77,16 +77,24 @@ foreach path_end [find_timing_paths -to $data_pins -group_path_count 1000000 -en
 # ----------------------------------------------------------------------------
 # Scan-out ports
 # ----------------------------------------------------------------------------
-# An output port whose one start point in shift mode is a chain element. The
-# last element can also drive a functional output (host_valid) that shift
-# mode leaves open, so a port that the element drives in functional mode as
-# well is taken only where there is no other.
+# An output port with one chain element among its start points in shift
+# mode. The last element can also drive a functional output (host_valid)
+# that shift mode leaves open, so a port that the element drives in
+# functional mode as well is taken only where there is no other. The
+# boundary-scan update stages also reach the output pins, through
+# multiplexers whose select shift mode holds on the core, so start points
+# that are not chain elements are not counted.
 proc single_starts {} {
     set starts {}
     foreach port [get_ports -filter "direction == output"] {
-        set from [get_fanin -to $port -flat -startpoints_only -trace_arcs enabled]
-        if {[llength $from] == 1 && ![[lindex $from 0] is_top_level_port]} {
-            dict lappend starts [get_full_name [[lindex $from 0] instance]] [get_full_name $port]
+        set elements {}
+        foreach start [get_fanin -to $port -flat -startpoints_only -trace_arcs enabled] {
+            if {![$start is_top_level_port] && [info exists ::kind_of([get_full_name [$start instance]])]} {
+                lappend elements [get_full_name [$start instance]]
+            }
+        }
+        if {[llength $elements] == 1} {
+            dict lappend starts [lindex $elements 0] [get_full_name $port]
         }
     }
     return $starts

@@ -456,7 +456,14 @@ module demod_core
     );
   end
 
-  assign host_data = test_mode ? scan_out : host_data_func;
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_host_data
+    scan_out_mux u_scan_out_mux (
+      .func_data (host_data_func[bit_index]),
+      .scan_data (scan_out[bit_index]),
+      .test_mode (test_mode),
+      .pin       (host_data[bit_index])
+    );
+  end
 
   // ===========================================================================
   // Registers and scheduling
