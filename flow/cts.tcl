@@ -52,6 +52,15 @@ proc output_net {inst} {
     return "NULL"
 }
 
+proc driver_of {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    return ""
+}
+
 # Cells through which a clock passes on to a net of its own. Any other load
 # of a clock net takes the clock as data, as the boundary-scan observe cells
 # at clk, smp_clk and host_clk do.
@@ -99,6 +108,61 @@ foreach inst $trunk {
 }
 puts [format "Clock trunk: %d buffers over %.0f um to the tap at (%.0f, %.0f)" \
     [llength $trunk] $length $centre_x $centre_y]
+
+# ----------------------------------------------------------------------------
+# Host clock divider
+# ----------------------------------------------------------------------------
+# hclk leaves the divider through its buffer and the test multiplexer, whose
+# tree stands by the host pins. The divider, the gates that feed it alone and
+# the buffer are moved in front of the multiplexer, and the divider's clock
+# pins leave the core tree. A spur of the trunk feeds them once the trees
+# stand, early by the delay from the divider to the hclk registers, so that
+# those registers are clocked with the core leaves. Clocked from a core leaf
+# 1,200 um from the multiplexer, hclk arrived 1.5 ns after them.
+set hclk_mux    [$block findInst u_core.u_hclk_mux.u_cell]
+set hclk_buffer [driver_of [[$hclk_mux findITerm A0] getNet]]
+set divider     {}
+foreach inst [$block getInsts] {
+    if {[string match u_core.hclk_count* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        lappend divider $inst
+    }
+}
+
+set divider_cells $divider
+foreach inst $divider {
+    foreach pin {D RESET_B} {
+        set driver [driver_of [[$inst findITerm $pin] getNet]]
+        if {$driver eq "" || [$driver findITerm CLK] ne "NULL" || $driver in $divider_cells} {
+            continue
+        }
+        set alone 1
+        foreach term [[output_net $driver] getITerms] {
+            if {![$term isOutputSignal] && [$term getInst] ni $divider} {
+                set alone 0
+            }
+        }
+        if {$alone} {
+            lappend divider_cells $driver
+        }
+    }
+}
+lappend divider_cells $hclk_buffer
+
+lassign [$hclk_mux getLocation] x y
+foreach inst [lreverse $divider_cells] {
+    set x [expr {$x - [[$inst getMaster] getWidth]}]
+    $inst setOrient [$hclk_mux getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+set divider_pins {}
+foreach inst $divider {
+    set term [$inst findITerm CLK]
+    $term disconnect
+    lappend divider_pins $term
+}
+puts "Host clock divider: [llength $divider_cells] cells moved beside [$hclk_mux getName], [llength $divider_pins] clock pins off the core tree"
 
 # ----------------------------------------------------------------------------
 # Nets that get a tree
@@ -313,15 +377,6 @@ proc mean_arrival {pins scene} {
     expr {$count ? $sum / $count : ""}
 }
 
-proc driver_of {net} {
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            return [$term getInst]
-        }
-    }
-    return ""
-}
-
 # A leaf buffer left with no load is removed, which frees its place on the
 # parent. Where the parent would pass the fanout limit, the pins go one level
 # higher still if that net has room, and otherwise the leaf buffer is made
@@ -421,6 +476,69 @@ foreach inst $trunk {
 set stage_delay [expr {([lindex $trunk_arrivals end] - [lindex $trunk_arrivals 0]) / ([llength $trunk] - 1)}]
 
 file mkdir $flow_dir/cts
+# Trunk point and number of buffers of a spur to a point, at which the
+# arrival below it comes nearest the core mean
+proc spur_choice {x y below} {
+    global trunk trunk_arrivals trunk_step spur_extra_stages stage_delay core_mean dbu
+    set best ""
+    for {set index 0} {$index < [llength $trunk]} {incr index} {
+        lassign [[lindex $trunk $index] getLocation] from_x from_y
+        set from_x [expr {double($from_x) / $dbu}]
+        set from_y [expr {double($from_y) / $dbu}]
+        set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
+        set shortest [expr {max(1, int(ceil($distance / $trunk_step)))}]
+        for {set stages $shortest} {$stages <= $shortest + $spur_extra_stages} {incr stages} {
+            set aim [expr {[lindex $trunk_arrivals $index] + $stages * $stage_delay + $below}]
+            if {$best eq "" || abs($aim - $core_mean) < abs([lindex $best 0] - $core_mean)} {
+                set best [list $aim [output_net [lindex $trunk $index]] $from_x $from_y $distance $stages]
+            }
+        }
+    }
+    return $best
+}
+
+# The loads go onto the trunk net, and the buffers are put in front of them
+# along the way back to the trunk point, the first one nearest the loads.
+proc lay_spur {loads x y choice prefix} {
+    global trunk_buffer block
+    lassign $choice - from_net from_x from_y length count
+    set route [list $x $y $x $from_y $from_x $from_y]
+    set held  [$from_net isDoNotTouch]
+    $from_net setDoNotTouch 0
+    set load {}
+    foreach term $loads {
+        $term disconnect
+        $term connect $from_net
+        lappend load "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+    set spur {}
+    for {set index 0} {$index < $count} {incr index} {
+        set at [point_along $route [expr {$length * ($index + 0.5) / $count}]]
+        set name [get_full_name [insert_buffer -buffer_cell $trunk_buffer -load_pins $load \
+            -location $at -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index]]
+        lappend spur [$block findInst $name]
+        set load [list "$name/A"]
+    }
+    $from_net setDoNotTouch $held
+    estimate_parasitics -placement
+    return $spur
+}
+
+# One more spur buffer right in front of the loads
+proc spur_end {loads prefix index} {
+    global trunk_buffer block dbu
+    set load {}
+    foreach term $loads {
+        lappend load "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+    lassign [[lindex $loads 0] getAvgXY] found pin_x pin_y
+    set name [get_full_name [insert_buffer -buffer_cell $trunk_buffer -load_pins $load \
+        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+        -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index]]
+    estimate_parasitics -placement
+    return [$block findInst $name]
+}
+
 set balance_report [open $flow_dir/cts/branches.txt w]
 puts $balance_report [format "%-40s %9s %9s %9s %9s %6s %s" multiplexer core_ns before_ns aim_ns after_ns spur from]
 foreach mux [$block getInsts] {
@@ -435,43 +553,10 @@ foreach mux [$block getInsts] {
     lassign [$mux getLocation] mux_x mux_y
     set mux_x  [expr {double($mux_x) / $dbu}]
     set mux_y  [expr {double($mux_y) / $dbu}]
-    set best ""
-    for {set index 0} {$index < [llength $trunk]} {incr index} {
-        lassign [[lindex $trunk $index] getLocation] x y
-        set x [expr {double($x) / $dbu}]
-        set y [expr {double($y) / $dbu}]
-        set distance [expr {abs($mux_x - $x) + abs($mux_y - $y)}]
-        set shortest [expr {max(1, int(ceil($distance / $trunk_step)))}]
-        for {set stages $shortest} {$stages <= $shortest + $spur_extra_stages} {incr stages} {
-            set aim [expr {[lindex $trunk_arrivals $index] + $stages * $stage_delay + $below}]
-            if {$best eq "" || abs($aim - $core_mean) < abs($best - $core_mean)} {
-                set best     $aim
-                set from_net [output_net [lindex $trunk $index]]
-                set from_x   $x
-                set from_y   $y
-                set length   $distance
-                set count    $stages
-            }
-        }
-    }
-    set route [list $mux_x $mux_y $mux_x $from_y $from_x $from_y]
-
-    set held [$from_net isDoNotTouch]
-    $from_net setDoNotTouch 0
-    $input disconnect
-    $input connect $from_net
-    set load "[$mux getName]/A1"
-    set spur {}
-    for {set index 0} {$index < $count} {incr index} {
-        set at [point_along $route [expr {$length * ($index + 0.5) / $count}]]
-        set name [get_full_name [insert_buffer -buffer_cell $trunk_buffer -load_pins $load \
-            -location $at -buffer_name clk_spur_$index -net_name clk_spur_net_$index]]
-        lappend spur [$block findInst $name]
-        set load "$name/A"
-    }
-    $from_net setDoNotTouch $held
-    estimate_parasitics -placement
-    set after [mean_arrival $branch capture_slow]
+    set choice [spur_choice $mux_x $mux_y $below]
+    lassign $choice best from_net - - - count
+    set spur   [lay_spur [list $input] $mux_x $mux_y $choice clk_spur]
+    set after  [mean_arrival $branch capture_slow]
 
     # Spur buffers stand closer together than trunk buffers, so each is faster
     # than a trunk stage and a long spur lands early (0.13 to 0.22 ns in R33
@@ -479,12 +564,7 @@ foreach mux [$block getInsts] {
     # is within half a trunk stage of the core mean.
     set added 0
     while {$after < $core_mean - $stage_delay / 2 && $added < $spur_extra_stages} {
-        lassign [[$mux findITerm A1] getAvgXY] found pin_x pin_y
-        set name [get_full_name [insert_buffer -buffer_cell $trunk_buffer -load_pins "[$mux getName]/A1" \
-            -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-            -buffer_name clk_spur_end_$added -net_name clk_spur_end_net_$added]]
-        lappend spur [$block findInst $name]
-        estimate_parasitics -placement
+        lappend spur [spur_end [list $input] clk_spur_end $added]
         set after [mean_arrival $branch capture_slow]
         incr added
         incr count
@@ -494,6 +574,72 @@ foreach mux [$block getInsts] {
     }
     puts $balance_report [format "%-40s %9.3f %9.3f %9.3f %9.3f %6d %s" [$mux getName] $core_mean $before $best $after $count [$from_net getName]]
 }
+
+# ----------------------------------------------------------------------------
+# Divider spur
+# ----------------------------------------------------------------------------
+# In capture mode the hclk multiplexer passes clk, and the divider's output
+# is timed as data up to the multiplexer's other input. The arrival at the
+# hclk registers is taken as that arrival plus the branch below the
+# multiplexer, which both modes share. The delay from the divider's clock
+# pins is read with the pins on the tap net.
+#
+# The divider's outputs still lead to scan neighbours by its old place,
+# which slowed them by 0.6 to 0.8 ns on this estimate. The chains are
+# stitched again by location behind the tree, so those links are cut while
+# the spur is sized and joined again after.
+set scan_links {}
+foreach inst $divider {
+    foreach term [[output_net $inst] getITerms] {
+        if {![$term isOutputSignal] && [$term getInst] ni $divider_cells} {
+            lappend scan_links [list $term [$term getNet]]
+            $term disconnect
+        }
+    }
+}
+
+set hclk_branch [sinks_below [output_net $hclk_mux]]
+set hclk_below  [expr {[mean_arrival $hclk_branch capture_slow]
+                       - [clock_arrival "[$hclk_mux getName]/A1" capture_slow]}]
+set hclk_input  "[$hclk_mux getName]/A0"
+set first_pin   "[[lindex $divider 0] getName]/CLK"
+
+set held [$tap_net isDoNotTouch]
+$tap_net setDoNotTouch 0
+foreach term $divider_pins {
+    $term connect $tap_net
+}
+estimate_parasitics -placement
+set divider_delay [expr {[clock_arrival $hclk_input capture_slow] - [clock_arrival $first_pin capture_slow]}]
+set before [expr {[clock_arrival $hclk_input capture_slow] + $hclk_below}]
+foreach term $divider_pins {
+    $term disconnect
+}
+$tap_net setDoNotTouch $held
+
+lassign [[lindex $divider_pins 0] getAvgXY] found pin_x pin_y
+set pin_x  [expr {double($pin_x) / $dbu}]
+set pin_y  [expr {double($pin_y) / $dbu}]
+set choice [spur_choice $pin_x $pin_y [expr {$divider_delay + $hclk_below}]]
+lassign $choice best from_net - - - count
+set spur   [lay_spur $divider_pins $pin_x $pin_y $choice clk_divider_spur]
+set after  [expr {[clock_arrival $hclk_input capture_slow] + $hclk_below}]
+set added 0
+while {$after < $core_mean - $stage_delay / 2 && $added < $spur_extra_stages} {
+    lappend spur [spur_end $divider_pins clk_divider_spur_end $added]
+    set after [expr {[clock_arrival $hclk_input capture_slow] + $hclk_below}]
+    incr added
+    incr count
+}
+foreach inst $spur {
+    $inst setDoNotTouch 1
+}
+foreach link $scan_links {
+    lassign $link term net
+    $term connect $net
+}
+estimate_parasitics -placement
+puts $balance_report [format "%-40s %9.3f %9.3f %9.3f %9.3f %6d %s" [[lindex $divider 0] getName] $core_mean $before $best $after $count [$from_net getName]]
 close $balance_report
 
 # ----------------------------------------------------------------------------

@@ -17,6 +17,38 @@ source flow/corners.tcl
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Scan links from the host clock divider
+# ----------------------------------------------------------------------------
+# The divider is clocked from a trunk spur about 1.5 ns ahead of the core
+# leaves, and its outputs carry hclk to its buffer, so hold repair leaves
+# their nets alone: the link to the next flop of its chain missed shift hold
+# by 0.9 ns. The scan loads get a buffer and a net of their own, on which
+# the repair can add delay.
+set block       [ord::get_db_block]
+set link_buffer sg13g2_buf_1
+foreach inst [$block getInsts] {
+    if {![string match u_core.hclk_count* [$inst getName]]} {
+        continue
+    }
+    set loads {}
+    foreach term [[[$inst findITerm Q] getNet] getITerms] {
+        set load [$term getInst]
+        set pin  [[$term getMTerm] getName]
+        if {[string match u_core.hclk_count* [$load getName]]} {
+            continue
+        }
+        if {$pin eq "SCD" || [string match scan_lockup_* [$load getName]] || [string match *scan_tail* [$load getName]]} {
+            lappend loads "[$load getName]/$pin"
+        }
+    }
+    if {[llength $loads]} {
+        insert_buffer -buffer_cell $link_buffer -load_pins $loads \
+            -buffer_name divider_scan_link -net_name divider_scan_link_net
+    }
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Design rules and setup
 # ----------------------------------------------------------------------------
 repair_design
