@@ -743,6 +743,41 @@ if {$widest > $leaf_limit} {
                 continue
             }
 
+            # The registers that divide a clock into a generated clock are
+            # clocked early on purpose, as the root of that clock's tree, so
+            # they count towards its insertion delay and not to this skew.
+            set dividers {}
+            foreach generated [all_clocks] {
+                if {![get_property $generated is_generated]} {
+                    continue
+                }
+                foreach source [get_property $generated sources] {
+                    foreach start [get_fanin -to $source -flat -startpoints_only] {
+                        if {[$start is_top_level_port]} {
+                            continue
+                        }
+                        set clock_net [[[$block findInst [get_full_name [$start instance]]] findITerm CLK] getNet]
+                        foreach term [$clock_net getITerms] {
+                            if {[clock_role $term] eq "sink"} {
+                                dict set dividers [[$term getInst] getName] 1
+                            }
+                        }
+                    }
+                }
+            }
+            set kept {}
+            foreach sink $sinks {
+                if {[dict exists $dividers [[[lindex $sink 0] getInst] getName]]} {
+                    set pin "[[[lindex $sink 0] getInst] getName]/[[[lindex $sink 0] getMTerm] getName]"
+                    set arrival [sink_arrival $pin $clock $scene [lindex $sink 1]]
+                    puts [format "clock %s %s: divider register %s left out of the skew, arrival %s ns" \
+                        $mode $name [[[lindex $sink 0] getInst] getName] $arrival]
+                } else {
+                    lappend kept $sink
+                }
+            }
+            set sinks $kept
+
             set edges      {}
             set by_edge    {}
             set unreached  {}
