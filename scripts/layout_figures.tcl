@@ -746,7 +746,11 @@ if {$widest > $leaf_limit} {
             # The registers that divide a clock into a generated clock are
             # clocked early on purpose, as the root of that clock's tree, so
             # they count towards its insertion delay and not to this skew.
-            set dividers {}
+            # Test modes define no generated clock, so the registers found
+            # in an earlier mode are kept for the later ones.
+            if {![info exists dividers]} {
+                set dividers {}
+            }
             foreach generated [all_clocks] {
                 if {![get_property $generated is_generated]} {
                     continue
@@ -756,7 +760,7 @@ if {$widest > $leaf_limit} {
                         if {[$start is_top_level_port]} {
                             continue
                         }
-                        set clock_net [[[$block findInst [get_full_name [$start instance]]] findITerm CLK] getNet]
+                        set clock_net [[[sta::sta_to_db_inst [$start instance]] findITerm CLK] getNet]
                         foreach term [$clock_net getITerms] {
                             if {[clock_role $term] eq "sink"} {
                                 dict set dividers [[$term getInst] getName] 1

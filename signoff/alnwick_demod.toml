@@ -178,6 +178,13 @@ reason = "boundary-scan capture stages sample their pins and the core's outputs 
 
 [[crossing]]
 scheme = "other"
+from   = ["*"]
+to     = ["u_bsc_host_data_*.capture_stage"]
+modes  = ["capture"]
+reason = "in capture mode the host_data cells capture the scan-out, the last element of each chain, which the stitch picks by place, and a capture stage samples it on tck with no defined value near that edge"
+
+[[crossing]]
+scheme = "other"
 from   = ["smp_frame", "smp_data", "host_ready"]
 modes  = ["extest"]
 reason = "in a board test the pins carry the test's values, which the core takes without use, and the core is reset before functional use"
