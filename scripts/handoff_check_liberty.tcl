@@ -128,8 +128,10 @@ regexp {set board_load\s+([0-9.]+)} $board -> board_load
 # Constraint arcs are set against the data path, the check's margin and the
 # capture clock's latency, without clock uncertainty. Output arcs, derated,
 # are set against the arrival at the port from the launching edge of the
-# related clock port. Ports that only a
-# set_max_delay bounds have no such path and are left out.
+# related clock port. An input can have arcs against two clocks (a pin
+# with a boundary-scan cell has one against tck), so each arc is set
+# against paths to its own clock. Ports that only a set_max_delay bounds
+# against a clock have no such path and are left out.
 set faults  0
 set checked 0
 foreach arc $arcs {
@@ -139,7 +141,7 @@ foreach arc $arcs {
 
     if {[regexp {^(setup|hold)_(rising|falling)$} $type -> check]} {
         set delay [expr {$check eq "setup" ? "max" : "min"}]
-        set path_end [lindex [find_timing_paths -${edge}_from $port -path_delay $delay] 0]
+        set path_end [lindex [find_timing_paths -${edge}_from $port -to [get_clocks $related] -path_delay $delay] 0]
         set model [table_value $template $values $board_slew $board_slew]
     } elseif {[regexp {^(rising|falling)_edge$} $type]} {
         set delay [expr {$early ? "min" : "max"}]
