@@ -776,6 +776,9 @@ if {$widest > $leaf_limit} {
                     set arrival [sink_arrival $pin $clock $scene [lindex $sink 1]]
                     puts [format "clock %s %s: divider register %s left out of the skew, arrival %s ns" \
                         $mode $name [[[lindex $sink 0] getInst] getName] $arrival]
+                    if {$arrival ne ""} {
+                        dict lappend timed $pin $name
+                    }
                 } else {
                     lappend kept $sink
                 }
