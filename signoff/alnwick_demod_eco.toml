@@ -184,6 +184,13 @@ name   = ["u_pad_host_clk/pad", "u_pad_host_valid/pad", "u_pad_host_data_*/pad",
 reason = "the board load of 5 pF lies beyond the pads' Liberty limit of about 2.6 pF, though within their timing tables"
 
 # ----------------------------------------------------------------------------
+# Registers clocked apart
+# ----------------------------------------------------------------------------
+[[timing.offset]]
+name   = ["u_core.hclk_count*"]
+reason = "the hclk divider takes its clock from a trunk spur of its own, about 1.3 ns ahead of the core registers, so that hclk and the forwarded host_clk, against which the host pins are timed, meet the core mean; in shift and capture it drives host_clk as a port register"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
