@@ -397,18 +397,21 @@ on the final database that ``make final`` builds in the same build folder:
 #. The patched copy is synthesized, and ``scripts/eco_diff.py`` compares
    the release's synthesized and final netlists with it by random
    simulation, with scan_en and test_mode held low. It lists the registers
-   whose next state differs and, for each, a term on an existing net that
-   the new next state takes in by OR or AND. The two comparisons must name
-   the same registers.
-#. ``flow/eco_metal.tcl`` maps each term onto the nearest free spare NOR2 or
-   NAND2 with a spare inverter behind it, cuts their inputs from the tie net
-   and connects them. The changed nets are routed on Metal1 to Metal3 in a
-   scratch copy of the database in which the nets around them are held as
-   they are, and the new wires are copied into the release's database. Only
+   whose next state differs and, for each, a term that the new next state
+   takes in by OR, AND or exclusive OR: one existing net, or the AND of
+   two, each in either polarity. The two comparisons must name the same
+   registers.
+#. ``flow/eco_metal.tcl`` maps a term of one net as it is, taken in by OR or
+   AND, onto the nearest free spare NOR2 or NAND2 with a spare inverter
+   behind it, cuts their inputs from the tie net and connects them. The
+   changed nets are routed on Metal1 to Metal3 in a scratch copy of the
+   database in which the nets around them are held as they are, and the new
+   wires are copied into the release's database. Only
    the metal fill that the new wires touch is removed. If a route does not
-   close, the next spare pair is tried. A change that needs more than one
-   existing net, an inverted net or an exclusive OR stops the stage with a
-   message, and is then made by hand.
+   close, the next spare pair is tried. Any other term is mapped onto the
+   fewest inverters, NAND2, NOR2, A21O and O21AI cells of one spare group
+   (one to four cells), and a correction whose term nets the release routes
+   above Metal3 gives way to the next one that ``eco_diff.py`` lists.
 #. Setup and hold of the changed registers are reported before and after,
    in every mode and corner, and the GDS is merged as for the release.
 

@@ -15,8 +15,9 @@ file mkdir $eco_dir
 # Patch plan
 # ----------------------------------------------------------------------------
 # Each patch of eco_diff.py names a register input, its present net and a
-# term on an existing net that the new next state ORs or ANDs in. The gate
-# is a spare nor2 (or) or nand2 (and) with an inverter behind it. A spare
+# term that the new next state ORs, ANDs or XORs in: one existing net, or
+# the AND of two, each in either polarity. An OR or AND of one net as it is
+# takes a spare nor2 (or) or nand2 (and) with an inverter behind it. A spare
 # mux2 would do it in one cell, but its A0 pin lies inside A1 and could not
 # be reached without moving the wires over it.
 source $::env(ECO_PATCH)
@@ -24,9 +25,40 @@ if {![llength $eco_patches]} {
     error "eco_metal: the patch file lists no change"
 }
 
+set eco_top_layer Metal3
 set spare_gates {or sg13g2_nor2_2 and sg13g2_nand2_2}
 set spare_inverter sg13g2_inv_2
 set spare_tie      sg13g2_tielo
+
+# Every other patch maps onto the fewest cells of one spare group, from its
+# inverters, nand2s, nor2s, a21o (X = A1 A2 + B1) and o21ai (Y = !((A1 +
+# A2) B1)). A recipe is keyed by the operation and the polarity of each term
+# net, and its cells connect by signal: old is the present net, x and y the
+# term nets, w1 to w3 new nets between the cells, and out the register's
+# new net. An exclusive OR is taken as XNOR(old, !t) = o21ai(old, !t,
+# nand2(old, !t)), since no group holds an xor cell.
+set spare_recipes {
+    {or 0}    {{inv {A old Y w1}} {nand2 {A w1 B x Y out}}}
+    {or 1 1}  {{a21o {A1 x A2 y B1 old X out}}}
+    {or 0 1}  {{inv {A x Y w1}} {a21o {A1 w1 A2 y B1 old X out}}}
+    {or 1 0}  {{inv {A y Y w1}} {a21o {A1 x A2 w1 B1 old X out}}}
+    {or 0 0}  {{inv {A old Y w1}} {o21ai {A1 x A2 y B1 w1 Y out}}}
+    {and 0}   {{inv {A old Y w1}} {nor2 {A w1 B x Y out}}}
+    {and 1 1} {{nand2 {A x B y Y w1}} {inv {A old Y w2}} {nor2 {A w1 B w2 Y out}}}
+    {and 0 1} {{nand2 {A old B y Y w1}} {nor2 {A x B w1 Y out}}}
+    {and 1 0} {{nand2 {A old B x Y w1}} {nor2 {A y B w1 Y out}}}
+    {and 0 0} {{nor2 {A x B y Y w1}} {nand2 {A old B w1 Y w2}} {inv {A w2 Y out}}}
+    {xor 1}   {{inv {A x Y w1}} {nand2 {A old B w1 Y w2}} {o21ai {A1 old A2 w1 B1 w2 Y out}}}
+    {xor 0}   {{nand2 {A old B x Y w1}} {o21ai {A1 old A2 x B1 w1 Y out}}}
+    {xor 1 1} {{nand2 {A x B y Y w1}} {nand2 {A old B w1 Y w2}} {o21ai {A1 old A2 w1 B1 w2 Y out}}}
+    {xor 0 1} {{inv {A x Y w1}} {nand2 {A w1 B y Y w2}} {nand2 {A old B w2 Y w3}} {o21ai {A1 old A2 w2 B1 w3 Y out}}}
+    {xor 1 0} {{inv {A y Y w1}} {nand2 {A x B w1 Y w2}} {nand2 {A old B w2 Y w3}} {o21ai {A1 old A2 w2 B1 w3 Y out}}}
+    {xor 0 0} {{a21o {A1 x A2 x B1 y X w1}} {nand2 {A old B w1 Y w2}} {o21ai {A1 old A2 w1 B1 w2 Y out}}}
+}
+set spare_kinds {}
+foreach {master count} $spare_cells {
+    dict set spare_kinds $master [regsub {^sg13g2_(.*)_\d+$} $master {\1}]
+}
 
 proc centre {inst} {
     set box [$inst getBBox]
@@ -87,18 +119,125 @@ proc spares_by_distance {master point taken} {
     return $spares
 }
 
+# The nets of a correction are routed again on Metal1 to Metal3 alone, and
+# a net that the base routes higher would change the masks above. The first
+# correction of eco_diff.py whose term nets the base keeps that low is taken.
+proc chosen_correction {patch} {
+    global eco_top_layer
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set top_level [[$tech findLayer $eco_top_layer] getRoutingLevel]
+    lassign $patch register pin old_net operation terms alternatives
+    foreach correction [concat [list [list $operation $terms]] $alternatives] {
+        set low 1
+        foreach term [lindex $correction 1] {
+            set net [$block findNet [lindex $term 0]]
+            if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+                continue
+            }
+            foreach box [wire_boxes [$net getWire]] {
+                if {[[$tech findLayer [lindex $box 0]] getRoutingLevel] > $top_level} {
+                    set low 0
+                    break
+                }
+            }
+        }
+        if {$low} {
+            return $correction
+        }
+    }
+    error "eco_metal: $register: every correction takes a net routed above $eco_top_layer"
+}
+
+# Cells of a recipe from one spare group. The groups that hold every cell
+# it needs are ranked by the summed distance of those cells to the
+# register. Try 0 takes the nearest group, an odd try the other copies of
+# the kinds that a group holds twice, and every second try the next group.
+proc plan_recipe {register net signals recipe try taken} {
+    global spare_kinds
+    set block [ord::get_db_block]
+    lassign [centre [$block findInst $register]] x y
+
+    set needed {}
+    foreach cell $recipe {
+        dict incr needed [lindex $cell 0]
+    }
+    set free {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^(spare_\d+)_} $name -> group] || $name in $taken} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![dict exists $spare_kinds $master] || ![dict exists $needed [dict get $spare_kinds $master]]
+            || ![spare_is_free $inst]} {
+            continue
+        }
+        lassign [centre $inst] spare_x spare_y
+        dict lappend free $group [list [dict get $spare_kinds $master] $inst [expr {abs($spare_x - $x) + abs($spare_y - $y)}]]
+    }
+
+    set groups {}
+    dict for {group spares} $free {
+        set cost 0
+        set chosen {}
+        dict for {kind count} $needed {
+            set copies [lsort -integer -index 2 [lsearch -all -inline -index 0 $spares $kind]]
+            if {[llength $copies] < $count} {
+                set cost ""
+                break
+            }
+            foreach copy [lrange $copies 0 [expr {$count - 1}]] {
+                incr cost [lindex $copy 2]
+            }
+            if {$try % 2} {
+                set copies [lreverse $copies]
+            }
+            foreach copy [lrange $copies 0 [expr {$count - 1}]] {
+                dict lappend chosen $kind [[lindex $copy 1] getName]
+            }
+        }
+        if {$cost ne ""} {
+            lappend groups [list $group $cost $chosen]
+        }
+    }
+    if {![llength $groups]} {
+        error "eco_metal: $register: no spare group holds [join [lmap {kind count} $needed {string cat "$count $kind"}] {, }]"
+    }
+    set groups [lsort -integer -index 1 $groups]
+    set chosen [lindex $groups [expr {min($try / 2, [llength $groups] - 1)}] 2]
+
+    dict set signals out $net
+    foreach internal {w1 w2 w3} {
+        dict set signals $internal ${net}_$internal
+    }
+    set cells {}
+    foreach cell $recipe {
+        lassign $cell kind pins
+        set copies [dict get $chosen $kind]
+        dict set chosen $kind [lrange $copies 1 end]
+        set nets {}
+        foreach {pin signal} $pins {
+            lappend nets $pin [dict get $signals $signal]
+        }
+        lappend cells [list [lindex $copies 0] $nets]
+    }
+    return $cells
+}
+
 # One entry per patch: the register, its pin, the net that now drives it,
 # and each spare with its pins by net. Try 0 takes the free gate nearest the
 # register and the free inverter nearest that gate. A later try, for a route
 # that did not close, swaps the gate's inputs and then moves on to the next
 # gate out.
 proc plan_patches {try} {
-    global eco_patches spare_gates spare_inverter
+    global eco_patches spare_gates spare_inverter spare_recipes
     set block [ord::get_db_block]
     set plan  {}
     set taken {}
     foreach patch $eco_patches {
-        lassign $patch register pin old_net operation terms
+        lassign $patch register pin old_net
+        lassign [chosen_correction $patch] operation terms
         set inst [$block findInst $register]
         if {$inst eq "NULL"} {
             error "eco_metal: register $register not found"
@@ -106,6 +245,30 @@ proc plan_patches {try} {
         set held [[$inst findITerm $pin] getNet]
         if {$held eq "NULL" || [$held getName] ne $old_net} {
             error "eco_metal: $register/$pin is not on $old_net"
+        }
+        set key [concat $operation [lmap term $terms {lindex $term 1}]]
+        if {[dict exists $spare_recipes $key]} {
+            set signals [dict create old $old_net]
+            foreach term $terms signal {x y} {
+                if {$term eq ""} {
+                    continue
+                }
+                # The database keeps the DEF's escaped brackets (state\[1\]), which
+                # the route phase must match by name to route the net.
+                set term_net [$block findNet [lindex $term 0]]
+                if {$term_net eq "NULL"} {
+                    error "eco_metal: net [lindex $term 0] not found"
+                }
+                dict set signals $signal [$term_net getName]
+            }
+            set stem [regsub -all {[^A-Za-z0-9]+} [regsub {\$.*$} [lindex [split $register .] end] ""] _]
+            set net  eco_[string trim $stem _]
+            set cells [plan_recipe $register $net $signals [dict get $spare_recipes $key] $try $taken]
+            foreach cell $cells {
+                lappend taken [lindex $cell 0]
+            }
+            lappend plan [list $register $pin $net $cells]
+            continue
         }
         if {![dict exists $spare_gates $operation] || [llength $terms] != 1 || [lindex $terms 0 1] != 1} {
             error "eco_metal: $register: no spare mapping for $operation of $terms"
@@ -367,7 +530,6 @@ if {$phase eq "route"} {
     # Patch and route
     # The new wires keep to Metal1 to Metal3, so that the masks above them
     # stay as they were.
-    set eco_top_layer Metal3
     set top_level [[[ord::get_db_tech] findLayer $eco_top_layer] getRoutingLevel]
     set_routing_layers -signal Metal1-$eco_top_layer
     foreach {layer share} $layer_adjustments {
@@ -667,7 +829,8 @@ if {$phase eq "timing"} {
     # term nets, found from their drivers
     set endpoints {}
     foreach patch $eco_patches {
-        lassign $patch register pin old_net operation terms
+        lassign $patch register pin old_net
+        lassign [chosen_correction $patch] operation terms
         set nets [list $old_net]
         foreach term $terms {
             lappend nets [lindex $term 0]
