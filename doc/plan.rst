@@ -924,8 +924,12 @@ For release 2.0 the RTL was opened again, with the boundary-scan register as
 the written reason. The specification asks for an IEEE 1149.1 TAP, and the
 standard makes the boundary-scan register and SAMPLE, PRELOAD and EXTEST
 mandatory, which the TAP of releases 1.0 to 1.2 did not have. Release 1.2's
-IDCODE change is folded into the RTL with it, at version 0x2. The RTL is
-frozen again for release 2.0 as of (commit given in the README).
+IDCODE change is folded into the RTL with it, at version 0x2. Two
+multiplexers of the kit came in with it behind wrappers, at the
+boundary-scan output cells and at the scan-out select, because synthesis
+had built both selects with a consensus term that case analysis cannot
+hold. The RTL is frozen again for release 2.0 as of commit 66f9a6c, where
+synthesis counts 42,031 cells, 8,283 of them registers (R46).
 
 Metal-only changes
 ------------------
