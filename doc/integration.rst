@@ -15,16 +15,16 @@ with a core clock of 115 MHz and a ring of 52 pads. Scan, memory BIST and an
 IEEE 1149.1 TAP with a boundary-scan register are built in.
 
 The sizing parameter ``CHANNELS`` is 8, which gives twelve SRAM macros. The
-layout figures in this document come from run R36, the layout of the frozen
-RTL with the spare cells by the flow of commit 6a5bc45, and are collected in
-the layout figures table (section on figures and open items). Release 1.0
-(commit 216bb12) carries the figures of its own layout, R27, in its copy of
-this document. The floorplan of R36 is shown below.
+layout figures in this document come from run R46, the layout of release
+2.0 from a clean checkout, and are collected in the layout figures table
+(section on figures and open items); the spare groups' places are still
+those of R36. Each earlier release carries the figures of its own layout in
+its copy of this document. The floorplan of R46 is shown below.
 
 .. figure:: floorplan.png
    :width: 800px
 
-   Floorplan of run R36, drawn by ``make floorplan-picture``.
+   Floorplan of run R46, drawn by ``make floorplan-picture``.
    It shows the pad ring with its supply pads, the SRAM macros, the standard
    cells, the core clock trunk from the clk pad to the tap at the centre of
    the core, and the 40 spare groups.
@@ -130,10 +130,10 @@ meet in functional mode.
 tdo leaves the chip on the falling edge of tck, as IEEE 1149.1 requires, and
 its 22 ns hold against the next falling edge in every mode. A following
 device in a board chain that samples on the rising edge has 25 ns from the
-launch, of which about 6.6 ns are taken inside the part with clock
-uncertainty (run R36). That leaves about 18.4 ns for the board and the next
+launch, of which about 7.8 ns are taken inside the part with clock
+uncertainty (run R46). That leaves about 17.2 ns for the board and the next
 device at 20 MHz. A board that needs the full 22 ns against the rising edge
-must run tck at about 17.5 MHz or less.
+must run tck at about 16.7 MHz or less.
 
 In a board test under EXTEST the pins with a boundary-scan cell are timed
 against tck. An input may change 0 to 20 ns after the falling edge of tck and
@@ -480,7 +480,7 @@ Layout figures
 --------------
 
 The figures of the layout are given in the next table. Each one names the run
-that made it. Timing is the worst over the four modes, at the slow corner for
+that made it. Timing is the worst over the five modes, at the slow corner for
 setup and the fast corner for hold.
 
 .. table:: Layout figures
@@ -488,24 +488,25 @@ setup and the fast corner for hold.
    ================================================  ==========================================  ==================
    Figure                                            Value                                       Run
    ================================================  ==========================================  ==================
-   die, core                                         2,782.08 um, 2,237.76 um square             R36
-   utilization                                       52.46%, 560 spare cells included            R36
-   setup slack, hold slack                           +0.770 ns, +0.069 ns                        R36 sign-off
-   clk insertion delay, skew (every mode)            2.169 ns, 0.596 ns                          R36
-   hclk, smp_clk, tck insertion delay                3.159 ns, 0.883 ns, 2.066 ns                R36
-   macro clock lead                                  0.095 to 0.263 ns                           R36
-   tdo slack at the next falling edge of tck         +21.444 ns (−3.556 ns at the rising edge)   R36
-   scan chains                                       eight, 1,024 flops each                     R36
-   lockup latches                                    12                                          R36
-   scan nets' share of signal wire                   6.46%                                       R36
-   hold cells                                        3.85% of the cell area                      R36
-   power at the eight-channel workload               32.5 mW                                     R36 sign-off
-   BIST power                                        46.6 mW                                     R36
-   static IR drop at the eight-channel workload      0.225%                                      R37 sign-off
-   static IR drop at 1.25 times the BIST power       0.321% VDD, 0.354% VSS                      R36
-   BIST on the final netlist                         12 of 12 macros pass, 30,865 cycles         R36
-   memory-port patterns on the final netlist         12 of 12 macros pass, 40 patterns,          R36
+   die, core                                         2,782.08 um, 2,237.76 um square             R46
+   utilization                                       52.98%, 560 spare cells included            R46
+   setup slack, hold slack (five modes)              +0.961 ns, +0.039 ns                        R46 sign-off
+   clk insertion delay, skew (func, bist, extest)    2.959 ns, 0.460 ns                          R46
+   clk insertion delay, skew (capture, shift)        3.134 ns, 0.665 ns                          R46
+   hclk, smp_clk, tck insertion delay                2.968 ns, 1.605 ns, 3.030 ns                R46
+   hclk divider registers (clocked early)            1.452 to 1.605 ns                           R46
+   macro clock lead                                  0.150 to 0.200 ns                           R46
+   tdo slack at the next falling edge of tck         +20.174 ns (−4.826 ns at the rising edge)   R46
+   scan chains                                       eight, 1,024 flops each                     R46
+   scan nets' share of signal wire                   6.48%                                       R46
+   hold cells                                        5.23% of the cell area                      R46
+   power at the eight-channel workload               33.1 mW                                     R46 sign-off
+   static IR drop at the eight-channel workload      0.218%                                      R46 sign-off
+   static IR drop at 1.25 times the BIST power       0.343% VDD, 0.370% VSS                      R46
+   BIST on the final netlist                         12 of 12 macros pass, 30,865 cycles         R46
+   memory-port patterns on the final netlist         12 of 12 macros pass, 40 patterns,          R46
                                                      42,064 cycles
+   boundary-scan EXTEST on the final netlist         26 of 26 cells over 10 patterns             R46
    ================================================  ==========================================  ==================
 
 Open items
@@ -519,11 +520,13 @@ in the next table with their figures.
    =====================================  ======================================================================
    Item                                   Status
    =====================================  ======================================================================
-   sign-off                               R33 ended SIGNOFF OPEN with 28 checks passed and one item open: the
-                                          routing check's top layer counts the 32 ports on the pads' TopMetal2
-                                          bond pins as nets above Metal5, while no routed wire lies above Metal5;
-                                          R36 ran the checks that record figures with the same outcome
-   scan wirelength                        6.46% against under 5%, chain links 3.46% and scan enable 3.00% (R36)
+   sign-off                               R46 passed 26 checks; the routing check's top layer counts the 32
+                                          ports on the pads' TopMetal2 bond pins as nets above Metal5, while no
+                                          routed wire lies above Metal5, and the clocks check held the hclk
+                                          divider to the mean arrival, which the configuration now lists as
+                                          clocked apart (the clocks check then passes on R46's layout)
+   scan wirelength                        6.48% against under 5% (R46)
+   clk skew in capture and shift          0.665 ns against under 0.6 ns (R46); 0.460 ns in the other modes
    scan_en timing                         the scan enable tree reached its last flop about 26 ns after the pin
                                           (R27), so scan_en changes at least one shift period before the next
                                           clk edge
@@ -534,7 +537,7 @@ in the next table with their figures.
    TAP pull-ups                           the kit's input pads have no pull-up, so tms, tdi and trst_n need
                                           board pull-ups, a departure from IEEE 1149.1
    IDCODE                                 the manufacturer field is 0, not an assigned JEDEC code
-   cell count                             41,815 cells after synthesis, against the 33,000 estimated; the
+   cell count                             42,031 cells after synthesis, against the 33,000 estimated; the
                                           specification's count is corrected to the measured one
    testbench                              a burst of held sample frames during a window read is made on
                                           channel 4 only

@@ -44,10 +44,10 @@ the falling edge that follows its launch, where the tester strobes it. The tdo
 budget holds in every mode.
 
 A next device in a board chain that captures tdo on the rising edge of tck has
-25 ns after the falling edge that launches it. About 6.3 ns of them are taken
-inside this part and 0.3 ns by clock uncertainty (run R36), which leaves about
-18.4 ns for the board and the next device at 20 MHz. A board budget of 22 ns
-against that rising edge holds up to about 17.5 MHz.
+25 ns after the falling edge that launches it. About 7.5 ns of them are taken
+inside this part and 0.3 ns by clock uncertainty (run R46), which leaves about
+17.2 ns for the board and the next device at 20 MHz. A board budget of 22 ns
+against that rising edge holds up to about 16.7 MHz.
 
 In EXTEST the pins with a boundary-scan cell are timed against tck as a board
 test drives them. An input may change 0 to 20 ns after the falling edge of

@@ -477,10 +477,10 @@ tdo is launched on the falling edge of tck, as IEEE 1149.1 requires, and its
 22 ns are taken in every mode against the next falling edge, where the tester
 strobes it. A next device in a board chain captures tdo on the rising edge
 instead, 25 ns after the launch. The path from the tck pin through its pad and
-tree, the TDO flop and the tri-state pad takes about 6.3 ns at the slow
-corner in run R36, and clock uncertainty takes 0.3 ns, which leaves about
-18.4 ns for the board at 20 MHz. The 22 ns hold against the rising edge
-while half a period is at least 22 + 6.6 ns, that is up to about 17.5 MHz.
+tree, the TDO flop and the tri-state pad takes about 7.5 ns at the slow
+corner in run R46, and clock uncertainty takes 0.3 ns, which leaves about
+17.2 ns for the board at 20 MHz. The 22 ns hold against the rising edge
+while half a period is at least 22 + 7.8 ns, that is up to about 16.7 MHz.
 The run records give the rising-edge figure of each layout.
 
 Boundary-scan budgets

@@ -63,7 +63,12 @@ since the ECO changed only the TAP's register dr_shift[28] (setup 45.908
 ns). R40 is ``make signoff`` and the hand-off from a clean checkout of
 release 1.2 (commit 38c6cc7), which rebuilt R36 and applied the ECO, R41
 the release bars on that build with the ECO's configuration, and R42 those
-with release 1.1's configuration on its rebuilt base.
+with release 1.1's configuration on its rebuilt base. R43 to R49 are
+release 2.0, the boundary-scan register, from R43, the first layout of the
+new RTL, to R46, ``make signoff`` from a clean checkout, and R49, its
+release bars; R48 is the trial of the ECO stage on R46's base. The partial
+sign-off runs (R43, R44) ran the slack and electrical checks alone, and R45
+was stopped after 31 minutes.
 
 ====== ================== ========= ========= ========= ========= ===== ============
 Run    Stage reached      WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   Area (um²)
@@ -108,6 +113,13 @@ R39    metal-only ECO     +0.770    0.000     +0.069    1         0     1,026,20
 R40    sign-off           +0.770    0.000     +0.069    1         0     1,026,205
 R41    release bars       +0.770    0.000     +0.069    1         0     1,026,205
 R42    release bars       +0.770    0.000     +0.069    1         0     1,026,205
+R43    sign-off, partial  -0.504    -0.504    +0.077    1         0     1,044,200
+R44    sign-off, partial  +0.961    0.000     +0.039    1         0     1,052,247
+R45    sign-off, stopped  -0.257    -0.257    n/a       n/a       n/a   n/a
+R46    sign-off           +0.961    0.000     +0.039    1         0     1,052,247
+R47    hand-off           +0.961    0.000     +0.039    1         0     1,052,247
+R48    metal-only ECO     +0.961    0.000     +0.039    1         0     1,052,247
+R49    release bars       +0.961    0.000     +0.039    1         0     1,052,247
 ====== ================== ========= ========= ========= ========= ===== ============
 
 Records
@@ -166,4 +178,8 @@ R39    ``r39_r42_release_1_2.rst``         IDCODE version 0x1 as a metal-only
                                            from the ECO's database, release
                                            1.2 from a clean checkout, its
                                            release bars (R41, R42)
+R43    ``r43_r49_release_2_0.rst``         boundary-scan register, clk skew
+                                           cause and fix, hclk divider spur,
+                                           release 2.0 from a clean checkout,
+                                           the ECO stage on its base
 ====== =================================== =======================================
