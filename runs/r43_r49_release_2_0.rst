@@ -292,9 +292,23 @@ DRC, LVS and the layer comparison. Release 2.0 leaves all 40 spare groups
 R49: release bars
 =================
 
-``signoff run signoff/alnwick_demod.toml --release`` was started on R46's
-build at 22:52, at commit 96584da, and had not ended when this record was
-written.
+``signoff run signoff/alnwick_demod.toml --release`` ran on R46's build at
+commit 96584da from 22:52 to 23:57 (65 minutes).
+
+.. code-block:: text
+
+   PASS  clocks       43 of 43 items passed, 887 s
+           note: 2 listed registers are not held to the mean arrival
+   FAIL  routing      5 of 6 items passed, 2998 s
+           fail top_layer: 32 nets above Metal5: clk on TopMetal2 at 2497.000 2725.500 um, ... [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 3883 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL alnwick_demod (not signed off): 28 passed; failed: routing; not applicable: lock, frozen, rebuilt, levels, faults
+
+With the divider listed as clocked apart the clocks check passes, and the
+record check finds R46's figures. The release bars fail on the 'tool:'
+routing item alone, as for every earlier release, so release 2.0 is not
+signed off.
 
 Not run or not covered
 ======================
@@ -305,8 +319,8 @@ Not run or not covered
 - The four-state reset check with trst_n high and tck low reports unknowns
   on host_valid, host_clk, irq, tdo_en and host_data (496 samples), as
   expected: this is why trst_n must be held low from power-up.
-- The clocks check's fix (the divider listed as clocked apart) was checked
-  by the clocks check alone on R46's layout (43 of 43), not by a second full
-  run from a clean checkout.
+- The clocks check's fix (the divider listed as clocked apart) passed in
+  R49 and alone on R46's layout, on a build that the clone began at
+  60dfb39; no run from a clean checkout of 96584da itself has been made.
 - The ECO trial ran the frozen check alone, without DRC, LVS or an
   equivalence proof.

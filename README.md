@@ -20,9 +20,10 @@ boundary-scan register with SAMPLE/PRELOAD, EXTEST and CLAMP and IDCODE
 0x2A1D0001, on new masks. It is **not signed off**: R46, `make signoff` from
 a clean checkout, passed 26 checks and failed the clocks check on the hclk
 divider (listed as clocked apart since, and passing alone on R46's layout)
-and the 'tool:' routing item; the release bars (R49) had not ended when
-this was written. The own checks miss the scan wirelength and the
-capture-mode clk skew. Every figure below is from R46.
+and the 'tool:' routing item. The release bars on the same build (R49,
+`--release`) passed 28 checks, the clocks and record checks among them,
+and failed on that 'tool:' item alone. The own checks miss the scan
+wirelength and the capture-mode clk skew. Every figure below is from R46.
 
 ## Targets and results
 
@@ -105,8 +106,8 @@ apply release 1.2's ECO, as R40 did.
 - **Scan wirelength**: 6.48% against 5% (R46), after three attempts; chain
   links and the enable tree are each near their floor for 8,192 scan flops.
 - **R46's clocks check** failed on the hclk divider before it was listed as
-  clocked apart; the fix was checked by the clocks check alone on R46's
-  layout, not by a full run from a clean checkout.
+  clocked apart; with the entry the clocks check passed in R49 on R46's
+  build, but no full run from a clean checkout of the final commit has run.
 - Up to release 1.2 the clock figures were taken without wires: with wires,
   clk skew was 0.599 to 0.670 ns and hclk insertion about 4.1 ns, so those
   releases missed both limits (`runs/r43_r49_release_2_0.rst`, Clock skew).
