@@ -101,7 +101,12 @@ Paths between clk and hclk are timed as synchronous, because hclk comes from a
 divider register clocked by clk. Sample-link frames cross into clk through an
 asynchronous FIFO with Gray-coded pointers. The TAP and the memory BIST
 sequencer exchange a request and an acknowledge through two-flop synchronizers,
-and the data behind them is held stable while the request is up.
+and the data behind them is held stable while the request is up. The sequencer
+acknowledges a request once it has taken it, and keeps it taken through a core
+reset until the TAP drops it, because a TAP with tck stopped can hold a request
+long after its run began. A request taken before rst_n falls therefore starts
+no second run at the release, while one made during the reset is held and
+starts the run.
 
 Resets
 ------
@@ -112,7 +117,10 @@ also asserted while a memory BIST run is in progress. The sample-link and
 host-link domains take their resets from that functional reset through their
 own synchronizers, so they are held in reset whenever the core clock domain
 is, including while clk is stopped. The memory BIST sequencer and its
-synchronizers take only the synchronized rst_n. trst_n resets the TAP alone.
+synchronizers take the synchronized rst_n, except its record of a taken
+request and that record's synchronizer, which take trst_n through a reset
+synchronizer of their own in the core clock domain. trst_n resets nothing
+else outside the TAP.
 The interface specification gives the outcome of each reset alone.
 
 In test mode every asynchronous reset is taken straight from the rst_n pad, so
@@ -265,6 +273,12 @@ Detection, sync and tracking
 
 Each of the 32 contexts keeps its next window start (a 16-bit running sample
 index) in flops, and the rest of its state in two words of the context memory.
+The distance from a start to its channel's 16-bit sample count wraps at 2^16.
+The ready scan visits every context, scheduled or not, and flags a context
+without a window in flight once it is 2^15 samples or more behind, and again
+once that distance has passed 2^16. The next grant clears both flags. A start
+any number of samples behind is therefore found stale, and a skip of 2^16
+samples or more saturates LOST_SAMPLES.
 The search, sync, slot and packet rules are given in the interface
 specification. Timing correction moves the window start when the preamble is
 found, and frequency correction is the channel's FREQ_CORR, applied by the
@@ -318,7 +332,7 @@ exercises the enables.
                        CORDIC and mixer pipeline
    fft_engine          butterfly pipeline, twiddle, macro input registers,  8        1,701
                        results, maxima stages
-   det_track           window starts (one gate a context), grant outputs,   38       770
+   det_track           window starts (one gate a context), grant outputs,   38       772
                        threshold product, job registers, evaluate flags,
                        context words
    decoder             job fields, soft values, nibbles, Hamming scores,    6        226
@@ -326,7 +340,7 @@ exercises the enables.
    dec_record_writer   held record, readback queue entries, output shifter  10       576
    demapper            select, difference and soft-value word               3        121
    host_fifo           64 byte entries, one gate an entry                   64       512
-   total                                                                    144      5,428
+   total                                                                    144      5,430
    ==================  ===================================================  =======  ========
 
 At the functional workload the sign-off command measured 51.7 mW for the

@@ -32,7 +32,7 @@ module ctrl
   input  logic                      lost_frame,
   input  logic                      link_error,
   input  logic                      ev_lost,
-  input  logic [11:0]               ev_lost_count,
+  input  logic [16:0]               ev_lost_count,
   input  logic                      ev_refused,
   input  logic                      ev_status,
   input  logic                      ev_crc_error,
@@ -83,7 +83,7 @@ module ctrl
   logic [5:0]  irq_clear;
   logic [5:0]  irq_enable_next;
   logic [5:0]  irq_status_next;
-  logic [12:0] lost_step;
+  logic [16:0] lost_step;
   logic [15:0] lost_samples;
   logic [15:0] link_errors;
   logic [15:0] records_dropped;
@@ -176,11 +176,11 @@ module ctrl
   // ---------------------------------------------------------------------------
   // Counters
   // ---------------------------------------------------------------------------
-  assign lost_step = (lost_frame ? 13'd4 : 13'd0) + (ev_lost ? 13'(ev_lost_count) : 13'd0);
+  assign lost_step = (lost_frame ? 17'd4 : 17'd0) + (ev_lost ? ev_lost_count : 17'd0);
 
   ctrl_counter #(
     .WIDTH      (16),
-    .STEP_WIDTH (13)
+    .STEP_WIDTH (17)
   ) u_lost_samples (
     .clk   (clk),
     .rst_n (rst_n),

@@ -43,6 +43,7 @@ module demod_core
   logic       func_rst_n;
   logic       smp_rst_n;
   logic       hclk_rst_n;
+  logic       tap_rst_n;
   logic       bist_active;
 
   // Test clock select
@@ -81,12 +82,14 @@ module demod_core
     .smp_clk     (smp_clk_core),
     .hclk        (hclk_core),
     .rst_n       (rst_n),
+    .trst_n      (trst_n),
     .test_mode   (test_mode),
     .bist_active (bist_active),
     .chip_rst_n  (chip_rst_n),
     .func_rst_n  (func_rst_n),
     .smp_rst_n   (smp_rst_n),
-    .hclk_rst_n  (hclk_rst_n)
+    .hclk_rst_n  (hclk_rst_n),
+    .tap_rst_n   (tap_rst_n)
   );
 
   // ===========================================================================
@@ -248,7 +251,7 @@ module demod_core
   logic                      grant_valid;
   logic [4:0]                grant_context;
   logic                      ev_lost;
-  logic [11:0]               ev_lost_count;
+  logic [16:0]               ev_lost_count;
   logic                      ev_refused;
   logic                      ev_status;
   logic                      ev_crc_error;
@@ -541,6 +544,7 @@ module demod_core
   mbist u_mbist (
     .clk          (clk),
     .rst_n        (chip_rst_n),
+    .tap_rst_n    (tap_rst_n),
     .bist_req     (bist_req),
     .bist_ack     (bist_ack),
     .bist_running (bist_running),

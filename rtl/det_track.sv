@@ -49,7 +49,7 @@ module det_track
   /* verilator lint_on UNUSEDSIGNAL */
 
   output logic                     ev_lost,
-  output logic [11:0]              ev_lost_count,
+  output logic [16:0]              ev_lost_count,
   output logic                     ev_refused,
   output logic [31:0]              active,
   output logic [15:0]              slots_busy,
@@ -185,6 +185,8 @@ module det_track
   logic [15:0] port_start;
   logic [15:0] port_count;
   logic [15:0] port_distance;
+  logic [31:0] behind_half;
+  logic [31:0] behind_full;
   logic        stale;
 
   assign port_for_job  = !grant_valid && (state == START_READ);
@@ -195,13 +197,19 @@ module det_track
 
   // The preamble correction can move a start up to N - 1 samples past the
   // newest sample. Such a distance reads as nearly 2^16 and must count as
-  // not yet arrived rather than as stale.
-  assign stale         = (port_distance > STALE_LIMIT) && (port_distance < AHEAD_LIMIT);
+  // not yet arrived rather than as stale. A start 2^15 or more behind can
+  // wrap too, and is taken from the ready scan's flag. stale is read only
+  // with a grant, so the flag is selected by grant_context, off the port
+  // select.
+  assign stale         = behind_half[grant_context]
+                      || ((port_distance > STALE_LIMIT) && (port_distance < AHEAD_LIMIT));
 
   // ---------------------------------------------------------------------------
   // Grant
   // ---------------------------------------------------------------------------
   logic stale_grant;
+  logic grant_half;
+  logic grant_full;
 
   logic grant_clk;
 
@@ -227,10 +235,14 @@ module det_track
       win_context <= 5'd0;
       win_first   <= 16'd0;
       win_freq    <= 20'd0;
+      grant_half  <= 1'b0;
+      grant_full  <= 1'b0;
     end else begin
       win_context <= grant_context;
       win_first   <= port_start;
       win_freq    <= channel_freq[grant_context[4:2]];
+      grant_half  <= behind_half[grant_context];
+      grant_full  <= behind_full[grant_context];
     end
   end
 
@@ -252,6 +264,7 @@ module det_track
   logic [15:0] start_value;
   logic [15:0] newest;
   logic [15:0] skipped;
+  logic        skipped_wrapped;
 
   assign newest       = channel_count[win_context[4:2]];
   assign skipped      = newest - win_first;
@@ -261,14 +274,17 @@ module det_track
   assign start_value  = !grant_write ? start_write_value :
                         stale_grant  ? newest : (win_first + window_size(win_context[1:0]));
 
+  // A skip of 2^16 or more is sent as 2^16, which saturates LOST_SAMPLES.
+  assign skipped_wrapped = grant_full || (grant_half && !skipped[15]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_lost       <= 1'b0;
-      ev_lost_count <= 12'd0;
+      ev_lost_count <= 17'd0;
     end else begin
       ev_lost <= stale_grant;
       if (stale_grant) begin
-        ev_lost_count <= (skipped > 16'd4095) ? 12'd4095 : skipped[11:0];
+        ev_lost_count <= skipped_wrapped ? 17'h10000 : {1'b0, skipped};
       end
     end
   end
@@ -332,10 +348,38 @@ module det_track
     end else begin
       for (int c = 0; c < 32; c++) begin
         if (scan_valid && (scan_context == 5'(c))) begin
-          ctx_ready[c] <= schedulable[c] && (scan_distance >= window_size(2'(c)))
-                       && (scan_distance < AHEAD_LIMIT);
+          ctx_ready[c] <= schedulable[c]
+                       && (behind_half[c] || ((scan_distance >= window_size(2'(c)))
+                                              && (scan_distance < AHEAD_LIMIT)));
         end else begin
           ctx_ready[c] <= ctx_ready[c] && schedulable[c];
+        end
+      end
+    end
+  end
+
+  // Distance past 16 bits
+  // An unscheduled context can fall any number of samples behind, and its
+  // 16-bit distance then wraps. behind_half is set once the scan sees an idle
+  // context 2^15 or more behind, and behind_full once that distance has
+  // wrapped past 2^16. A grant clears both, and a busy context is skipped
+  // because its start is still being written.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      behind_half <= 32'd0;
+      behind_full <= 32'd0;
+    end else begin
+      for (int c = 0; c < 32; c++) begin
+        if (grant_valid && (grant_context == 5'(c))) begin
+          behind_half[c] <= 1'b0;
+          behind_full[c] <= 1'b0;
+        end else if (scan_valid && (scan_context == 5'(c)) && !busy[c]) begin
+          if (scan_distance[15] && (scan_distance < AHEAD_LIMIT)) begin
+            behind_half[c] <= 1'b1;
+          end
+          if (behind_half[c] && !scan_distance[15]) begin
+            behind_full[c] <= 1'b1;
+          end
         end
       end
     end

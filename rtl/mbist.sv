@@ -8,6 +8,7 @@ module mbist
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        tap_rst_n,
 
   input  logic        bist_req,
   output logic        bist_ack,
@@ -60,6 +61,9 @@ module mbist
 
   logic       req_synced;
   logic       req_seen;
+  logic       req_new;
+  logic       req_held;
+  logic       req_taken;
   logic       start;
   logic       running;
 
@@ -81,8 +85,29 @@ module mbist
     end
   end
 
-  assign bist_ack = req_synced;
-  assign start    = req_synced && !req_seen && (state == IDLE);
+  assign req_new = req_synced && !req_seen;
+
+  // A request stays taken through a core reset, because the TAP holds it
+  // until it sees the acknowledge, which can be long after the reset if tck
+  // is stopped. The TAP reset alone clears it. A request made while the core
+  // is in reset is not taken, and starts the run at the release.
+  synchronizer u_req_hold_sync (
+    .clk   (clk),
+    .rst_n (tap_rst_n),
+    .d     (bist_req),
+    .q     (req_held)
+  );
+
+  always_ff @(posedge clk or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      req_taken <= 1'b0;
+    end else begin
+      req_taken <= req_new || (req_taken && req_held);
+    end
+  end
+
+  assign bist_ack = req_taken;
+  assign start    = req_new && !req_taken && (state == IDLE);
 
   // ---------------------------------------------------------------------------
   // March operation

@@ -8,15 +8,18 @@ module reset_ctrl (
   input  logic smp_clk,
   input  logic hclk,
   input  logic rst_n,
+  input  logic trst_n,
   input  logic test_mode,
   input  logic bist_active,
   output logic chip_rst_n,
   output logic func_rst_n,
   output logic smp_rst_n,
-  output logic hclk_rst_n
+  output logic hclk_rst_n,
+  output logic tap_rst_n
 );
 
   logic func_hold_n;
+  logic tap_hold_n;
 
   // Core clock domain
   reset_sync u_chip_sync (
@@ -55,6 +58,22 @@ module reset_ctrl (
     .test_mode  (test_mode),
     .test_rst_n (rst_n),
     .rst_n      (hclk_rst_n)
+  );
+
+  // TAP reset in the core clock domain, for the BIST request handshake
+  reset_mux u_tap_mux (
+    .func_rst_n (trst_n),
+    .test_rst_n (rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (tap_hold_n)
+  );
+
+  reset_sync u_tap_sync (
+    .clk        (clk),
+    .arst_n     (tap_hold_n),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_n      (tap_rst_n)
   );
 
 endmodule

@@ -37,7 +37,7 @@ module tap
   localparam logic [3:0]  IR_MBIST_CTRL     = 4'b1000;
   localparam logic [3:0]  IR_MBIST_STATUS   = 4'b1001;
   localparam logic [3:0]  IR_CAPTURE        = 4'b0001;
-  localparam logic [31:0] IDCODE            = 32'h2A1D_0001;
+  localparam logic [31:0] IDCODE            = 32'h3A1D_0001;
 
   // ---------------------------------------------------------------------------
   // Controller

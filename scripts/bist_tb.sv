@@ -19,7 +19,7 @@ module bist_tb;
   localparam logic [3:0]  IR_MBIST_CTRL   = 4'b1000;
   localparam logic [3:0]  IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0]  IR_CAPTURE      = 4'b0001;
-  localparam logic [31:0] IDCODE          = 32'h2A1D_0001;
+  localparam logic [31:0] IDCODE          = 32'h3A1D_0001;
   localparam int          IDCODE_LENGTH   = 32;
   localparam int          CTRL_LENGTH     = 1;
   localparam int          STATUS_LENGTH   = 16;

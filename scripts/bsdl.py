@@ -37,7 +37,7 @@ REGISTERS = [
     ("MBIST_RESULT[16]",  ["MBIST_STATUS"]),
 ]
 IDCODE_FIELDS = [
-    ("version",      4,  0x2),
+    ("version",      4,  0x3),
     ("part number",  16, 0xA1D0),
     ("manufacturer", 11, 0x000),
     ("fixed",        1,  1),

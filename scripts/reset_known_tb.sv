@@ -13,7 +13,7 @@ module reset_known_tb;
   localparam int      RESET_CYCLES    = 8;
   localparam int      SETTLE_CYCLES   = 16;
   localparam int      CHECKED_CYCLES  = 512;
-  localparam logic [31:0] IDCODE      = 32'h2A1D_0001;
+  localparam logic [31:0] IDCODE      = 32'h3A1D_0001;
 
   // ---------------------------------------------------------------------------
   // Chip

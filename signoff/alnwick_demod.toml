@@ -213,7 +213,12 @@ reason = "link error and lost-sample events, counted in Gray code into the core 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_tap.bist_req", "u_core.u_mbist.bist_done", "u_core.u_mbist.running", "u_core.u_mbist.u_req_sync.q"]
+from   = ["u_core.u_smp_rx.u_error_event.seen_gray", "u_core.u_smp_rx.u_lost_event.seen_gray"]
+reason = "link error and lost-sample events taken by the core, counted in Gray code back into the sample clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_tap.bist_req", "u_core.u_mbist.bist_done", "u_core.u_mbist.running", "u_core.u_mbist.req_taken"]
 reason = "TAP request and BIST acknowledge between the test clock and the core clock"
 
 [[crossing]]
@@ -247,4 +252,4 @@ reason = "in test mode the reset pad drives every asynchronous reset straight, a
 [[crossing]]
 scheme = "other"
 from   = ["trst_n"]
-reason = "TAP reset, asynchronous to every clock as IEEE 1149.1 has it, and it resets the TAP alone"
+reason = "TAP reset, asynchronous to every clock as IEEE 1149.1 has it. It resets the TAP, and the BIST request handshake through one synchronizer in the core clock"

@@ -70,7 +70,7 @@ module back_end_tb;
   logic [169:0] res_max0 = '0;
   logic [169:0] res_max1 = '0;
   logic         ev_lost;
-  logic [11:0]  ev_lost_count;
+  logic [16:0]  ev_lost_count;
   logic         ev_refused;
   logic [31:0]  active;
   logic [15:0]  slots_busy;
@@ -476,7 +476,7 @@ module back_end_tb;
       newest = wr_count_before[16*(win_context/4) +: 16];
       behind = newest - next_start[win_context];
       engine_busy <= 1'b0;
-      if (check_lost && ev_lost_count != ((behind > 16'd4095) ? 12'd4095 : behind[11:0])) begin
+      if (check_lost && ev_lost_count != 17'(behind)) begin
         fail($sformatf("lost count %0d, expected %0d", ev_lost_count, behind));
       end
       next_start[win_context] <= newest;

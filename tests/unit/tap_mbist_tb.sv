@@ -79,6 +79,7 @@ module tap_mbist_tb;
   mbist u_mbist (
     .clk          (clk),
     .rst_n        (rst_n),
+    .tap_rst_n    (trst_n),
     .bist_req     (bist_req),
     .bist_ack     (bist_ack),
     .bist_running (bist_running),
@@ -488,7 +489,7 @@ module tap_mbist_tb;
   task automatic check_idcode(input string when);
     logic [31:0] captured;
     dr_scan(32'h0, 32, captured);
-    if (captured !== 32'h2A1D_0001) begin
+    if (captured !== 32'h3A1D_0001) begin
       fail_check($sformatf("IDCODE %h %s", captured, when));
     end
   endtask
