@@ -100,12 +100,12 @@
       "+test=decode_sf9_sf10",
       "+test=back_to_back",
       "+test=in_flight",
-      "+test=registers",
+      "+test=registers,stale_skip_count,stale_far_behind",
       "+test=framing",
       "+test=resets",
       "+test=backpressure",
-      "+test=bist",
-      "+test=queue_overflow,read_burst",
+      "+test=bist,bist_reset",
+      "+test=queue_overflow,read_burst,drop_count_limit",
       "+test=boundary_sample,boundary_extest,boundary_reset,boundary_exit"
     ],
     "timescale": "1ns/1ps"

@@ -38,7 +38,7 @@ module alnwick_demod_tb;
   localparam bit [7:0] LAST_REGISTER   = 8'h1A;
 
   localparam bit [31:0] ID_VALUE       = 32'h414C_4E01;
-  localparam bit [31:0] IDCODE_VALUE   = 32'h2A1D_0001;
+  localparam bit [31:0] IDCODE_VALUE   = 32'h3A1D_0001;
 
   localparam bit [3:0]  IR_EXTEST       = 4'b0000;
   localparam bit [3:0]  IR_IDCODE       = 4'b0001;
@@ -1315,6 +1315,182 @@ module alnwick_demod_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Stale windows far behind
+  // --------------------------------------------------------------------------
+
+  bit [15:0] noise_lfsr = 16'h5A3C;
+
+  // Sample frames of noise within -4 to 3, sent back to back with the one
+  // idle cycle that the link needs between frames
+  task automatic send_noise(int channel, int samples);
+    logic [7:0] frame_bytes[$];
+    for (int frame = 0; frame < samples / 4; frame++) begin
+      frame_bytes.delete();
+      frame_bytes.push_back(8'(channel));
+      for (int k = 0; k < 8; k++) begin
+        noise_lfsr = {noise_lfsr[14:0], noise_lfsr[15] ^ noise_lfsr[13] ^ noise_lfsr[12] ^ noise_lfsr[10]};
+        frame_bytes.push_back({{5{noise_lfsr[2]}}, noise_lfsr[2:0]});
+      end
+      u_link.send(frame_bytes);
+    end
+    u_link.wait_sent();
+  endtask
+
+  // One stale skip of 6,000 samples, windows that start at the newest sample
+  // and skip nothing, and a skip of 32,800 samples
+  task automatic test_stale_skip_count();
+    demod_case no_records;
+    int channel;
+
+    watchdog_ns = $realtime + 4_000_000.0;
+    channel = 1;
+    no_records = new("stale_skip_count");
+    u_host.arm(no_records, 0);
+    reg_write(SF_ENABLE, 0);
+    reg_write(CHANNEL_ENABLE, 32'(1 << channel));
+    reg_write(IRQ_ENABLE, 32'h04);
+    reg_write(CONTROL, 1);
+    u_link.wait_sent();
+
+    send_noise(channel, 6000);
+    #2000;
+    reg_check(LOST_SAMPLES, 0);
+    check_irq(0, "before SF7 was enabled");
+    reg_write(SF_ENABLE, 1);
+    u_link.wait_sent();
+    #5000;
+    reg_check(LOST_SAMPLES, 6000);
+    reg_check(IRQ_STATUS, 32'h04);
+    check_irq(1, "after a stale skip of 6,000 samples");
+
+    send_noise(channel, 256);
+    #20_000;
+    reg_check(LOST_SAMPLES, 6000);
+
+    // a skip of more than 2^15 samples
+    reg_write(SF_ENABLE, 0);
+    send_noise(channel, 32800);
+    reg_write(SF_ENABLE, 1);
+    u_link.wait_sent();
+    #5000;
+    reg_check(LOST_SAMPLES, 6000 + 32800);
+    reg_check(ACTIVE, 0);
+    reg_check(PACKETS_DONE, 0);
+    if (u_host.block_records + u_host.status_records != 0)
+      error($sformatf("%0d records after stale skips outside a packet", u_host.block_records + u_host.status_records));
+    note("stale skips of 6,000 and 32,800 samples counted in full");
+  endtask
+
+  // The SF7 packet of channel 1 in case decode_sf7_sf8 starts at sample 300.
+  // It is cut one symbol short of its first payload block, and noise follows
+  // until the context's next window is 65,632 samples behind, where a 16-bit
+  // distance reads 96. The first grant after must skip, saturate
+  // LOST_SAMPLES and end the packet with an aborted status record.
+  task automatic test_stale_far_behind();
+    demod_case traffic;
+    demod_case rest;
+    demod_case aborted;
+    record_t status;
+    realtime sync_end;
+    realtime deadline;
+    bit [31:0] value;
+    int channel;
+    int packet_start;
+    int cut_symbols;
+    int packet_symbols;
+    int cut_words;
+    int end_words;
+    int coding_rate;
+    int blocks;
+
+    watchdog_ns = $realtime + 8_000_000.0;
+    channel = 1;
+    packet_start = 300;
+    traffic = load_case("decode_sf7_sf8");
+    status = '{default: 0};
+    for (int k = 0; k < traffic.expected[4 * channel].size(); k++)
+      if (traffic.expected[4 * channel][k].is_status) status = traffic.expected[4 * channel][k];
+    if (!status.is_status) begin
+      error("case decode_sf7_sf8 has no SF7 packet on channel 1");
+      finish_run();
+    end
+    status.flags[3] = 1;
+    coding_rate = status.flags[6:4];
+    blocks = (2 * (status.length + 2 * status.flags[1]) + 6) / 7;
+    cut_symbols = 18 + 4 + coding_rate - 1;
+    packet_symbols = 18 + blocks * (4 + coding_rate);
+    cut_words = (packet_start + 128 * cut_symbols) / 4;
+    end_words = (packet_start + 128 * packet_symbols) / 4;
+
+    aborted = new("stale_far_behind");
+    aborted.expected[4 * channel].push_back(status);
+    u_host.arm(aborted, 0);
+
+    // SF7 on channel 1 alone, with the case's other settings
+    foreach (traffic.setup_address[i]) begin
+      if (traffic.setup_address[i] == CHANNEL_ENABLE)
+        reg_write(CHANNEL_ENABLE, 32'(1 << channel));
+      else if (traffic.setup_address[i] == SF_ENABLE)
+        reg_write(SF_ENABLE, 32'h1);
+      else if (traffic.setup_address[i] == CONTROL)
+        reg_write(IRQ_ENABLE, 32'h04);
+      else
+        reg_write(traffic.setup_address[i], traffic.setup_data[i]);
+    end
+    reg_write(CONTROL, 1);
+    u_link.wait_sent();
+
+    // packet up to the cut, with the frames back to back
+    traffic.channel_mask = 8'(1 << channel);
+    traffic.sample_period_ns = 50.0;
+    traffic.words = cut_words;
+    u_link.start_play(traffic);
+    while (u_link.playing) #500;
+    sync_end = u_link.play_start + traffic.word_time_ns((packet_start + 128 * 10) / 4 - 2, channel);
+    #20_000;
+    reg_check(ACTIVE, 32'(1 << (4 * channel)));
+    reg_read(SLOTS_BUSY, value);
+    if (ones(value) != 1) error($sformatf("SLOTS_BUSY %08h with one packet in progress", value));
+    reg_check(LOST_SAMPLES, 0);
+    if (u_host.block_records + u_host.status_records != 0)
+      error($sformatf("%0d records before the first payload block ended", u_host.block_records + u_host.status_records));
+
+    reg_write(SF_ENABLE, 0);
+    send_noise(channel, 65632);
+    reg_write(SF_ENABLE, 1);
+    u_link.wait_sent();
+
+    // rest of the packet
+    rest = new("decode_sf7_sf8");
+    rest.sample_period_ns = 50.0;
+    rest.channel_mask = 8'(1 << channel);
+    for (int w = cut_words; w < end_words; w++)
+      rest.stream[channel].push_back(traffic.stream[channel][w]);
+    rest.words = end_words - cut_words;
+    u_link.start_play(rest);
+    while (u_link.playing) #500;
+    deadline = $realtime + 100_000.0;
+    while (u_host.status_records == 0 && $realtime < deadline) #1000;
+    #20_000;
+
+    check_all_records(aborted);
+    if (u_host.timestamp_seen[4 * channel])
+      check_timestamp(u_host.last_timestamp[4 * channel], core_release_time, sync_end,
+                      sync_end + (600 + WINDOW_LIMIT) * period_ns, 0, "of the aborted status record");
+    reg_check(LOST_SAMPLES, 32'h0000_FFFF);
+    reg_check(IRQ_STATUS, 32'h05);
+    check_irq(1, "after a stale skip of 65,632 samples");
+    reg_check(PACKETS_DONE, 1);
+    reg_check(CRC_ERRORS, 0);
+    reg_check(RECORDS_DROPPED, 0);
+    reg_check(LINK_ERRORS, 0);
+    reg_check(ACTIVE, 0);
+    reg_check(SLOTS_BUSY, 0);
+    note($sformatf("packet cut after %0d of %0d symbols and its next window 65,632 samples behind",
+                   cut_symbols, packet_symbols));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Framing errors
   // --------------------------------------------------------------------------
 
@@ -1591,17 +1767,19 @@ module alnwick_demod_tb;
 
   // clk stops with rst_n high, so the queue fills from the link alone. The
   // first eight frames are held and every later one is dropped, the register
-  // writes last.
-  task automatic queue_overflow_clk_stopped(int sample_frames, int writes);
-    int dropped_samples;
+  // writes last. Up to 255 drops of each kind are counted.
+  task automatic queue_overflow_clk_stopped(int sample_frames, int writes, bit [31:0] irq_enable = 32'h04);
+    int dropped_frames;
+    int link_errors;
     bit [31:0] status_bits;
 
-    dropped_samples = 4 * (sample_frames - 8);
+    dropped_frames = sample_frames - 8 > 255 ? 255 : sample_frames - 8;
+    link_errors = writes > 255 ? 255 : writes;
     status_bits = 0;
-    status_bits[2] = dropped_samples > 0;
-    status_bits[3] = writes > 0;
-    reg_write(IRQ_ENABLE, 32'h04);
-    reg_check(IRQ_ENABLE, 32'h04);
+    status_bits[2] = dropped_frames > 0;
+    status_bits[3] = link_errors > 0;
+    reg_write(IRQ_ENABLE, irq_enable);
+    reg_check(IRQ_ENABLE, irq_enable);
     u_link.wait_sent();
     u_link.paused = 1;
     while (!u_link.idle) #20;
@@ -1622,14 +1800,19 @@ module alnwick_demod_tb;
     #10;
     clk_enable = 1;
     -> clk_start;
+
+    // Held drops reach the counters at one a cycle, so the reads wait for
+    // 255 of them
+    #(300 * period_ns);
     u_link.paused = 0;
 
     // held frames drain ahead of these reads
-    reg_check(LOST_SAMPLES, dropped_samples);
-    reg_check(LINK_ERRORS, writes);
+    reg_check(LOST_SAMPLES, 4 * dropped_frames);
+    reg_check(LINK_ERRORS, link_errors);
     reg_check(IRQ_STATUS, status_bits);
     reg_check(DETECT, reset_value(DETECT));
-    check_irq(status_bits[2], $sformatf("after %0d sample frames were dropped", sample_frames - 8));
+    check_irq((status_bits & irq_enable) != 0,
+              $sformatf("after %0d sample frames and %0d writes were dropped", sample_frames - 8, writes));
 
     reg_write(LOST_SAMPLES, 0);
     reg_write(LINK_ERRORS, 0);
@@ -1651,6 +1834,13 @@ module alnwick_demod_tb;
     if (!$value$plusargs("frames=%d", sample_frames)) sample_frames = 12;
     if (!$value$plusargs("writes=%d", writes)) writes = 2;
     queue_overflow_clk_stopped(sample_frames, writes);
+  endtask
+
+  // 256 drops of each kind while clk is stopped, one more than the link
+  // domain counts, and then a few that must be counted afresh
+  task automatic test_drop_count_limit();
+    queue_overflow_clk_stopped(264, 256, 32'h0C);
+    queue_overflow_clk_stopped(9, 1, 32'h0C);
   endtask
 
   task automatic test_resets();
@@ -1879,6 +2069,99 @@ module alnwick_demod_tb;
     u_host.enabled = 1;
     chip_reset(20);
     reg_check(ID, ID_VALUE);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // BIST runs and rst_n
+  // --------------------------------------------------------------------------
+
+  localparam int BIST_RUN_CYCLES = 30748;
+
+  task automatic check_bist_status(logic [15:0] expected, string when);
+    logic [63:0] data_out;
+    tap_instruction(IR_MBIST_STATUS);
+    tap_data(16, 0, data_out);
+    if (data_out[15:0] !== expected)
+      error($sformatf("MBIST_STATUS %04h %s, expected %04h", data_out[15:0], when, expected));
+  endtask
+
+  task automatic bist_start_scan(string when);
+    logic [63:0] data_out;
+    tap_instruction(IR_MBIST_CTRL);
+    tap_data(1, 1, data_out);
+    bist_start = u_tap.last_update_time;
+    if (data_out[0] !== 1'b0) error($sformatf("MBIST_CTRL captured running %s", when));
+  endtask
+
+  task automatic test_bist_reset();
+    realtime release_time;
+
+    watchdog_ns = $realtime + 3_000_000.0;
+
+    // Run started with tck then stopped low in Run-Test/Idle, so the TAP
+    // cannot see the acknowledge before rst_n stops the run.
+    u_tap.pulse_trst();
+    u_tap.idle(1);
+    bist_start_scan("before the first run");
+    bist_entry();
+    #(bist_start + 5000 * period_ns - $realtime);
+    chip_reset(30);
+    release_time = core_release_time;
+    reg_write(SYNC_WORD, 32'h12);
+    reg_expect(SYNC_WORD, 32'h12);
+    #(2000 * period_ns);
+    check_bist_status(16'h0000, "2,000 cycles after rst_n stopped a run");
+    wait_reads();
+    u_host.flush();
+
+    // a run started again at the release would have ended by now
+    #(release_time + (BIST_RUN_CYCLES + 1250) * period_ns - $realtime);
+    check_bist_status(16'h0000, "32,000 cycles after rst_n stopped a run");
+    reg_check(SYNC_WORD, 32'h12);
+    u_host.flush();
+    note("run stopped by rst_n with tck stopped, and not started again");
+
+    // rst_n falls 35 ns after the Update-DR edge with tck running, when the
+    // run has started and the TAP has not yet seen the acknowledge
+    bist_start_scan("before the second run");
+    fork
+      u_tap.idle(40);
+      begin
+        #(bist_start + 60.0 - $realtime);
+        rst_n = 0;
+        enter_reset();
+        repeat (30) @(posedge clk);
+        #2 rst_n = 1;
+        wait_releases();
+      end
+    join
+    check_bist_status(16'h0000, "after rst_n stopped a run within the request handshake");
+    reg_write(SYNC_WORD, 32'h21);
+    reg_check(SYNC_WORD, 32'h21);
+    u_host.flush();
+    note("run stopped by rst_n within the request handshake, and not started again");
+
+    // a start made while rst_n is low runs once the core leaves reset, with
+    // tck stopped after the scan
+    @(posedge clk);
+    #(clk_high_ns + 1.0) rst_n = 0;
+    enter_reset();
+    bist_start_scan("with rst_n low");
+    repeat (20) @(posedge clk);
+    #2 rst_n = 1;
+    count_core_release();
+    release_time = core_release_time;
+    while (u_host.valid_forbidden) #20;
+    u_host.valid_forbidden = 1;
+    check_bist_status(16'h2000, "just after the release of a start held by rst_n");
+    u_link.send('{8'h40, ID});
+    #(release_time + (BIST_RUN_CYCLES - 200) * period_ns - $realtime);
+    check_bist_status(16'h2000, "200 cycles before the held run should end");
+    #(release_time + (BIST_RUN_CYCLES + 200) * period_ns - $realtime);
+    check_bist_status(16'h1000, "200 cycles after the held run should have ended");
+    u_host.valid_forbidden = 0;
+    reg_check(ID, ID_VALUE);
+    note("start held by rst_n ran from the release");
   endtask
 
 
@@ -2516,11 +2799,15 @@ module alnwick_demod_tb;
       "read_burst":      test_read_burst();
       "in_flight":       test_in_flight();
       "registers":       test_registers();
+      "stale_skip_count": test_stale_skip_count();
+      "stale_far_behind": test_stale_far_behind();
       "framing":         test_framing();
       "resets":          test_resets();
       "backpressure":    test_backpressure();
       "bist":            test_bist();
+      "bist_reset":      test_bist_reset();
       "queue_overflow":  test_queue_overflow();
+      "drop_count_limit": test_drop_count_limit();
       "boundary_sample": test_boundary_sample();
       "boundary_extest": test_boundary_extest();
       "boundary_reset":  test_boundary_reset();
