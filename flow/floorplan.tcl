@@ -48,13 +48,18 @@ foreach inst [$block getInsts] {
     }
 }
 
-set cell_area [expr {$cell_area * $layout_growth}]
-set core_side [expr {round(sqrt(($cell_area + $macro_area) / $target_utilization) / $core_grid) * $core_grid}]
-set margin    [expr {ceil(($seal_margin + $pad_depth + $core_ring_space) / $core_grid) * $core_grid}]
+set cell_area  [expr {$cell_area * $layout_growth}]
+set sized_side [expr {round(sqrt(($cell_area + $macro_area) / $target_utilization) / $core_grid) * $core_grid}]
+set margin     [expr {ceil(($seal_margin + $pad_depth + $core_ring_space) / $core_grid) * $core_grid}]
+
+# The outline is frozen with the RTL, and the die area is a sign-off goal.
+# The size from the cells is only reported, since a later RTL repair that
+# crosses a grid step would otherwise grow the die.
+set core_side $frozen_core_side
 set die_side  [expr {$core_side + 2 * $margin}]
 
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f um, die %.2f um" \
-    $cell_area $macro_area $core_side $die_side]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, sized core %.2f um, frozen core %.2f um, die %.2f um" \
+    $cell_area $macro_area $sized_side $core_side $die_side]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_side $die_side] \

@@ -11,13 +11,14 @@ set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/fl
 # Floorplan and pads
 # ----------------------------------------------------------------------------
 set target_utilization 0.52
-set layout_growth      1.22   ;# cell area that the tree, repairs and hold cells add (R19)
-set core_grid          30.24  ;# common multiple of the 0.48 um site and 3.78 um row
-set core_ring_space    35.0   ;# core edge to pad ring, holds the core ring
-set seal_margin        55.0   ;# die edge to pad ring, clear of the seal ring corners
+set layout_growth      1.22    ;# cell area that the tree, repairs and hold cells add (R19)
+set core_grid          30.24   ;# common multiple of the 0.48 um site and 3.78 um row
+set frozen_core_side   2237.76 ;# outline at RTL freeze, die 2,782.08 um
+set core_ring_space    35.0    ;# core edge to pad ring, holds the core ring
+set seal_margin        55.0    ;# die edge to pad ring, clear of the seal ring corners
 set pad_depth          180.0
 set pad_width          80.0
-set clock_pad_gap      10.0   ;# filler between the clk pad and the corner
+set clock_pad_gap      10.0    ;# filler between the clk pad and the corner
 
 # Pads by edge, in rising coordinate (west and east edges south to north,
 # south and north edges west to east).
