@@ -72,7 +72,7 @@ low. The first byte is the frame header.
    ======  ===========  =====================================================
    [7:5]   type         0 samples, 1 register write, 2 register read, 3 to 7 reserved
    [4:3]   reserved     must be 0
-   [2:0]   channel      channel of a sample frame, 0 for other types
+   [2:0]   channel      channel of a sample frame, ignored in other types
    ======  ===========  =====================================================
 
 Each type has a fixed length, given in the next table. Multi-byte values are
@@ -105,8 +105,10 @@ register read that follows it on the link, and the read returns the new value.
 The queue holds eight frames. A frame that completes while the queue is full is
 dropped: a sample frame adds 4 to LOST_SAMPLES, and any other frame adds 1 to
 LINK_ERRORS. Drops are counted in the sample-link domain, so
-frames dropped while the core clock is stopped are counted when it runs again,
-up to 255 of each kind.
+frames dropped while the core clock is stopped are counted when it runs again.
+Drops counted in the sample-link domain reach the counters at one a core clock
+cycle. At most 255 of each kind wait to be counted, and further drops of that
+kind are not counted.
 
 Each channel's four samples of a frame are written as one word of its sample
 buffer. A window read and a sample write on the same buffer do not conflict:
@@ -191,7 +193,7 @@ Record FIFO
 -----------
 
 Records enter a 64-byte FIFO in the core clock domain and leave on the host
-link. The decoder and the register block never wait on it. A record is
+link. The byte on host_data has left the FIFO, so 65 bytes can wait in all. The decoder and the register block never wait on it. A record is
 accepted whole only if the free space covers its length at the moment it is
 offered, and otherwise it is dropped whole and RECORDS_DROPPED is incremented.
 The decoder and the register block each offer at most one record at a time;
@@ -242,7 +244,8 @@ This build has eight channels (CHANNELS = 8). Registers are 32 bits wide at
 8-bit addresses and are reached only through the sample link. Unused bits
 read 0 and ignore writes. A read of an unused address returns 0, and a write
 to it or to a read-only register has no effect. A write to a counter clears
-it whatever the data. Counters saturate at their maximum.
+it whatever the data. An event in the cycle of the clearing write counts from
+0. Counters saturate at their maximum.
 A register write takes effect in the core clock cycle after its frame leaves
 the queue. A window already granted keeps the configuration that it started
 with.
@@ -260,12 +263,12 @@ every memory BIST run, so the configuration must be written again after BIST.
    =======  ===============  ======  ============  ==========================================================
    0x00     ID               RO      0x414C4E01    identification
    0x01     CONTROL          RW      0x00000000    [0] run: windows are scheduled only while 1
-   0x02     CHANNEL_ENABLE   RW      0x000000FF    [7:0] one bit per channel
+   0x02     CHANNEL_ENABLE   RW      0x000000FF    [7:0] one bit per channel. All eight bits are stored in every build, and a bit at or above CHANNELS has no effect
    0x03     SF_ENABLE        RW      0x0000000F    [3:0] SF7 to SF10
    0x04     DETECT           RW      0x00000440    [7:0] threshold, [11:8] preamble_min, 1 to 8 (0 is stored as 1, above 8 as 8)
    0x05     SYNC_WORD        RW      0x00000034    [7:0] sync word
    0x06     IRQ_ENABLE       RW      0x00000000    [5:0] one bit per IRQ_STATUS bit
-   0x07     IRQ_STATUS       RW1C    0x00000000    [0] status record, [1] record dropped, [2] sample lost, [3] link error, [4] packet refused, [5] header error
+   0x07     IRQ_STATUS       RW1C    0x00000000    [0] status record produced, as PACKETS_DONE counts, [1] record dropped, [2] sample lost, [3] link error, [4] packet refused, [5] header error
    0x08+c   FREQ_CORR c      RW      0x00000000    [19:0] frequency correction of channel c below CHANNELS, signed, 2^-20 turns a sample; unused above
    0x10     LOST_SAMPLES     RO/WC   0x00000000    [15:0] samples lost
    0x11     LINK_ERRORS      RO/WC   0x00000000    [15:0] frames discarded
@@ -277,7 +280,7 @@ every memory BIST run, so the configuration must be written again after BIST.
    0x17     ENGINE_BUSY      RO/WC   0x00000000    [31:0] core clock cycles in which the transform engine held a window
    0x18     TIMESTAMP        RO      0x00000000    [31:27] PPS count, [26:0] core clock cycles since the last PPS
    0x19     ACTIVE           RO      0x00000000    [31:0] contexts that hold a packet
-   0x1A     SLOTS_BUSY       RO      0x00000000    [15:0] soft-value slots in use
+   0x1A     SLOTS_BUSY       RO      0x00000000    [15:0] one bit per soft-value slot in use
    =======  ===============  ======  ============  ==========================================================
 
 irq is high while any bit of IRQ_STATUS & IRQ_ENABLE is 1. An IRQ_STATUS bit
@@ -297,7 +300,9 @@ Contexts
 
 A context is one channel at one spreading factor, numbered channel × 4 +
 (SF − 7). A context is scheduled when CONTROL.run is 1 and its channel and
-spreading factor are enabled. It takes windows of N samples from its channel's
+spreading factor are enabled. A context that stops being scheduled keeps its
+state and its packet's slot. When it is scheduled again the packet goes on, or
+ends aborted if its next window is stale. It takes windows of N samples from its channel's
 stream and holds at most one window in flight: its next window is granted only
 after the previous window's results, and any block decode or header feedback
 that they started, have been written back into the context. Among contexts
@@ -311,7 +316,7 @@ A window is detected when its peak magnitude is at least 16 and
 peak × 2^(SF+4) ≥ threshold × (sum of all N magnitudes). In search, a detected
 window whose peak bin is within one bin (modulo N) of the previous detected
 window's adds one to the preamble count, any other detected window sets it to
-1, and an undetected window sets it to 0. When the count reaches preamble_min,
+1, and an undetected window sets it to 0. When the count is at least preamble_min,
 the context moves its next window start forward by (N − peak) mod N samples so
 that the preamble peaks at bin 0, and waits for sync.
 
@@ -347,23 +352,27 @@ record.
 Stale windows
 -------------
 
-The sample buffer holds the last 2,048 samples of each channel. When a context
-is granted a window whose first sample is more than 1,984 samples behind the
-channel's newest sample, the window is not run. LOST_SAMPLES is increased by
-the number of samples skipped, the context's next window starts at the newest
-sample, and a context in a packet ends it with a status record whose aborted
-flag is 1.
+The sample buffer holds the last 2,048 samples of each channel. A window is
+stale when more than 1,984 samples of its channel, its first sample included,
+have arrived when it is granted. The window is not run, LOST_SAMPLES is
+increased by that number of samples, and the context's next window starts with
+the channel's next sample. A context in a packet ends it with a status record
+whose aborted flag is 1. A stale window returns the context to search with its
+preamble count at 0.
+
+Before its header block is decoded, an aborted status record has flags 0x08 and
+length 0. After that, it carries the header's flags and length, with CRC good 0.
 
 Test access port
 ================
 
 The TAP follows IEEE 1149.1, with the boundary-scan register, the
 instructions SAMPLE/PRELOAD, EXTEST, CLAMP, BYPASS and IDCODE, and two
-instructions of its own for the memory BIST. trst_n resets the TAP alone, and
-the TAP also resets after five tck cycles with tms high. tdi and tms are
-sampled on the rising edge of tck. tdo is enabled only in Shift-IR and
-Shift-DR and changes on the falling edge of tck. Every register shifts out
-least significant bit first.
+instructions of its own for the memory BIST. trst_n resets the TAP and the
+BIST request handshake, and the TAP also resets after five tck cycles with tms
+high. tdi and tms are sampled on the rising edge of tck. tdo is enabled only in
+Shift-IR and Shift-DR and changes on the falling edge of tck. Every register
+shifts out least significant bit first.
 
 The kit's input pads have no pull-up, so tms, tdi and trst_n do not read 1
 when they are left undriven. The board must carry pull-ups on these three
@@ -414,7 +423,7 @@ significant bit. MBIST_CTRL and the boundary-scan register act on Update-DR.
 The reset column gives the value captured after rst_n and trst_n have both
 been released and before any BIST run.
 
-The identification code is 0x2A1D0001, with the fields of the next table. The
+The identification code is 0x3A1D0001, with the fields of the next table. The
 manufacturer field is 0, which is not an assigned JEDEC code, so a board tool
 must identify the part by its part number.
 
@@ -423,7 +432,7 @@ must identify the part by its part number.
    ========  ====================  ========
    Bits      Field                 Value
    ========  ====================  ========
-   [31:28]   version               0x2
+   [31:28]   version               0x3
    [27:12]   part number           0xA1D0
    [11:1]    manufacturer          0x000
    [0]       fixed                 1
@@ -439,6 +448,7 @@ The version field marks the revision of the masks, as the next table gives.
    0x0      0x0A1D0001  1.0, 1.1    first masks
    0x1      0x1A1D0001  1.2         metal-only change on the base layers of release 1.1
    0x2      0x2A1D0001  2.0         all layers, with the boundary-scan register added
+   0x3      0x3A1D0001  2.1         all layers, with repairs of the BIST restart, stale windows and loss counts
    =======  ==========  ==========  ==========================================================
 
 MBIST_CTRL is one bit wide, as the next table gives. A start takes effect on
@@ -715,11 +725,12 @@ The outcome where a BIST start meets another event is given in the next table.
    start while rst_n is low                       the request is held, and the run starts when the core clock
                                                   domain leaves reset
    rst_n low during a run                         the run stops and done, running and the fail bits read 0,
-                                                  while the macros' contents are random
+                                                  while the macros' contents are random. The run does not
+                                                  start again when rst_n rises
    trst_n low or a TAP reset during a run         the run goes on and its result is kept
-   trst_n low just after the start                the start is lost if trst_n falls within two core clock
-                                                  cycles of the Update-DR edge, and MBIST_CTRL captures running,
-                                                  so the start can be checked
+   trst_n low just after the start                the start can be lost if trst_n falls within two core clock
+                                                  cycles of the Update-DR edge, and is kept if it falls later.
+                                                  MBIST_CTRL captures running, so the start can be checked
    =============================================  ==============================================================
 
 Scan chains
