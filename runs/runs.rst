@@ -182,4 +182,7 @@ R43    ``r43_r49_release_2_0.rst``         boundary-scan register, clk skew
                                            cause and fix, hclk divider spur,
                                            release 2.0 from a clean checkout,
                                            the ECO stage on its base
+R50    ``r50_r51_repairs_2_1.rst``         four functional repairs of release
+                                           2.0, trial layouts at the sized and
+                                           the frozen outline
 ====== =================================== =======================================
