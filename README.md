@@ -25,6 +25,12 @@ and the 'tool:' routing item. The release bars on the same build (R49,
 and failed on that 'tool:' item alone. The own checks miss the scan
 wirelength and the capture-mode clk skew. Every figure below is from R46.
 
+The RTL on main (commit c3f197a) repairs four faults of release 2.0 (a BIST
+run restarting after rst_n, stale windows aliased at 65,536 samples, the
+stale skip count clamped at 4,095, drops while clk is stopped counted modulo
+256), with IDCODE 0x3A1D0001. It has trial layouts only (R50, R51 in
+`runs/r50_r51_repairs_2_1.rst`), no sign-off run, and is not a release.
+
 ## Targets and results
 
 The next table gives each target of the specification against release
