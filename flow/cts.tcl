@@ -455,11 +455,11 @@ proc every_nth {items step} {
 # Test multiplexer branches
 # ----------------------------------------------------------------------------
 # In test mode the sample and host domains hang on the core tree behind their
-# multiplexers, which the tree builder does not balance. Each multiplexer's
-# clk input gets a spur of trunk buffers from the trunk point, the tap
-# included, and with the number of spur buffers, at which its branch is
-# predicted to arrive nearest the core leaves: the arrival at that point, one
-# trunk stage a spur buffer, and the branch's own delay below the
+# multiplexers, which the tree builder balances only roughly. Each
+# multiplexer's clk input can get a spur of trunk buffers from the trunk
+# point, the tap included, and with the number of spur buffers, at which its
+# branch is predicted to arrive nearest the core leaves: the arrival at that
+# point, one trunk stage a spur buffer, and the branch's own delay below the
 # multiplexer. Buffers beyond those that the distance needs delay a branch
 # that would arrive early even from the tap.
 set tap_driver [driver_of $tap_net]
@@ -555,6 +555,16 @@ foreach mux [$block getInsts] {
     set mux_y  [expr {double($mux_y) / $dbu}]
     set choice [spur_choice $mux_x $mux_y $below]
     lassign $choice best from_net - - - count
+
+    # The tree builder balances the multiplexer's input with the branch below
+    # it, so a branch may already land on the core mean. A spur is laid only
+    # where its predicted arrival comes nearer the mean than that: in R51 the
+    # sample-clock branch sat 0.001 ns from the mean on the tree and 0.33 ns
+    # late behind the best spur, which set the capture and shift skew.
+    if {abs($before - $core_mean) <= abs($best - $core_mean)} {
+        puts $balance_report [format "%-40s %9.3f %9.3f %9.3f %9.3f %6d %s" [$mux getName] $core_mean $before $best $before 0 tree]
+        continue
+    }
     set spur   [lay_spur [list $input] $mux_x $mux_y $choice clk_spur]
     set after  [mean_arrival $branch capture_slow]
 
