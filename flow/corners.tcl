@@ -33,3 +33,12 @@ foreach mode $timing_modes {
     set_propagated_clock [all_clocks]
 }
 set_mode [lindex $timing_modes 0]
+
+# Hold repair with the delay cells allowed, which setup and design repair
+# still leave alone
+proc repair_hold {margin} {
+    global hold_delay_cells hold_buffer_limit
+    unset_dont_use $hold_delay_cells
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_limit
+    set_dont_use $hold_delay_cells
+}

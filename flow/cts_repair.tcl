@@ -57,7 +57,7 @@ repair_timing -setup -setup_margin $setup_margin
 # ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
+repair_hold $hold_margin
 
 detailed_placement
 check_placement -verbose

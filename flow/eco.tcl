@@ -89,7 +89,7 @@ if {$setup_misses || $hold_misses} {
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
     }
     if {$hold_misses} {
-        repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_limit
+        repair_hold $eco_hold_margin
     }
     detailed_placement
     set touched [drop_changed_wires $before]

@@ -32,7 +32,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 
