@@ -147,7 +147,7 @@ are entered with their fixes and the runs that cover them.
    DR-27  medium    The next device in a board chain captures tdo on the rising  tdo keeps its 22 ns against the falling strobe in every      Sign-off timing on tdo, and the rising-edge figure of make
                     edge, 25 ns after the falling-edge launch. About 6.3 ns of   mode. The specification and the BSDL description give the    tdo-rising in the run record.
                     that are inside this part and 0.3 ns go to clock             board budget left at 20 MHz and the highest tck at which 22
-                    uncertainty, which leaves about 18.4 ns for the board at 20  ns hold, 16.7 MHz in R46.
+                    uncertainty, which leaves about 18.4 ns for the board at 20  ns hold, 16.8 MHz in R54.
                     MHz, while sign-off times the 22 ns against the falling
                     strobe.
    DR-28  medium    A TAP reset while clk runs switches host_clk at a tck edge   The exit order is rst_n low, TAP reset, rst_n high. With     Top-level bench run boundary_exit: host_ready held low

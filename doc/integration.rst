@@ -130,10 +130,10 @@ meet in functional mode.
 tdo leaves the chip on the falling edge of tck, as IEEE 1149.1 requires, and
 its 22 ns hold against the next falling edge in every mode. A following
 device in a board chain that samples on the rising edge has 25 ns from the
-launch, of which about 7.8 ns are taken inside the part with clock
-uncertainty (run R46). That leaves about 17.2 ns for the board and the next
+launch, of which about 7.7 ns are taken inside the part with clock
+uncertainty (run R54). That leaves about 17.3 ns for the board and the next
 device at 20 MHz. A board that needs the full 22 ns against the rising edge
-must run tck at about 16.7 MHz or less.
+must run tck at about 16.8 MHz or less.
 
 In a board test under EXTEST the pins with a boundary-scan cell are timed
 against tck. An input may change 0 to 20 ns after the falling edge of tck and
@@ -444,8 +444,10 @@ copies the synthesized netlist and the final database of ``build/flow`` into
 
 By default ``ECO_TRIAL`` names ``tests/cases/eco_trial_idcode_v3_rtl.patch``
 and ``tests/cases/eco_trial_idcode_v3_tests.patch``, which change the IDCODE
-version field from 0x2 to 0x3. They are a test of the stage and not part of
-a release. ``ECO_TRIAL_FROM`` and ``ECO_TRIAL_FLOW`` choose the folder of
+version field from 0x2 to 0x3 on release 2.0's base. They are a test of the
+stage and not part of a release, and they run at commit 96584da, release
+2.0: release 2.1's RTL already carries version 0x3, so they do not apply to
+it. ``ECO_TRIAL_FROM`` and ``ECO_TRIAL_FLOW`` choose the folder of
 the base and the folder of the trial.
 
 Release 1.2 took two spares of group 5 of release 1.1's layout for the

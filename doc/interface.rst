@@ -44,10 +44,10 @@ the falling edge that follows its launch, where the tester strobes it. The tdo
 budget holds in every mode.
 
 A next device in a board chain that captures tdo on the rising edge of tck has
-25 ns after the falling edge that launches it. About 7.5 ns of them are taken
-inside this part and 0.3 ns by clock uncertainty (run R46), which leaves about
-17.2 ns for the board and the next device at 20 MHz. A board budget of 22 ns
-against that rising edge holds up to about 16.7 MHz.
+25 ns after the falling edge that launches it. About 7.4 ns of them are taken
+inside this part and 0.3 ns by clock uncertainty (run R54), which leaves about
+17.3 ns for the board and the next device at 20 MHz. A board budget of 22 ns
+against that rising edge holds up to about 16.8 MHz.
 
 In EXTEST the pins with a boundary-scan cell are timed against tck as a board
 test drives them. An input may change 0 to 20 ns after the falling edge of
@@ -697,7 +697,7 @@ every macro's BIST port off.
    ====  ==========================================================  ==========================================
    1     trst_n low, or five tck cycles with tms high, then          IR holds IDCODE
          Run-Test/Idle
-   2     scan 32 bits of DR                                          0x2A1D0001
+   2     scan 32 bits of DR                                          0x3A1D0001
    3     scan 1000 into IR                                           captured IR 0001
    4     scan 1 bit of DR with 1, through Update-DR to               captured 0 (no run in progress)
          Run-Test/Idle

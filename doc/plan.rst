@@ -491,10 +491,10 @@ tdo is launched on the falling edge of tck, as IEEE 1149.1 requires, and its
 22 ns are taken in every mode against the next falling edge, where the tester
 strobes it. A next device in a board chain captures tdo on the rising edge
 instead, 25 ns after the launch. The path from the tck pin through its pad and
-tree, the TDO flop and the tri-state pad takes about 7.5 ns at the slow
-corner in run R46, and clock uncertainty takes 0.3 ns, which leaves about
-17.2 ns for the board at 20 MHz. The 22 ns hold against the rising edge
-while half a period is at least 22 + 7.8 ns, that is up to about 16.7 MHz.
+tree, the TDO flop and the tri-state pad takes about 7.4 ns at the slow
+corner in run R54, and clock uncertainty takes 0.3 ns, which leaves about
+17.3 ns for the board at 20 MHz. The 22 ns hold against the rising edge
+while half a period is at least 22 + 7.7 ns, that is up to about 16.8 MHz.
 The run records give the rising-edge figure of each layout.
 
 Boundary-scan budgets
@@ -945,6 +945,19 @@ had built both selects with a consensus term that case analysis cannot
 hold. The RTL is frozen again for release 2.0 as of commit 66f9a6c, where
 synthesis counts 42,031 cells, 8,283 of them registers (R46).
 
+For release 2.1 the RTL was opened again, with four faults of release 2.0 as
+the written reason, each shown by a bench test that fails on release 2.0's
+RTL: a BIST run stopped by rst_n started again at the release, a window
+65,536 or more samples behind was taken as a few samples behind, a stale
+skip added at most 4,095 to LOST_SAMPLES, and frames dropped while clk was
+stopped were counted modulo 256. The repairs add 124 registers, more than
+the 40 spare flops of release 2.0 hold, so release 2.1 changes every layer,
+and IDCODE version 0x3 marks it. The RTL is frozen again for release 2.1 as
+of commit c3f197a, where synthesis counts 42,427 cells, 8,407 of them
+registers. The outline of the table above is kept, since the die area is
+bounded by it: with delay cells in hold repair, the layout of release 2.1
+comes to 52.50% utilization (R53).
+
 Metal-only changes
 ------------------
 
@@ -957,8 +970,12 @@ Release 1.2 was the first such change, on release 1.1's base: the IDCODE
 version field, bits [31:28], went from 0x0 to 0x1 to mark the metal revision,
 and nothing else in the function changed. Only the capture of IDCODE bit 28
 into the TAP's shift register differed, and it took a spare NOR2 and a spare
-inverter of the group next to the TAP. Release 2.0 changes every layer and carries that
-change in its RTL. The integration notes describe the ECO stage.
+inverter of the group next to the TAP. Release 2.0 changes every layer and
+carries that change in its RTL. Release 2.1 changes every layer too, since
+its repairs need more flops than the spares hold. The trial patches in
+``tests/cases/eco_trial_idcode_v3_*.patch`` were made for release 2.0's
+base and run there, at commit 96584da; release 2.1 does not use them. The
+integration notes describe the ECO stage.
 
 Sign-off
 --------

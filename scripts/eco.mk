@@ -178,7 +178,8 @@ endif
 # A trial patch, kept out of eco/, goes through the ECO stage and the frozen
 # check in a flow folder of its own. That folder starts from copies of the
 # base's synthesized netlist and final database, which make takes as old
-# files, so that no stage of the flow runs again there.
+# files, so that no stage of the flow runs again there. The default patches
+# are written for release 2.0's base and run at its commit, 96584da.
 ECO_TRIAL      ?= tests/cases/eco_trial_idcode_v3_rtl.patch tests/cases/eco_trial_idcode_v3_tests.patch
 ECO_TRIAL_FROM ?= $(FLOW)
 ECO_TRIAL_FLOW ?= build/eco_trial

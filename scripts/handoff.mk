@@ -11,7 +11,7 @@ ifeq ($(filter $(HANDOFF_STAGE),eco_metal final),)
 $(error HANDOFF_STAGE must be eco_metal or final)
 endif
 export HANDOFF_STAGE
-HANDOFF_RELEASE := $(if $(filter eco_metal,$(HANDOFF_STAGE)),2.0 with the metal-only ECO of eco/,2.0)
+HANDOFF_RELEASE := $(if $(filter eco_metal,$(HANDOFF_STAGE)),2.1 with the metal-only ECO of eco/,2.1)
 
 HANDOFF       := $(FLOW)/handoff/$(HANDOFF_STAGE)
 HANDOFF_LOG   := $(FLOW)/handoff_logs/$(HANDOFF_STAGE)
