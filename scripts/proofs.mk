@@ -21,7 +21,8 @@ checks-cases: macro-clocks-case
 # for a proof.
 #
 # The equivalence check proves two mutants from the same reset.
-MUTANTS := dec_hamming_58:dec_hamming:dec_hamming det_track_817:det_track:det_track
+MUTANTS := dec_hamming_58:dec_hamming:dec_hamming det_track_817:det_track:det_track \
+           det_track_376:det_track:det_track
 BAD     := dec_hamming_bad:dec_hamming:dec_hamming det_track_bad:det_track:det_track
 
 field = $(word $(2),$(subst :, ,$(1)))
