@@ -164,8 +164,9 @@ set fast_libraries {
 set hold_margin        0.10   ;# SRAM input hold reads tight at sign-off
 set hold_buffer_limit  15.0   ;# cap on hold buffers, percent of the instances; the specification's 8% counts area
 # Delay cells, which the latch pattern of the timing setup excludes, are
-# allowed in hold repair alone: a chain of the smallest buffers took about
-# four times their area for the same delay (R53).
+# allowed in hold repair alone. At the fast corner a delay cell gives about
+# three times a small buffer's delay for its area, and the hold cells took
+# 27,134 um2 with them against 62,408 um2 without (R53, R52).
 set hold_delay_cells   {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # ----------------------------------------------------------------------------
