@@ -15,16 +15,16 @@ with a core clock of 115 MHz and a ring of 52 pads. Scan, memory BIST and an
 IEEE 1149.1 TAP with a boundary-scan register are built in.
 
 The sizing parameter ``CHANNELS`` is 8, which gives twelve SRAM macros. The
-layout figures in this document come from run R46, the layout of release
-2.0 from a clean checkout, and are collected in the layout figures table
+layout figures in this document come from run R54, the layout of release
+2.1 from a clean checkout, and are collected in the layout figures table
 (section on figures and open items); the spare groups' places are still
 those of R36. Each earlier release carries the figures of its own layout in
-its copy of this document. The floorplan of R46 is shown below.
+its copy of this document. The floorplan of R54 is shown below.
 
 .. figure:: floorplan.png
    :width: 800px
 
-   Floorplan of run R46, drawn by ``make floorplan-picture``.
+   Floorplan of run R54, drawn by ``make floorplan-picture``.
    It shows the pad ring with its supply pads, the SRAM macros, the standard
    cells, the core clock trunk from the clk pad to the tap at the centre of
    the core, and the 40 spare groups.
@@ -452,15 +452,15 @@ the base and the folder of the trial.
 
 Release 1.2 took two spares of group 5 of release 1.1's layout for the
 IDCODE version field. Its patches are in ``eco/`` at commit 38c6cc7, from
-which ``make signoff`` rebuilds release 1.2. Release 2.0 is an all-layer
-revision whose RTL carries that change, so ``eco/`` holds no patch and no
-spare of release 2.0's layout is in use: all 40 groups, 560 cells, are
-free. The 560 cells include 120 tie cells (sg13g2_tielo), three a group,
+which ``make signoff`` rebuilds release 1.2. Releases 2.0 and 2.1 are
+all-layer revisions whose RTL carries that change, so ``eco/`` holds no
+patch and no spare of release 2.1's layout is in use: all 40 groups, 560
+cells, are free (R54). The 560 cells include 120 tie cells (sg13g2_tielo), three a group,
 which hold the inputs of the others. The spare report counts the spares in
 use on the layout in the build folder (``make spare-report``). The free
 spares are given in the next table.
 
-.. table:: Spare cells free on release 2.0's base
+.. table:: Spare cells free on release 2.1's base
 
    ===============  ============  =======  =======
    Cell             In 40 groups  Used     Free
@@ -490,25 +490,24 @@ setup and the fast corner for hold.
    ================================================  ==========================================  ==================
    Figure                                            Value                                       Run
    ================================================  ==========================================  ==================
-   die, core                                         2,782.08 um, 2,237.76 um square             R46
-   utilization                                       52.98%, 560 spare cells included            R46
-   setup slack, hold slack (five modes)              +0.961 ns, +0.039 ns                        R46 sign-off
-   clk insertion delay, skew (func, bist, extest)    2.959 ns, 0.460 ns                          R46
-   clk insertion delay, skew (capture, shift)        3.134 ns, 0.665 ns                          R46
-   hclk, smp_clk, tck insertion delay                2.968 ns, 1.605 ns, 3.030 ns                R46
-   hclk divider registers (clocked early)            1.452 to 1.605 ns                           R46
-   macro clock lead                                  0.150 to 0.200 ns                           R46
-   tdo slack at the next falling edge of tck         +20.174 ns (−4.826 ns at the rising edge)   R46
-   scan chains                                       eight, 1,024 flops each                     R46
-   scan nets' share of signal wire                   6.48%                                       R46
-   hold cells                                        5.23% of the cell area                      R46
-   power at the eight-channel workload               33.1 mW                                     R46 sign-off
-   static IR drop at the eight-channel workload      0.218%                                      R46 sign-off
-   static IR drop at 1.25 times the BIST power       0.343% VDD, 0.370% VSS                      R46
-   BIST on the final netlist                         12 of 12 macros pass, 30,865 cycles         R46
-   memory-port patterns on the final netlist         12 of 12 macros pass, 40 patterns,          R46
-                                                     42,064 cycles
-   boundary-scan EXTEST on the final netlist         26 of 26 cells over 10 patterns             R46
+   die, core                                         2,782.08 um, 2,237.76 um square             R54
+   utilization                                       52.50%, 560 spare cells included            R54
+   setup slack, hold slack (five modes)              +0.872 ns, +0.075 ns                        R54 sign-off
+   clk insertion delay, skew (every mode)            3.157 ns, 0.559 ns                          R54
+   hclk, smp_clk, tck insertion delay                2.996 ns, 1.751 ns, 2.950 ns                R54
+   hclk divider registers (clocked early)            1.490 to 1.647 ns                           R54
+   macro clock lead                                  0.063 to 0.208 ns                           R54
+   tdo slack at the next falling edge of tck         +20.325 ns (−4.675 ns at the rising edge)   R54
+   scan chains                                       eight, 1,039 to 1,040 flops                 R54
+   scan nets' share of signal wire                   6.81%                                       R54
+   hold cells                                        2.64% of the cell area                      R54
+   power at the eight-channel workload               32.9 mW                                     R54 sign-off
+   static IR drop at the eight-channel workload      0.222%                                      R54 sign-off
+   static IR drop at 1.25 times the BIST power       0.354% VDD, 0.368% VSS                      R54
+   BIST on the final netlist                         12 of 12 macros pass, 30,865 cycles         R54
+   memory-port patterns on the final netlist         12 of 12 macros pass, 40 patterns,          R54
+                                                     42,720 cycles
+   boundary-scan EXTEST on the final netlist         26 of 26 cells over 10 patterns             R54
    ================================================  ==========================================  ==================
 
 Open items
@@ -522,13 +521,10 @@ in the next table with their figures.
    =====================================  ======================================================================
    Item                                   Status
    =====================================  ======================================================================
-   sign-off                               R46 passed 26 checks; the routing check's top layer counts the 32
+   sign-off                               R54 passed 27 checks; the routing check's top layer counts the 32
                                           ports on the pads' TopMetal2 bond pins as nets above Metal5, while no
-                                          routed wire lies above Metal5, and the clocks check held the hclk
-                                          divider to the mean arrival, which the configuration now lists as
-                                          clocked apart (the clocks check then passes on R46's layout)
-   scan wirelength                        6.48% against under 5% (R46)
-   clk skew in capture and shift          0.665 ns against under 0.6 ns (R46); 0.460 ns in the other modes
+                                          routed wire lies above Metal5
+   scan wirelength                        6.81% against under 5% (R54)
    scan_en timing                         the scan enable tree reached its last flop about 26 ns after the pin
                                           (R27), so scan_en changes at least one shift period before the next
                                           clk edge
@@ -539,7 +535,7 @@ in the next table with their figures.
    TAP pull-ups                           the kit's input pads have no pull-up, so tms, tdi and trst_n need
                                           board pull-ups, a departure from IEEE 1149.1
    IDCODE                                 the manufacturer field is 0, not an assigned JEDEC code
-   cell count                             42,031 cells after synthesis, against the 33,000 estimated; the
+   cell count                             42,427 cells after synthesis, against the 33,000 estimated; the
                                           specification's count is corrected to the measured one
    testbench                              a burst of held sample frames during a window read is made on
                                           channel 4 only

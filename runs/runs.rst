@@ -69,6 +69,14 @@ new RTL, to R46, ``make signoff`` from a clean checkout, and R49, its
 release bars; R48 is the trial of the ECO stage on R46's base. The partial
 sign-off runs (R43, R44) ran the slack and electrical checks alone, and R45
 was stopped after 31 minutes.
+R50 and R51 are trial layouts of the repaired RTL of release 2.1, kept in
+their record only: their build folders were not kept, and their overflow,
+router count and area were not written down. R52 to R56 are release 2.1:
+R52 and R53, trial layouts of two flow changes in the main build, with the
+slack, clocks, crossings and electrical checks of the sign-off command; R54,
+``make signoff`` from a clean checkout; R55, its hand-off; and R56, the
+release bars on R54's layout rebuilt at the release commit. R52's overflow
+and router count were not kept, since R53 ran in the same build folder.
 
 ====== ================== ========= ========= ========= ========= ===== ============
 Run    Stage reached      WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   Area (um²)
@@ -120,6 +128,11 @@ R46    sign-off           +0.961    0.000     +0.039    1         0     1,052,24
 R47    hand-off           +0.961    0.000     +0.039    1         0     1,052,247
 R48    metal-only ECO     +0.961    0.000     +0.039    1         0     1,052,247
 R49    release bars       +0.961    0.000     +0.039    1         0     1,052,247
+R52    sign-off, partial  +0.835    0.000     +0.031    n/a       n/a   1,060,883
+R53    sign-off, partial  +0.872    0.000     +0.075    1         0     1,027,787
+R54    sign-off           +0.872    0.000     +0.075    1         0     1,027,787
+R55    hand-off           +0.872    0.000     +0.075    1         0     1,027,787
+R56    release bars       +0.872    0.000     +0.075    1         0     1,027,787
 ====== ================== ========= ========= ========= ========= ===== ============
 
 Records
@@ -185,4 +198,8 @@ R43    ``r43_r49_release_2_0.rst``         boundary-scan register, clk skew
 R50    ``r50_r51_repairs_2_1.rst``         four functional repairs of release
                                            2.0, trial layouts at the sized and
                                            the frozen outline
+R52    ``r52_r56_release_2_1.rst``         the sample-clock spur left to the
+                                           tree, delay cells in hold repair,
+                                           release 2.1 from a clean checkout,
+                                           its hand-off and release bars
 ====== =================================== =======================================

@@ -11,59 +11,54 @@ level, `alnwick_demod`: a 52-pad ring around `demod_core`, with twelve SRAM
 macros, 144 clock gates, scan, memory BIST and an IEEE 1149.1 TAP with a
 26-cell boundary-scan register.
 
-<img src="doc/layout.png" alt="Routed layout of release 2.0" width="320">
+<img src="doc/layout.png" alt="Routed layout of release 2.1" width="320">
 
 ## Status
 
-Release 2.0 is commit 96584da, with the RTL frozen at commit 66f9a6c: the
-boundary-scan register with SAMPLE/PRELOAD, EXTEST and CLAMP and IDCODE
-0x2A1D0001, on new masks. It is **not signed off**: R46, `make signoff` from
-a clean checkout, passed 26 checks and failed the clocks check on the hclk
-divider (listed as clocked apart since, and passing alone on R46's layout)
-and the 'tool:' routing item. The release bars on the same build (R49,
-`--release`) passed 28 checks, the clocks and record checks among them,
-and failed on that 'tool:' item alone. The own checks miss the scan
-wirelength and the capture-mode clk skew. Every figure below is from R46.
-
-The RTL on main (commit c3f197a) repairs four faults of release 2.0 (a BIST
-run restarting after rst_n, stale windows aliased at 65,536 samples, the
-stale skip count clamped at 4,095, drops while clk is stopped counted modulo
-256), with IDCODE 0x3A1D0001. It has trial layouts only (R50, R51 in
-`runs/r50_r51_repairs_2_1.rst`), no sign-off run, and is not a release.
+Release 2.1 is commit 780c6d9, with the RTL frozen at commit c3f197a: four
+repairs of release 2.0 (a BIST run no longer starts again after rst_n,
+stale windows are judged however far behind they are, a stale skip adds its
+full size to LOST_SAMPLES, and drops while clk is stopped are counted up to
+255), with IDCODE 0x3A1D0001, on new masks. It is **not signed off**: R54,
+`make signoff` from a clean checkout, passed 27 checks and left only the
+'tool:' routing item open (SIGNOFF OPEN). The own checks pass but for the
+scan wirelength share. Every figure below is from R54, whose layout R56
+rebuilt at the release commit; `runs/r52_r56_release_2_1.rst` has the
+record.
 
 ## Targets and results
 
 The next table gives each target of the specification against release
-2.0's figure. Sign-off figures come from R46, `make signoff` on a clean
+2.1's figure. Sign-off figures come from R54, `make signoff` on a clean
 checkout (`runs/signoff.csv`), and the project's own figures from the checks
-of the same run; `runs/r43_r49_release_2_0.rst` has the record.
+of the same run.
 
 | Target (specification) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock setup at the slow corner, 5% OCV, 0.3 ns uncertainty, five modes | 8.695 ns, slack ≥ 0 | +0.961 ns | R46 sign-off | met |
-| Hold at the fast corner, five modes | slack ≥ 0 | +0.039 ns | R46 sign-off | met |
-| clk insertion delay (slow) | < 3.5 ns | 2.959 ns (func, bist, extest), 3.134 ns (capture, shift) | R46 | met |
-| clk skew (slow, OCV), every sink, macro clock pins included | < 0.6 ns | 0.460 ns in func, bist and extest; **0.665 ns in capture and shift**; the two hclk divider registers, clocked early on purpose, at 1.45 to 1.61 ns | R46 | **missed in capture and shift** |
-| hclk, smp_clk and tck insertion delay and skew | < 3.5 ns, < 0.6 ns | 2.968 and 0.036 ns; 1.605 and 0.263 ns; 3.030 and 0.226 ns | R46 | met |
-| Sample link 9 ns, host link 15 and 16 ns, TAP 20 and 22 ns, extest board pins 20 and 10 ns | sign-off timing | slack ≥ 0 in every mode and corner (99 of 99 slack items) | R46 sign-off | met |
-| tdo against the rising edge of tck | reported | −4.826 ns (+20.174 ns at the falling strobe): 17.2 ns left for a board at 20 MHz, 22 ns held up to 16.7 MHz | R46 | reported |
-| IEEE 1149.1 boundary scan: SAMPLE/PRELOAD, EXTEST, CLAMP, BYPASS, IDCODE | every system pin | 26 cells; EXTEST from the BSDL passes 26 of 26 on the final netlist and the hand-off netlist; the bench's four boundary-scan tests pass on the RTL and, in the sign-off runs, on the netlists | R46, R47 | met |
-| Scan: eight chains within one flop | 1 flop | 1,024 flops each | R46 | met |
-| Scan nets' share of routed signal wirelength | < 5% | 6.48% | R46 | **missed** |
-| Memory BIST: twelve macros, under 50,000 cycles, through the TAP, final netlist | 50,000 | 30,865 cycles, 12 of 12 pass | R46 | met |
-| Memory functional ports in scan (own target) | every macro | 12 of 12 in 40 patterns | R46 | met |
-| Hold buffers | < 8% of cell area | 5.23% | R46 | met |
-| Utilization, square die | 52% | 52.98%, 2,782.08 um square, spares included | R46 | met |
-| Die area (locked goal) | ≤ 7,739,970 um² | 7,739,969 um² | R46 sign-off | met |
-| Static IR drop at the workload (sign-off, 2% / 1.25) | 1.6% | 0.218% at 33.1 mW | R46 sign-off | met |
-| Static IR drop at 1.25 times the heavier of workload and BIST power | 2% | 0.343% VDD, 0.370% VSS (BIST) | R46 | met |
-| 1,024-point window, eight channels at 500 ksps | 5,800 cycles | 5,711 cycles | R46 bench | met |
-| Lost samples, sample rate taken in (locked goals) | 0, ≥ 4,000 ksps | 0, 4,003 ksps | R46 bench | met |
-| DRC, LVS, antennas | no marker | DRC 0 (the kit's extra rules not run), LVS 26 of 26, antennas pass | R46 sign-off | met |
-| Routing on Metal1 to Metal5 | no wire above Metal5 | no wire on TopMetal1 or TopMetal2; the sign-off item is open (tool) | R46 | met, tool item open |
-| Bench, gate-level runs, coverage, mutants | sign-off bars | 12 runs, 24 of 24 gate-level items, 99.23% lines and 97.99% branches, mutants 28 of 30 and 20 of 20 | R46 sign-off | met |
-| Spare cells (own target) | about 1% of the cells | 40 groups, 560 cells, all free | R46 | met |
-| Cells | about 33,000 | 42,031 after synthesis (8,283 registers), 59,416 placed and 560 spares | R46 | over estimate |
+| Core clock setup at the slow corner, 5% OCV, 0.3 ns uncertainty, five modes | 8.695 ns, slack ≥ 0 | +0.872 ns | R54 sign-off | met |
+| Hold at the fast corner, five modes | slack ≥ 0 | +0.075 ns | R54 sign-off | met |
+| clk insertion delay (slow) | < 3.5 ns | 3.157 ns in every mode | R54 | met |
+| clk skew (slow, OCV), every sink, macro clock pins included | < 0.6 ns | 0.559 ns in every mode; the two hclk divider registers, clocked early on purpose, at 1.49 to 1.65 ns | R54 | met |
+| hclk, smp_clk and tck insertion delay and skew | < 3.5 ns, < 0.6 ns | 2.996 and 0.039 ns; 1.751 and 0.169 ns; 2.950 and 0.216 ns | R54 | met |
+| Sample link 9 ns, host link 15 and 16 ns, TAP 20 and 22 ns, extest board pins 20 and 10 ns | sign-off timing | slack ≥ 0 in every mode and corner (99 of 99 slack items) | R54 sign-off | met |
+| tdo against the rising edge of tck | reported | −4.675 ns (+20.325 ns at the falling strobe): 17.3 ns left for a board at 20 MHz, 22 ns held up to 16.8 MHz | R54 | reported |
+| IEEE 1149.1 boundary scan: SAMPLE/PRELOAD, EXTEST, CLAMP, BYPASS, IDCODE | every system pin | 26 cells; EXTEST from the BSDL passes 26 of 26 on the final netlist and the hand-off netlist; the bench's four boundary-scan tests pass on the RTL and on the netlists | R54, R55 | met |
+| Scan: eight chains within one flop | 1 flop | 1,039 to 1,040 flops | R54 | met |
+| Scan nets' share of routed signal wirelength | < 5% | 6.81% | R54 | **missed** |
+| Memory BIST: twelve macros, under 50,000 cycles, through the TAP, final netlist | 50,000 | 30,865 cycles, 12 of 12 pass | R54 | met |
+| Memory functional ports in scan (own target) | every macro | 12 of 12 in 40 patterns | R54 | met |
+| Hold buffers | < 8% of cell area | 2.64% | R54 | met |
+| Utilization, square die | 52% | 52.50%, 2,782.08 um square, spares included | R54 | met |
+| Die area (locked goal) | ≤ 7,739,970 um² | 7,739,969 um² | R54 sign-off | met |
+| Static IR drop at the workload (sign-off, 2% / 1.25) | 1.6% | 0.222% at 32.9 mW | R54 sign-off | met |
+| Static IR drop at 1.25 times the heavier of workload and BIST power | 2% | 0.354% VDD, 0.368% VSS (BIST) | R54 | met |
+| 1,024-point window, eight channels at 500 ksps | 5,800 cycles | 5,711 cycles | R54 bench | met |
+| Lost samples, sample rate taken in (locked goals) | 0, ≥ 4,000 ksps | 0, 4,003 ksps | R54 bench | met |
+| DRC, LVS, antennas | no marker | DRC 0 (the kit's extra rules not run), LVS 26 of 26, antennas pass | R54 sign-off | met |
+| Routing on Metal1 to Metal5 | no wire above Metal5 | no wire on TopMetal1 or TopMetal2; the sign-off item is open (tool) | R54 | met, tool item open |
+| Bench, gate-level runs, coverage, mutants | sign-off bars | 17 of 17 bench items (12 runs), 24 of 24 gate-level items, 99.25% lines and 98.04% branches, mutants 93.3% and 95% of the draws caught | R54 sign-off | met |
+| Spare cells (own target) | about 1% of the cells | 40 groups, 560 cells, all free | R54 | met |
+| Cells | about 33,000 | 42,427 after synthesis (8,407 registers), 54,957 placed and 560 spares | R54 | over estimate |
 
 ## Building
 
@@ -91,6 +86,7 @@ the content of its inputs changes.
 
 | Release | Commit | Change | Record |
 |---|---|---|---|
+| 2.1 | 780c6d9 | four functional repairs, IDCODE 0x3A1D0001, spur rule and delay cells in hold repair, all layers | `runs/r52_r56_release_2_1.rst` |
 | 2.0 | 96584da | boundary-scan register, IDCODE 0x2A1D0001, clock tree fixes, all layers | `runs/r43_r49_release_2_0.rst` |
 | 1.2 | 38c6cc7 | IDCODE version 0x1 as a metal-only ECO on release 1.1 | `runs/r39_r42_release_1_2.rst` |
 | 1.1 | c915950 | eight-channel cases, 40 spare cell groups | `runs/r36_r38_release_1_1.rst` |
@@ -105,25 +101,24 @@ apply release 1.2's ECO, as R40 did.
 - **Routing check, top layer** (tool): the sign-off command counts the 32
   ports on the pads' TopMetal2 bond pins as nets above Metal5; no routed wire
   lies above Metal5 (`make check-route-layers`). Seen in every release, last in
-  R46 with command version 1.6d. Every release fails the release bars on it.
-- **clk skew in capture and shift**: 0.665 ns against 0.6 ns (R46). The test
-  branch of the sample-clock multiplexer lands 0.33 ns late, and the spur
-  rule lengthens only an early branch. Timing is met in both modes.
-- **Scan wirelength**: 6.48% against 5% (R46), after three attempts; chain
-  links and the enable tree are each near their floor for 8,192 scan flops.
-- **R46's clocks check** failed on the hclk divider before it was listed as
-  clocked apart; with the entry the clocks check passed in R49 on R46's
-  build, but no full run from a clean checkout of the final commit has run.
+  R54 with command version 1.6d. Every release fails the release bars on it.
+- **Scan wirelength**: 6.81% against 5% (R54), after three attempts; chain
+  links and the enable tree are each near their floor for 8,316 scan flops.
 - Up to release 1.2 the clock figures were taken without wires: with wires,
   clk skew was 0.599 to 0.670 ns and hclk insertion about 4.1 ns, so those
   releases missed both limits (`runs/r43_r49_release_2_0.rst`, Clock skew).
+  Release 2.0 missed the clk skew limit in capture and shift (0.665 ns).
+- Mutants that survive the top-level bench: `decoder.sv:416` is proved
+  equal by a sequential miter, `det_track.sv:376`, new with release 2.1, by
+  the equivalence check (both in `make mutant-proofs`), and
+  `smp_buffer.sv:60` is killed by the sample buffer's unit bench.
 - Not covered by a test: a BIST run together with EXTEST, and leaving EXTEST
   in the wrong order; the interface specification gives both outcomes.
 - The kit's extra DRC rules are not run; eight data pins of the two small
   macros are tied low; the IDCODE's manufacturer field is 0.
-- The mutant `smp_buffer.sv:60` survives the top-level bench and is killed by
-  the sample buffer's unit bench. Global routing ends one track over on one
-  Metal1 edge, with no detailed routing violation.
-- The BSDL description in R47's hand-off carries R36's tdo figures in a
-  comment; its generator carries R46's. The spare groups' places in the
-  integration notes are R36's.
+- Global routing ends one track over on one edge, with no detailed routing
+  violation. The spare groups' places in the integration notes are R36's.
+- The ECO trial patches `tests/cases/eco_trial_idcode_v3_*.patch` were
+  written for release 2.0's base and run at commit 96584da (`make
+  eco-trial`); release 2.1's RTL already carries IDCODE version 0x3, so they
+  do not apply to it.
