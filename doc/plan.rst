@@ -761,27 +761,30 @@ packet in every one of them, as the next table gives.
 
 .. table:: Testbench runs and the contexts in which they decode a packet
 
-   ================  ========  =========  ==========================================  ==============================================
-   Run               Channels  ns/sample  Contexts with a decoded packet               Checked besides the records
-   ================  ========  =========  ==========================================  ==============================================
-   workload          0 to 7    2,000      SF7 on channels 0, 3 and 6                   window cycles, lost samples, engine
-                                                                                       occupancy, sample rate taken in
-   decode_sf7_sf8    1, 2, 4   250        SF7 and SF8 on channels 1, 2 and 4           ten-window sync limit, header error, padding
-   decode_sf9_sf10   0 to 7    1,000      SF9 and SF10 on every channel                an SF9 and an SF10 packet at once on each
-                                                                                       channel
-   in_flight         0 to 7    1,200      SF7 and SF8 on every channel                 16 slots busy, a seventeenth packet refused
-   backpressure      0 to 7    2,000      SF7 on every channel                         records dropped, sequence gaps
-   back_to_back      4         100        SF7 on channel 4                             clk stopped while frames arrive
-   registers,        0         100        SF7 on channel 0                             register map, link framing errors, resets in
-   framing, resets,                                                                    traffic, BIST in traffic
-   bist
-   queue_overflow,   none                 none                                         readback queue and record FIFO limits
-   read_burst
-   boundary_sample,  4         100        SF7 on channel 4                             SAMPLE in traffic, EXTEST interconnect test,
-   boundary_extest,                                                                    CLAMP, TAP resets and rst_n in EXTEST, exit
-   boundary_reset,                                                                     with the host link stalled
+   ==================  ========  =========  ==========================================  ==============================================
+   Run                 Channels  ns/sample  Contexts with a decoded packet              Checked besides the records
+   ==================  ========  =========  ==========================================  ==============================================
+   workload            0 to 7    2,000      SF7 on channels 0, 3 and 6                  window cycles, lost samples, engine
+                                                                                        occupancy, sample rate taken in
+   decode_sf7_sf8      1, 2, 4   250        SF7 and SF8 on channels 1, 2 and 4          ten-window sync limit, header error, padding
+   decode_sf9_sf10     0 to 7    1,000      SF9 and SF10 on every channel               an SF9 and an SF10 packet at once on each
+                                                                                        channel
+   in_flight           0 to 7    1,200      SF7 and SF8 on every channel                16 slots busy, a seventeenth packet refused
+   backpressure        0 to 7    2,000      SF7 on every channel                        records dropped, sequence gaps
+   back_to_back        4         100        SF7 on channel 4                            clk stopped while frames arrive
+   registers,          0, 1      100, 50    SF7 on channel 0                            register map, link framing errors, resets in
+   stale_skip_count,                                                                    traffic, BIST in traffic, a BIST run stopped
+   stale_far_behind,                                                                    by rst_n, stale skips of 6,000, 32,800 and
+   framing, resets,                                                                     65,632 samples on channel 1, a packet
+   bist, bist_reset                                                                     aborted by the last
+   queue_overflow,     none                 none                                        readback queue and record FIFO limits,
+   read_burst,                                                                          drops while clk is stopped counted up to
+   drop_count_limit                                                                     255 of each kind
+   boundary_sample,    4         100        SF7 on channel 4                            SAMPLE in traffic, EXTEST interconnect test,
+   boundary_extest,                                                                     CLAMP, TAP resets and rst_n in EXTEST, exit
+   boundary_reset,                                                                      with the host link stalled
    boundary_exit
-   ================  ========  =========  ==========================================  ==============================================
+   ==================  ========  =========  ==========================================  ==============================================
 
 The decode_sf9_sf10 run keeps the engine near the load of the workload, since
 eight channels of SF9 and SF10 windows at 1,000 ns a sample bring as many
@@ -956,7 +959,7 @@ and IDCODE version 0x3 marks it. The RTL is frozen again for release 2.1 as
 of commit c3f197a, where synthesis counts 42,427 cells, 8,407 of them
 registers. The outline of the table above is kept, since the die area is
 bounded by it: with delay cells in hold repair, the layout of release 2.1
-comes to 52.50% utilization (R53).
+comes to 52.50% utilization (R54).
 
 Metal-only changes
 ------------------

@@ -213,8 +213,16 @@ def framing(channels):
     return Case("framing", 100, 64, 0x1, {0: ChannelPlan(0, 3.0)}, seed=107)
 
 
+def stale_far_behind(channels):
+    # One SF7 packet with coding rate 2, no CRC and 20 bytes on channel 1 from
+    # sample 300, in light noise: the bench cuts it inside its first payload
+    # block and lets the context fall 65,632 samples behind.
+    channel1 = ChannelPlan(700, 3.0, [burst(7, 2, 20, 300, crc_on=False, phase=0.3)])
+    return Case("stale_far_behind", 250, 2000, 0x1, {1: channel1}, seed=108)
+
+
 CASES = (decode_sf7_sf8, decode_sf9_sf10, back_to_back, in_flight, workload, backpressure,
-         framing)
+         framing, stale_far_behind)
 
 
 # -----------------------------------------------------------------------------

@@ -1381,11 +1381,12 @@ module alnwick_demod_tb;
     note("stale skips of 6,000 and 32,800 samples counted in full");
   endtask
 
-  // The SF7 packet of channel 1 in case decode_sf7_sf8 starts at sample 300.
-  // It is cut one symbol short of its first payload block, and noise follows
-  // until the context's next window is 65,632 samples behind, where a 16-bit
-  // distance reads 96. The first grant after must skip, saturate
-  // LOST_SAMPLES and end the packet with an aborted status record.
+  // Case stale_far_behind holds one SF7 packet on channel 1 (coding rate 2,
+  // no CRC, 20 bytes) from sample 300. It is cut one symbol short of the end
+  // of its first payload block, 23 symbols in, and noise follows until the
+  // context's next window is 65,632 samples behind, where a 16-bit distance
+  // reads 96. The first grant after must skip, saturate LOST_SAMPLES and end
+  // the packet with the aborted status record 02 04 00 29 14.
   task automatic test_stale_far_behind();
     demod_case traffic;
     demod_case rest;
@@ -1406,12 +1407,12 @@ module alnwick_demod_tb;
     watchdog_ns = $realtime + 8_000_000.0;
     channel = 1;
     packet_start = 300;
-    traffic = load_case("decode_sf7_sf8");
+    traffic = load_case("stale_far_behind");
     status = '{default: 0};
     for (int k = 0; k < traffic.expected[4 * channel].size(); k++)
       if (traffic.expected[4 * channel][k].is_status) status = traffic.expected[4 * channel][k];
     if (!status.is_status) begin
-      error("case decode_sf7_sf8 has no SF7 packet on channel 1");
+      error("case stale_far_behind has no SF7 packet on channel 1");
       finish_run();
     end
     status.flags[3] = 1;
@@ -1461,7 +1462,7 @@ module alnwick_demod_tb;
     u_link.wait_sent();
 
     // rest of the packet
-    rest = new("decode_sf7_sf8");
+    rest = new("stale_far_behind");
     rest.sample_period_ns = 50.0;
     rest.channel_mask = 8'(1 << channel);
     for (int w = cut_words; w < end_words; w++)
