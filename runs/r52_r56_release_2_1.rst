@@ -40,8 +40,8 @@ Two flow changes, each tried in a trial layout of its own, brought both in.
                                                  as R53
    R55    R54's build, make handoff              hand-off views and their checks
           handoff-check
-   R56    R54's clone at 780c6d9, make final,    the release bars on the layout rebuilt at
-          signoff run --release                  the release commit
+   R56    R54's clone at 780c6d9, make final;    the release bars on the layout rebuilt at
+          at 951c85e, signoff run --release      the release commit's flow
    =====  =====================================  ==============================================================
 
 R52: the sample-clock spur
@@ -202,18 +202,24 @@ constraints, and the BSDL description read back with its EXTEST run on the
 hand-off netlist. The first run, at commit a67ae04, wrote a manifest that
 named its commit as modified, since the sign-off's record had rewritten
 ``runs/signoff.csv`` in the clone. The views were written again at commit
-55a4dbd, which carries that record, and a third time at the release commit
-780c6d9 on the layout that R56 rebuilt there.
+55a4dbd, which carries that record, at 780c6d9 on the layout rebuilt there
+(R56), and last at the release commit 951c85e; each time 274 of 274 passed.
 
 R56: release bars
 =================
 
-The release commit is 780c6d9. Its flow differs from that of 5ab63b1 by a
-comment in the settings, which changes the settings' content, so ``make
-final`` in R54's clone at 780c6d9 ran every stage from the floorplan on
-again (16:46 to 16:53). The final DEF has the same checksum as R54's, so
-the layout is R54's. ``signoff run signoff/alnwick_demod.toml --release``
-then ran on that build from 16:54.
+The release commit is 951c85e. Its flow differs from that of 5ab63b1 by a
+comment in the settings (commit 780c6d9), which changes the settings'
+content, so ``make final`` in R54's clone at 780c6d9 ran every stage from
+the floorplan on again (16:46 to 16:53). The final DEF has the same
+checksum as R54's, so the layout is R54's. Commit 951c85e then moved the
+bench's stale_far_behind test to a case of its own with the reported
+packet (coding rate 2, aborted record 02 04 00 29 14), which fails on
+release 2.0's RTL and passes on c3f197a; R54's bench had run it on the
+coding-rate-1 packet of decode_sf7_sf8. A first start of the release bars
+at 780c6d9 was stopped after two minutes for that change.
+``signoff run signoff/alnwick_demod.toml --release`` ran on that build at
+commit 951c85e from 16:57.
 
 Not run or not covered
 ======================

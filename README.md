@@ -15,7 +15,7 @@ macros, 144 clock gates, scan, memory BIST and an IEEE 1149.1 TAP with a
 
 ## Status
 
-Release 2.1 is commit 780c6d9, with the RTL frozen at commit c3f197a: four
+Release 2.1 is commit 951c85e, with the RTL frozen at commit c3f197a: four
 repairs of release 2.0 (a BIST run no longer starts again after rst_n,
 stale windows are judged however far behind they are, a stale skip adds its
 full size to LOST_SAMPLES, and drops while clk is stopped are counted up to
@@ -86,7 +86,7 @@ the content of its inputs changes.
 
 | Release | Commit | Change | Record |
 |---|---|---|---|
-| 2.1 | 780c6d9 | four functional repairs, IDCODE 0x3A1D0001, spur rule and delay cells in hold repair, all layers | `runs/r52_r56_release_2_1.rst` |
+| 2.1 | 951c85e | four functional repairs, IDCODE 0x3A1D0001, spur rule and delay cells in hold repair, all layers | `runs/r52_r56_release_2_1.rst` |
 | 2.0 | 96584da | boundary-scan register, IDCODE 0x2A1D0001, clock tree fixes, all layers | `runs/r43_r49_release_2_0.rst` |
 | 1.2 | 38c6cc7 | IDCODE version 0x1 as a metal-only ECO on release 1.1 | `runs/r39_r42_release_1_2.rst` |
 | 1.1 | c915950 | eight-channel cases, 40 spare cell groups | `runs/r36_r38_release_1_1.rst` |
