@@ -62,14 +62,15 @@ since the trees behind the multiplexers are built first. The multiplexer
 stands by the sample-link pins, far from the trunk, so the best spur
 predicted 3.542 ns and gave 3.508 ns: the sample domain then ran 0.33 ns
 behind the core in capture and shift, which set the skew there (the
-latest sink in ``u_smp_rx``). In R46 the same branch had landed late for
-the same reason (0.665 ns). From commit aedfada a spur is laid only where
+latest sink in ``u_smp_rx``). R46's capture-mode skew (0.665 ns) had its
+latest sink in the same branch; its branch report was not kept, so the cause
+there is not shown. From commit aedfada a spur is laid only where
 its predicted arrival is nearer the mean than the tree's own; the hclk
 multiplexer and the divider keep theirs.
 
 R52 ran from the clock tree stage on, on the placement of commit ba9c44e,
-whose flow inputs are R51's. clk skew fell to
-0.572 ns in every mode (insertion 3.154 ns). A partial run of the sign-off
+whose flow inputs are R51's. clk skew fell to 0.572 ns in every mode
+(insertion 3.154 ns). A partial run of the sign-off
 command (slack, clocks, crossings, electrical) passed all four: setup
 +0.835 ns, hold +0.031 ns, clocks 43 of 43, crossings 22 of 22. Utilization
 stayed at 53.16%, with 7,422 hold cells of 62,408 um² (5.88% of the cell
@@ -162,7 +163,7 @@ a grant clears behind_half as it sets busy, and behind_half is never set
 while busy, so the change cannot be seen at any output. The equivalence
 check proves the module equal from reset in 33 s (``make mutant-proofs``,
 ``tests/cases/mutant_det_track_376.sed``, commit 278fca5); a variant that
-drops the behind_half term as well is found not equal.
+also drops the behind_half term, run by hand, is found not equal.
 
 The own checks passed but for the scan wirelength share, so ``make
 signoff`` ended with exit 2.
@@ -219,7 +220,34 @@ release 2.0's RTL and passes on c3f197a; R54's bench had run it on the
 coding-rate-1 packet of decode_sf7_sf8. A first start of the release bars
 at 780c6d9 was stopped after two minutes for that change.
 ``signoff run signoff/alnwick_demod.toml --release`` ran on that build at
-commit 951c85e from 16:57.
+commit 951c85e from 16:57 to 17:50 (53 minutes).
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 370 s
+   PASS  slack        99 of 99 items passed, 443 s
+   PASS  clocks       43 of 43 items passed, 684 s
+   PASS  drc          3 of 3 items passed, 2104 s
+   FAIL  routing      5 of 6 items passed, 2126 s
+           fail top_layer: 32 nets above Metal5: clk on TopMetal2 at 2497.000 2725.500 um, ... [open: tool: ...]
+   PASS  mutants      2 of 2 items passed, 2842 s
+   PASS  gatesim      24 of 24 items passed, 2888 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL alnwick_demod (not signed off): 28 passed; failed: routing; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every check but the routing item passed, the bench with the new
+stale_far_behind test on the RTL and on both netlists among them, and the
+record check found R54's figures (setup +0.872 ns, hold +0.075 ns,
+32.9 mW). The mutant draw and its survivors were those of R54. The release
+bars fail on the 'tool:' routing item alone, as for every earlier release,
+so release 2.1 is not signed off.
+
+CI
+==
+
+``.ci/run`` with an empty home folder passed on clean clones of commit
+5ab63b1 (ended 15:46) and of commit 9456dd6 (ended 17:23), the latter
+with the new case and the det_track:376 proof.
 
 Not run or not covered
 ======================

@@ -20,11 +20,13 @@ repairs of release 2.0 (a BIST run no longer starts again after rst_n,
 stale windows are judged however far behind they are, a stale skip adds its
 full size to LOST_SAMPLES, and drops while clk is stopped are counted up to
 255), with IDCODE 0x3A1D0001, on new masks. It is **not signed off**: R54,
-`make signoff` from a clean checkout, passed 27 checks and left only the
-'tool:' routing item open (SIGNOFF OPEN). The own checks pass but for the
-scan wirelength share. Every figure below is from R54, whose layout R56
-rebuilt at the release commit; `runs/r52_r56_release_2_1.rst` has the
-record.
+`make signoff` from a clean checkout of commit 5ab63b1, whose RTL and flow
+steps are the release's, passed 27 checks and left only the 'tool:' routing
+item open (SIGNOFF OPEN). The own checks pass but for the scan wirelength
+share. The release bars (R56, `--release`) on R54's layout rebuilt at the
+release commit passed 28 checks, the record check among them, and failed on
+that 'tool:' item alone. Every figure below is from R54;
+`runs/r52_r56_release_2_1.rst` has the record.
 
 ## Targets and results
 
